@@ -1,0 +1,528 @@
+Gibli-CPR specification
+=======================
+
+Gibli-CPR recovers the carrier phase of one 64QAM subcarrier in both
+polarizations. It takes 16 symbol slots per cycle from the butterfly
+equalizer at 937.5 MHz (15.0 GBd over 16 slots), removes the laser phase with
+a decision-directed loop, refines each block of 16 symbols with a blind phase
+search, returns the decision error to the equalizer and passes the corrected
+symbols to the demapper. Four instances are stacked in a column on the chip,
+one per subcarrier. The design is hardened in the ASAP7 kit as one arrayable
+macro, ``gibli_cpr``, that holds 16 copies of one hardened tile, ``cpr_tile``
+(``u_tile[0]`` to ``u_tile[15]``), and the top control. There are no memories.
+
+The bit-exact reference is the Python model in ``model/``. Where this text and
+the model disagree, the disagreement is a defect of one of them and is
+resolved before either is changed.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``TEST_ANGLES`` (N)
+     - 4 (3 to 6)
+     - Number of test angles of the phase search
+   * - ``ZERO_INDEX`` (z)
+     - floor(N/2)
+     - Index of the zero offset
+   * - ``OFFSET_MAGNITUDES`` (M)
+     - max(z, N-1-z)
+     - Distinct nonzero offset magnitudes sent to the tiles
+   * - ``SLOTS``
+     - 16
+     - Symbol slots per cycle, one per tile
+   * - ``TILE_CHAINS``
+     - 3
+     - Scan chains of one tile
+   * - ``TOP_CHAINS``
+     - 3
+     - Scan chains of the top control
+   * - ``SCAN_CHAINS`` (K)
+     - 51
+     - 16 x ``TILE_CHAINS`` + ``TOP_CHAINS``
+
+Number formats
+--------------
+
+Symbols are 8-bit two's complement I and Q values. The 64QAM levels are
+-70, -50, -30, -10, 10, 30, 50 and 70, so the corner point's radius of 99
+stays 2.2 dB inside full scale at any carrier phase.
+
+Phase is an unsigned 16-bit fraction of a turn at the tiles (one LSB is
+2^-16 turn) and wraps modulo one turn. The loop holds the phase accumulator Φ
+and the frequency F as 32-bit words with 16 fraction bits below the tile's
+phase LSB. Φ is unsigned, F is two's complement (phase per symbol), and both
+wrap modulo 2^32.
+
+Sine and cosine are 10-bit two's complement values scaled by 512 (511 is the
+largest).
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rnd(v, n)`` divides the integer ``v`` by 2^n and rounds to nearest, ties away
+from zero. In two's complement arithmetic it equals
+``(v + 2^(n-1) - (v < 0)) >> n`` with an arithmetic shift. ``sat8(v)`` clamps
+to -128 to 127. Every product sum of the datapath is ``sat8(rnd(sum, 9))``.
+
+A complex rotation by (c, s) is written ``rot(a, c, s)``:
+
+* ``rot_i = sat8(rnd(a_i*c + a_q*s, 9))``
+* ``rot_q = sat8(rnd(a_q*c - a_i*s, 9))``
+
+It turns the vector a by the angle whose cosine and sine are c/512 and s/512,
+in the negative direction (a times e^(-jδ)).
+
+Quarter-wave table
+~~~~~~~~~~~~~~~~~~
+
+The table ``T[i]`` for ``i = 0 .. 256`` holds
+``round(511 * sin(π/2 * i/256))``, rounded half away from zero, so
+``T[0] = 0`` and ``T[256] = 511``. For a 16-bit phase p,
+``a = ((p + 32) >> 6) mod 1024``, the quadrant is ``q = a >> 8`` and the index
+``i = a mod 256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(p)
+     - cos(p)
+   * - 0
+     - T[i]
+     - T[256-i]
+   * - 1
+     - T[256-i]
+     - -T[i]
+   * - 2
+     - -T[i]
+     - -T[256-i]
+   * - 3
+     - -T[256-i]
+     - T[i]
+
+``sincos(p)`` gives the pair (c, s) and is used by the tiles for the loop
+phase and by the top for the test offsets.
+
+Tile
+----
+
+The tile processes one symbol slot in both polarizations (X and Y). It
+registers every input port and drives every output port from a register, with
+the exception of the scan ports (``scan_en`` reaches the scan flops and clock
+gates directly). Its enable and reset registers sit on the ungated root
+branch of its clock, ahead of the tile's root clock gate.
+
+Tile ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - control
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     - control
+     - Synchronous reset, active low, from the top's first reset register
+   * - ``clk_en``
+     - in
+     - 1
+     - control
+     - Root clock gate enable
+   * - ``in_valid``
+     - in
+     - 1
+     - control
+     - Qualifies the symbol presented one cycle earlier on ``sym_*``
+   * - ``sym_xi``, ``sym_xq``, ``sym_yi``, ``sym_yq``
+     - in
+     - 8 each
+     - west
+     - Symbol from the equalizer
+   * - ``theta``
+     - in
+     - 16
+     - control
+     - Slot phase
+   * - ``off_cos``, ``off_sin``
+     - in
+     - 10·M each
+     - control
+     - sincos(m·Δ) for m = 1 .. M, entry m-1 in bits 10m-1 to 10m-10
+   * - ``choice_cos``, ``choice_sin``
+     - in
+     - 10 each
+     - control
+     - Cosine and sine of the chosen offset
+   * - ``pd_x``, ``pd_y``
+     - out
+     - 12 each
+     - control
+     - Phase detector outputs
+   * - ``dist``
+     - out
+     - 12·N
+     - control
+     - Distance of each test angle, entry k in bits 12k+11 to 12k
+   * - ``err_xi``, ``err_xq``, ``err_yi``, ``err_yq``
+     - out
+     - 8 each
+     - west
+     - Decision error in the equalizer's frame
+   * - ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
+     - out
+     - 8 each
+     - east
+     - Corrected symbol
+   * - ``scan_en``
+     - in
+     - 1
+     - control
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3 each
+     - control
+     - Scan chains (outputs tied low in the RTL, stitched in the layout)
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Edges are counted from the edge that captures a symbol into the tile's input
+register (edge 0). ``v`` is the tile's valid register, which captures
+``in_valid`` at edge 1 and follows the symbol down the pipeline. Every output
+register loads zero when the valid of its stage is low and while the tile is
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+   * - -1
+     - ``theta`` input register
+   * - 0
+     - Symbol input register; sine and cosine (c, s) = sincos(theta)
+   * - 1
+     - Derotator products x_i·c, x_q·s, x_q·c, x_i·s per polarization
+       (18 bits each); valid ``v`` from ``in_valid``
+   * - 2
+     - y = rot(x, c, s)
+   * - 3
+     - Decision d = slice(y) and error e = y - d per polarization
+   * - 4
+     - ``pd_x``, ``pd_y``
+   * - 4, 5
+     - Error rotator: products of e with the (c, s) of edge 0, then
+       ``err = rot(e, c, -s)`` into the error output register at edge 5
+   * - 3, 4
+     - Search candidates: products of y with ``off_cos`` and ``off_sin``,
+       then one candidate for each test angle
+   * - 5, 6
+     - Distances: each candidate is sliced, and the distance is summed into
+       the distance output register at edge 6
+   * - 2 to 14
+     - Hold line: y waits for the returned choice
+   * - 14
+     - ``choice_cos``, ``choice_sin`` input register
+   * - 15, 16
+     - Final rotation: products, then ``dm = rot(y, choice_cos, choice_sin)``
+       into the corrected output register at edge 16
+
+Slicer
+~~~~~~
+
+Each component of y is sliced independently to the level whose decision
+interval holds it: 70 for y ≥ 60, 50 for 40 ≤ y < 60, 30 for 20 ≤ y < 40,
+10 for 0 ≤ y < 20, -10 for -20 ≤ y < 0, -30 for -40 ≤ y < -20, -50 for
+-60 ≤ y < -40 and -70 for y < -60. The error e = y - d lies from -58 to 57.
+
+Phase detector
+~~~~~~~~~~~~~~
+
+``pd = y_q·(d_i/10) - y_i·(d_q/10)`` for each polarization, exact in 12 bits
+(its magnitude is at most 1792). It is positive when y lies counterclockwise of
+its decision, so the loop phase must grow.
+
+Error rotator
+~~~~~~~~~~~~~
+
+The error returns to the equalizer's frame by the inverse rotation with the
+same (c, s) that derotated its symbol: ``err_i = sat8(rnd(e_i*c - e_q*s, 9))``,
+``err_q = sat8(rnd(e_q*c + e_i*s, 9))``.
+
+Search candidates and distances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Test angle k (0 to N-1) has the offset index j = k - z and the offset
+δ_k = j·Δ. The tile receives (C_m, S_m) = sincos(m·Δ mod 2^16) for m = 1 .. M
+on ``off_cos`` and ``off_sin``, registered at edge 2 for the symbol of edge 0.
+The candidate of angle k is:
+
+* j = 0: y itself;
+* j > 0: rot(y, C_j, S_j);
+* j < 0: rot(y, C_|j|, -S_|j|).
+
+Candidates at +m and -m therefore share the four products of y with C_m and
+S_m per polarization. Each candidate component is sliced as above, its error
+is clamped to -31 to 31, and the distance of angle k is the sum of the four
+squared clamped errors (I and Q of both polarizations), at most 3,844, in 12
+bits.
+
+Final rotation
+~~~~~~~~~~~~~~
+
+The symbol is held from edge 2 and rotated by the returned choice:
+``dm = rot(y, choice_cos, choice_sin)``. For the zero offset the choice is
+(511, 0), which returns y unchanged.
+
+Top control
+-----------
+
+The top holds five units: control, configuration, loop, offsets and search.
+It registers the block's ports that the tiles do not: the valid, reset and
+configuration inputs, and the valid outputs.
+
+Control and reset
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered once (``rst_q1``, active high) and sent to the tiles,
+whose reset register captures it at the next edge. The top's own logic takes
+its reset from a second register (``rst_q2``), so the top and every tile clear
+their registers on the same edge, the second after ``rst_n`` is first sampled
+low. The block accepts a symbol only if ``rst_n`` was sampled high at the edge
+before the symbol's edge. In short, a symbol sampled at the edge that first
+sees ``rst_n`` high is dropped, and the one after it is accepted.
+
+The valid path works the same way. ``valid_q1`` captures
+``eq_valid & en_d2`` and feeds every tile's ``in_valid``. The top's copy,
+``valid_q2``, captures ``valid_q1`` (cleared in reset) and is delayed to drive
+``err_valid`` at edge 5 and ``dm_valid`` at edge 16 of the symbol.
+
+Configuration registers take effect at a frame sync. ``en_d1`` and ``en_d2``
+delay the active enable (both reset to 1). The gate enable ``gate_q1`` sent to
+the tiles' ``clk_en`` captures ``rst_q1 | enable | drain != 0 | enable_commit``,
+where ``enable_commit`` is a sync that turns the enable on in this cycle and
+``drain`` is a counter that loads 24 while the enable is on and counts down to
+zero after it is turned off. The tiles therefore stop their clocks 24 cycles
+after the last accepted symbol's commit, when every output has returned to
+zero, and open them one cycle ahead of the loop phase that the first symbol
+after an enable uses.
+
+Sequence of a disable committed at edge s: symbols sampled at edges up to
+s+2 are accepted, later ones are dropped, the pipelines drain and every output
+is zero from edge s+19 on.
+
+Sequence of an enable committed at edge s: Φ and F are cleared at edge s,
+the gates open, and the first symbol accepted is the one sampled at edge s+3.
+
+Data outputs are zero whenever their valid is low. During reset every clock
+gate is open.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration stream (``cfg_in_valid``, ``cfg_in_data``) and the frame
+sync (``sync_in``) are registered in the south port strip and again in the
+north strip, and leave as ``cfg_out_valid``, ``cfg_out_data`` and
+``sync_out`` two cycles later, whether or not a packet is addressed here. The
+north registers are cleared while the top is in reset.
+
+A packet is exactly four consecutive valid bytes, followed by an idle cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Header: bit 7 broadcast, bits 1 to 0 instance ID, bits 6 to 2 ignored
+   * - 1
+     - Register address
+   * - 2
+     - Data bits 15 to 8
+   * - 3
+     - Data bits 7 to 0
+
+The decoder counts consecutive valid bytes of the registered stream from 0 to
+5, where 5 marks a run too long to be a packet. The count clears on every idle
+cycle and in reset. At an idle cycle with a count of exactly 4, the packet is
+taken if its broadcast bit is set or its instance ID equals ``cfg_id``, and
+its data is written to the shadow register of its address. Fragments, runs of
+five or more bytes and unknown addresses change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+     - Reset
+   * - 0x00
+     - ``CTRL``
+     - bit 0: subcarrier enable
+     - 1
+   * - 0x01
+     - ``LOOP_GAIN``
+     - bits 2 to 0: ``kp_sel``; bits 11 to 8: ``ki_sel``
+     - ``kp_sel`` 2, ``ki_sel`` 4
+   * - 0x02
+     - ``SEARCH_SPACING``
+     - bits 11 to 0: Δ in units of 2^-16 turn
+     - 128
+
+Unlisted bits are ignored. At every registered frame sync the shadow registers
+are copied to the active registers. A write that completes in the cycle of a
+sync lands in the shadow register and takes effect at the next sync; the sync
+copies the shadow values from before the write. Writes are accepted during
+disable, and are dropped while the top is in reset.
+
+The proportional shift is ``kp = 4 + kp_sel`` (4 to 11) and the integral shift
+``ki = 12 + ki_sel`` (12 to 27).
+
+Loop
+~~~~
+
+The top registers the 32 phase detector outputs (edge 5 of their symbols),
+sums them in two stages into S (edge 7, 17 bits) and updates the loop at
+edge 8:
+
+* P = S·2^(16-kp) (exact, kp ≤ 16);
+* I = rnd(S·2^16, ki), in units of 2^-32 turn;
+* Φ' = Φ + 16·F + P, F' = F + I, both modulo 2^32.
+
+Φ and F are cleared in reset and by an enable commit. Slot s receives
+``theta_s = ((Φ + s·F + 2^15) >> 16) mod 2^16`` from the top's output register,
+which follows Φ by one edge. The loop counts 11 registers from Φ back to Φ:
+Φ, top output, tile input, sine and cosine, two derotator stages, slicer,
+phase detector output, top input and two summing stages.
+
+Offsets
+~~~~~~~
+
+The offsets registers run on the ungated branch and capture
+(C_m, S_m) = sincos(m·Δ mod 2^16) for m = 1 .. M from the active spacing
+every cycle. The tiles register them, so the symbol sampled at edge n uses
+the spacing that was active after edge n.
+
+Search
+~~~~~~
+
+The top registers the distances (edge 7), sums each angle over the 16 slots
+into the block sum B_k(n) in two stages (edge 9, 16 bits), and forms the window
+W_k(n) = B_k(n-1) + B_k(n) + B_k(n+1) at edge 11 (18 bits). Invalid symbols
+have zero distances, so a block with no valid symbol adds zero. The selection
+at edge 12 takes the angle with the smallest window, ties going first to the
+zero offset, then to the smaller |j|, then to the lower k. At edge 13 the top's
+choice register holds sincos(|j|·Δ(n)) with the sine negated for j < 0, and
+(511, 0) for j = 0, where Δ(n) is the spacing that block n's candidates used.
+The tiles register the choice at edge 14.
+
+Ports of the block
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - Clock, 937.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset, active low
+   * - ``eq_valid``
+     - in
+     - 1
+     - west
+     - Symbols valid
+   * - ``eq_xi``, ``eq_xq``, ``eq_yi``, ``eq_yq``
+     - in
+     - 128 each
+     - west
+     - Symbols; slot s in bits 8s+7 to 8s
+   * - ``err_valid``
+     - out
+     - 1
+     - west
+     - Errors valid
+   * - ``err_xi``, ``err_xq``, ``err_yi``, ``err_yq``
+     - out
+     - 128 each
+     - west
+     - Decision errors
+   * - ``dm_valid``
+     - out
+     - 1
+     - east
+     - Corrected symbols valid
+   * - ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
+     - out
+     - 128 each
+     - east
+     - Corrected symbols
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - in
+     - 1, 8
+     - south
+     - Configuration stream in
+   * - ``sync_in``
+     - in
+     - 1
+     - south
+     - Frame sync in
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 1, 8
+     - north
+     - Configuration stream to the next instance
+   * - ``sync_out``
+     - out
+     - 1
+     - north
+     - Frame sync to the next instance
+   * - ``cfg_id``
+     - in
+     - 2
+     - west
+     - Instance ID, a static strap
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 51 each
+     - west
+     - Scan chains: tile t chain c is chain 3t+c, the top's are 48 to 50
+
+Latency at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+A symbol sampled at edge n leaves as an error after edge n+5 and as a
+corrected symbol after edge n+16. The equalizer captures the error at edge
+n+6, so the error return takes 6 cycles against a limit of 9.

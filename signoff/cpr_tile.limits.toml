@@ -1,0 +1,24 @@
+# Gibli-CPR tile: the specification's limits for the hardened tile.
+# Its port budgets are derived from the block's in the specification.
+kind = "block"
+kit = "asap7"
+cells = 48000                     # twice the planned 24,000 at four test angles
+
+[limits]
+ir_drop_pct = 0.5                 # tile share of the 2% rail budget; the block holds 1.5%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0667                # 937.5 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0                  # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
