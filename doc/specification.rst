@@ -174,7 +174,7 @@ Tile ports
      - 12 each
      - control
      - Phase detector outputs
-   * - ``dist``
+   * - ``distance``
      - out
      - 12·N
      - control

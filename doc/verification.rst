@@ -51,7 +51,7 @@ Tile cases (``cpr_tile``, names starting with ``tile_``):
        ``choice_cos``, ``choice_sin``
      - 111
    * - ``.exp``
-     - check, ``pd_x``, ``pd_y``, ``dist``, ``err_xi``, ``err_xq``,
+     - check, ``pd_x``, ``pd_y``, ``distance``, ``err_xi``, ``err_xq``,
        ``err_yi``, ``err_yq``, ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
      - 137
 

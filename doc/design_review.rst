@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone,
+by working concrete cases through it. Each finding below gives its failing
+case, the fix now in the specification, and the test or run that covers it.
+Testbench runs are named ``bench/RUN`` after their ``+case`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tile registered its enable and reset behind its own root clock
+       gate. After a disable the gate closed, the enable register stopped, and
+       neither a later enable nor ``rst_n`` could reach it. In four-state
+       simulation the gate enable was unknown at power-up.
+     - high
+     - The enable and reset registers and the gate's enable logic sit on the
+       ungated root branch ahead of the gate (specification, Tile).
+     - ``bench/enable`` (disable, enable, reset while disabled),
+       ``tile bench/tile_gating``, and the four-state reset simulation
+   * - R2
+     - Levels of ±16 to ±112 put the corner point at radius 158. Rotated by
+       an eighth of a turn it clipped to 127 and sliced wrong at about half of
+       all carrier phases.
+     - high
+     - Levels ±10, ±30, ±50, ±70 (corner radius 99) with a comparison
+       slicer at 0, ±20, ±40, ±60 (specification, Number formats and
+       Slicer).
+     - ``bench/sweep``, whose generator asserts no decision error over a
+       full turn with every constellation point
+   * - R3
+     - The sum of 32 phase errors stays under 2^13, so with f in 16-bit
+       phase units an integral shift of 13 gave only -1 or 0. A truncating
+       shift drifted and never locked, and plain rounding left a static error.
+     - high
+     - Φ and F carry 16 fraction bits, shifted terms round to nearest with
+       ties away from zero, and the gain fields cover only the stable range
+       (specification, Loop).
+     - The loop study (specification, Loop performance), ``bench/workload``
+       and ``bench/extremes``
+   * - R4
+     - An instance left reset after a packet's first two bytes, took the data
+       bytes as header and address and stayed two bytes off for good.
+     - high
+     - A packet is exactly four consecutive valid bytes, and the byte count
+       clears on every idle cycle and in reset (specification,
+       Configuration).
+     - ``bench/config`` (reset released at each byte position, short and
+       long runs, other ID, broadcast, a packet in the cycle of a sync)
+   * - R5
+     - The top registered ``rst_n`` once and each tile again, so after release
+       the top counted a symbol that the tile's input stage still held in
+       reset, and on assertion the data outputs stayed nonzero for one cycle.
+     - medium
+     - The top's own logic takes reset, valid and enable from a second
+       register, so both levels change on the same edge (specification,
+       Control and reset).
+     - ``bench/reset`` (a symbol in each of the first three cycles after
+       every release), outputs compared in every cycle
+   * - R6
+     - With four angles at -3h, -h, h, 3h a locked loop tied between -h and
+       +h, and every corrected symbol left h off phase.
+     - medium
+     - Offsets (k - floor(N/2))·Δ, which hold zero for every N from 3 to 6,
+       and ties go to the zero offset first (specification, Search).
+     - ``bench/locked``, whose generator asserts that every corrected symbol
+       equals its constellation point
+   * - R7
+     - The tile's locked limits carry no port entries, so the tile's
+       constraints had no stated delays, drivers or loads.
+     - medium
+     - The tile budgets are derived from the block's and stand in the tile's
+       sign-off configuration.
+     - The tile's sign-off timing run
+   * - R8
+     - Outline sizes off the row, site and track grids left pins between
+       tracks.
+     - low
+     - Every edge on a 0.432 µm grid in x and a 2.16 µm grid in y.
+     - The floorplan check in CI
+   * - R9
+     - The loop count left out the second summing stage, so the loop is 11
+       registers, not 10.
+     - low
+     - The count is 11 with two spare against 13, and the gains are set for
+       the real delay.
+     - ``bench/step``, which measures the loop delay at the ports and asserts
+       at most 13
+   * - R10
+     - The locked cell counts are twice the estimates and would allow
+       netlists that do not fit the planned outlines.
+     - medium
+     - No change to the limits, which are ceilings. The size is held by
+       ``TEST_ANGLES`` and by the outline fixed at RTL freeze.
+     - The cell count recorded in the run table at each synthesis
