@@ -59,7 +59,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/gibli_model.py",
-  "macros": [],
+  "macros": [
+    "cpr_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,

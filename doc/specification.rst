@@ -276,7 +276,7 @@ The candidate of angle k is:
 
 * j = 0: y itself;
 * j > 0: rot(y, C_j, S_j);
-* j < 0: rot(y, C_|j|, -S_|j|).
+* j < 0: rot(y, C_m, -S_m) with m = -j.
 
 Candidates at +m and -m therefore share the four products of y with C_m and
 S_m per polarization. Each candidate component is sliced as above, its error
@@ -308,6 +308,11 @@ their registers on the same edge, the second after ``rst_n`` is first sampled
 low. The block accepts a symbol only if ``rst_n`` was sampled high at the edge
 before the symbol's edge. In short, a symbol sampled at the edge that first
 sees ``rst_n`` high is dropped, and the one after it is accepted.
+
+``rst_n`` must be held low for at least four cycles. A shorter pulse still
+clears every register that has a reset, but the tiles' phase registers, which
+have none, may then carry a loop phase from before the reset into the first
+symbols after it.
 
 The valid path works the same way. ``valid_q1`` captures
 ``eq_valid & en_d2`` and feeds every tile's ``in_valid``. The top's copy,
@@ -379,12 +384,15 @@ five or more bytes and unknown addresses change nothing.
      - 1
    * - 0x01
      - ``LOOP_GAIN``
-     - bits 2 to 0: ``kp_sel``; bits 11 to 8: ``ki_sel``
-     - ``kp_sel`` 2, ``ki_sel`` 4
+     - bits 1 to 0: ``kp_sel``; bits 10 to 8: ``ki_sel``
+     - ``kp_sel`` 2, ``ki_sel`` 1
    * - 0x02
      - ``SEARCH_SPACING``
      - bits 11 to 0: Δ in units of 2^-16 turn
      - 128
+
+The decoder and the commit read the south registers, so a ``sync_in`` sampled
+at edge k commits the shadow registers at edge k+1.
 
 Unlisted bits are ignored. At every registered frame sync the shadow registers
 are copied to the active registers. A write that completes in the cycle of a
@@ -392,8 +400,10 @@ sync lands in the shadow register and takes effect at the next sync; the sync
 copies the shadow values from before the write. Writes are accepted during
 disable, and are dropped while the top is in reset.
 
-The proportional shift is ``kp = 4 + kp_sel`` (4 to 11) and the integral shift
-``ki = 12 + ki_sel`` (12 to 27).
+The proportional shift is ``kp = 4 + kp_sel`` (4 to 7) and the integral shift
+``ki = 15 + ki_sel`` (15 to 22). Every pair in these ranges is stable at the
+loop delay of 11 cycles (see Loop performance), and the reset values give
+kp = 6 and ki = 16.
 
 Loop
 ~~~~
@@ -428,8 +438,9 @@ into the block sum B_k(n) in two stages (edge 9, 16 bits), and forms the window
 W_k(n) = B_k(n-1) + B_k(n) + B_k(n+1) at edge 11 (18 bits). Invalid symbols
 have zero distances, so a block with no valid symbol adds zero. The selection
 at edge 12 takes the angle with the smallest window, ties going first to the
-zero offset, then to the smaller |j|, then to the lower k. At edge 13 the top's
-choice register holds sincos(|j|·Δ(n)) with the sine negated for j < 0, and
+zero offset, then to the smaller magnitude of j, then to the lower k. At edge 13
+the top's choice register holds sincos(m·Δ(n)) with m the magnitude of j and
+the sine negated for j < 0, and
 (511, 0) for j = 0, where Δ(n) is the spacing that block n's candidates used.
 The tiles register the choice at edge 14.
 
@@ -526,3 +537,53 @@ Latency at the ports
 A symbol sampled at edge n leaves as an error after edge n+5 and as a
 corrected symbol after edge n+16. The equalizer captures the error at edge
 n+6, so the error return takes 6 cycles against a limit of 9.
+
+Loop performance
+----------------
+
+The loop is characterized with random 64QAM symbols in both polarizations at
+15.0 GBd and the default gains (kp 6, ki 16). The study runs a model of the
+loop alone, which it first checks against the bit-exact model in Φ and F after
+every edge of the workload channel. The phase error is that of slot 0's theta
+against the carrier phase. The workload case uses the same channel: a
+frequency offset of 150 kHz, a combined laser linewidth of 5 kHz and an SNR of
+26 dB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Condition
+     - Value
+     - Command
+   * - Frequency offset that locks from zero frequency without a slip
+     - Noiseless, zero initial phase
+     - ±575 kHz
+     - ``python3 model/loop_study.py``
+   * - Time to lock (error within 0.5°)
+     - 150 kHz, noiseless
+     - 149 cycles (0.16 µs)
+     - ``python3 model/loop_study.py``
+   * - Static phase error
+     - 150 kHz, noiseless
+     - under 0.01° (jitter 0.02° rms)
+     - ``python3 model/loop_study.py``
+   * - Phase error
+     - 150 kHz, 5 kHz linewidth, 26 dB
+     - 2.1° rms
+     - ``python3 model/loop_study.py``
+   * - Corrected components sliced wrong after lock
+     - Workload case
+     - 62 of 165,056
+     - ``python3 tests/gen_cases.py workload``
+
+The loop delay of 176 symbols limits the linewidth that can be tracked. At
+10 kHz the phase error grows to 4.7° rms, and at 20 kHz half of the runs slip.
+
+A gain pair is taken as stable when a noiseless run of 30,000 cycles with a
+5 kHz offset neither slips nor leaves an error above 5° in its last quarter.
+The linear loop with the mean detector gain, whose poles the study also
+computes, agrees on every pair. The study scans kp from 4 to 11 and ki from 15
+to 30 (``python3 model/loop_study.py``). Every pair that the gain fields can
+select (kp 4 to 7, ki 15 to 22) is stable. Outside them, kp of 8 to 11 needs ki
+of at least 16 to 19, which is why the ``kp_sel`` field stops at 7.

@@ -22,7 +22,7 @@ def read_package(path=PACKAGE_PATH):
             values[name] = int(literal.group(1))
     required = [
         "TEST_ANGLES", "SLOTS", "SYMBOL_BITS", "PHASE_BITS", "TRIG_BITS", "PD_BITS",
-        "DIST_BITS", "LOOP_BITS", "KP_BASE", "KI_BASE", "KP_SEL_RESET", "KI_SEL_RESET",
+        "DIST_BITS", "LOOP_BITS", "KP_BASE", "KI_BASE", "KP_SEL_BITS", "KI_SEL_BITS", "KP_SEL_RESET", "KI_SEL_RESET",
         "SPACING_RESET", "DRAIN_CYCLES",
     ]
     missing = [name for name in required if name not in values]
@@ -44,6 +44,8 @@ DIST_BITS = PACKAGE["DIST_BITS"]
 KP_BASE = PACKAGE["KP_BASE"]
 KI_BASE = PACKAGE["KI_BASE"]
 KP_SEL_RESET = PACKAGE["KP_SEL_RESET"]
+KP_SEL_MASK = (1 << PACKAGE["KP_SEL_BITS"]) - 1
+KI_SEL_MASK = (1 << PACKAGE["KI_SEL_BITS"]) - 1
 KI_SEL_RESET = PACKAGE["KI_SEL_RESET"]
 SPACING_RESET = PACKAGE["SPACING_RESET"]
 DRAIN_CYCLES = PACKAGE["DRAIN_CYCLES"]
@@ -453,7 +455,7 @@ def write_register(shadow, packet, cfg_id):
     if address == ADDRESS_CTRL:
         return (data & 1, kp_sel, ki_sel, spacing)
     if address == ADDRESS_LOOP_GAIN:
-        return (enable, data & 7, data >> 8 & 15, spacing)
+        return (enable, data & KP_SEL_MASK, data >> 8 & KI_SEL_MASK, spacing)
     if address == ADDRESS_SEARCH_SPACING:
         return (enable, kp_sel, ki_sel, data & 0xFFF)
     return shadow

@@ -14,9 +14,9 @@ module cpr_config
 
   output logic        enable,
   output logic        enable_commit,
-  output logic [2:0]  kp_sel_next,
-  output logic [3:0]  ki_sel_next,
-  output logic [3:0]  ki_sel,
+  output logic [KP_SEL_BITS-1:0] kp_sel_next,
+  output logic [KI_SEL_BITS-1:0] ki_sel_next,
+  output logic [KI_SEL_BITS-1:0] ki_sel,
   output logic [11:0] spacing
 );
 
@@ -101,8 +101,8 @@ module cpr_config
 
   // shadow registers
   logic        shadow_enable;
-  logic [2:0]  shadow_kp_sel;
-  logic [3:0]  shadow_ki_sel;
+  logic [KP_SEL_BITS-1:0] shadow_kp_sel;
+  logic [KI_SEL_BITS-1:0] shadow_ki_sel;
   logic [11:0] shadow_spacing;
 
   always_ff @(posedge core_clk) begin
@@ -116,8 +116,8 @@ module cpr_config
         shadow_enable <= data_low[0];
       end
       if (write_loop_gain) begin
-        shadow_kp_sel <= data_low[2:0];
-        shadow_ki_sel <= data_high;
+        shadow_kp_sel <= data_low[KP_SEL_BITS-1:0];
+        shadow_ki_sel <= data_high[KI_SEL_BITS-1:0];
       end
       if (write_search_spacing) begin
         shadow_spacing <= {data_high, data_low};
@@ -128,7 +128,7 @@ module cpr_config
   // active registers
   // the gains also leave as next values for the shift stage of the loop,
   // which works one edge ahead of the update
-  logic [2:0] kp_sel;
+  logic [KP_SEL_BITS-1:0] kp_sel;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin

@@ -4,9 +4,9 @@ module cpr_loop
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          clear,
-  input  logic [2:0]                    kp_sel_next,
-  input  logic [3:0]                    ki_sel_next,
-  input  logic [3:0]                    ki_sel,
+  input  logic [KP_SEL_BITS-1:0]        kp_sel_next,
+  input  logic [KI_SEL_BITS-1:0]        ki_sel_next,
+  input  logic [KI_SEL_BITS-1:0]        ki_sel,
   input  logic [SLOTS*PD_BITS-1:0]      pd_x,
   input  logic [SLOTS*PD_BITS-1:0]      pd_y,
   output logic [SLOTS*PHASE_BITS-1:0]   theta
@@ -19,6 +19,7 @@ module cpr_loop
   localparam int SUM_BITS = GROUP_BITS + $clog2(GROUPS);
   localparam int PROPORTIONAL_BITS = SUM_BITS + 16 - KP_BASE;
   localparam int LAST_EXACT_KI_SEL = 16 - KI_BASE;
+  localparam int EXACT_SHIFT = 16 - KI_BASE;
   localparam logic [LOOP_BITS-1:0] THETA_ROUNDING = LOOP_BITS'(1) << 15;
 
   // detector input registers
@@ -67,12 +68,12 @@ module cpr_loop
   logic signed [PROPORTIONAL_BITS-1:0] proportional_q;
   logic signed [SUM_BITS:0]            rounded_q;
 
-  assign round_shift = ki_sel_next - 4'(LAST_EXACT_KI_SEL);
+  assign round_shift = 4'(ki_sel_next) - 4'(LAST_EXACT_KI_SEL);
 
   always_comb begin
     bias_up = '0;
     bias_down = '0;
-    if (ki_sel_next > 4'(LAST_EXACT_KI_SEL)) begin
+    if (4'(ki_sel_next) > 4'(LAST_EXACT_KI_SEL)) begin
       bias_up = (SUM_BITS+1)'(1) <<< (round_shift - 4'd1);
       bias_down = bias_up - (SUM_BITS+1)'(1);
     end
@@ -96,7 +97,7 @@ module cpr_loop
       proportional_q <= '0;
       rounded_q <= '0;
     end else begin
-      proportional_q <= PROPORTIONAL_BITS'(loop_sum) <<< (4'(16 - KP_BASE) - {1'b0, kp_sel_next});
+      proportional_q <= PROPORTIONAL_BITS'(loop_sum) <<< (4'(16 - KP_BASE) - 4'(kp_sel_next));
       rounded_q <= loop_sum[SUM_BITS] ? rounded_down : rounded_up;
     end
   end
@@ -104,12 +105,12 @@ module cpr_loop
   // loop update
   // phase holds the loop phase plus the 2^15 rounding offset of theta, so the
   // slot adders need no constant
-  logic signed [SUM_BITS+4:0] integral_wide;
+  logic signed [SUM_BITS+EXACT_SHIFT:0] integral_wide;
   logic [LOOP_BITS-1:0]       integral;
   logic [LOOP_BITS-1:0]       phase;
   logic [LOOP_BITS-1:0]       frequency;
 
-  assign integral_wide = $signed({rounded_q, 4'd0}) >>> ki_sel;
+  assign integral_wide = $signed({rounded_q, EXACT_SHIFT'(0)}) >>> ki_sel;
   assign integral = LOOP_BITS'(integral_wide);
 
   always_ff @(posedge clk) begin

@@ -18,10 +18,12 @@ package cpr_pkg;
   localparam int LOOP_BITS = 32;
 
   // configuration defaults and gain ranges
+  localparam int KP_SEL_BITS = 2;
+  localparam int KI_SEL_BITS = 3;
   localparam int KP_BASE = 4;
-  localparam int KI_BASE = 12;
-  localparam logic [2:0] KP_SEL_RESET = 3'd2;
-  localparam logic [3:0] KI_SEL_RESET = 4'd4;
+  localparam int KI_BASE = 15;
+  localparam logic [KP_SEL_BITS-1:0] KP_SEL_RESET = 2'd2;
+  localparam logic [KI_SEL_BITS-1:0] KI_SEL_RESET = 3'd1;
   localparam logic [11:0] SPACING_RESET = 12'd128;
   localparam int DRAIN_CYCLES = 24;
 

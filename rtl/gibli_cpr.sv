@@ -47,9 +47,9 @@ module gibli_cpr
   logic gated_clk;
   logic enable;
   logic enable_commit;
-  logic [2:0] kp_sel_next;
-  logic [3:0] ki_sel_next;
-  logic [3:0] ki_sel;
+  logic [KP_SEL_BITS-1:0] kp_sel_next;
+  logic [KI_SEL_BITS-1:0] ki_sel_next;
+  logic [KI_SEL_BITS-1:0] ki_sel;
   logic [11:0] spacing;
 
   cpr_control u_control (

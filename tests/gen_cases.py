@@ -450,7 +450,7 @@ def sweep_case():
     case = BlockCase("sweep", rows)
 
     # fast gains, committed before the traffic starts
-    case.send(6, packet(model.ADDRESS_LOOP_GAIN, gain_data(0, 2)))
+    case.send(6, packet(model.ADDRESS_LOOP_GAIN, gain_data(0, 0)))
     case.sync[14] = 1
     first = 16
     offset_hz = study.SYMBOL_RATE / (1900 * model.SLOTS)
@@ -496,7 +496,8 @@ def extremes_case():
         if 600 <= cycle < 640:
             received[cycle] = [tuple(rng.choice((-128, 127)) for _ in range(4)) for _ in range(model.SLOTS)]
     case.traffic(TRAFFIC_ROW, channel)
-    for sync_row, gains in ((150, (0, 0)), (350, (7, 15)), (550, (0, 15)), (750, (7, 0)),
+    largest = (model.KP_SEL_MASK, model.KI_SEL_MASK)
+    for sync_row, gains in ((150, (0, 0)), (350, largest), (550, (0, largest[1])), (750, (largest[0], 0)),
                             (950, (model.KP_SEL_RESET, model.KI_SEL_RESET))):
         case.send(sync_row - 12, packet(model.ADDRESS_LOOP_GAIN, gain_data(*gains)))
         case.sync[sync_row] = 1
