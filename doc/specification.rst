@@ -117,88 +117,7 @@ registers every input port and drives every output port from a register, with
 the exception of the scan ports (``scan_en`` reaches the scan flops and clock
 gates directly). Its enable and reset registers sit on the ungated root
 branch of its clock, ahead of the tile's root clock gate.
-
-Tile ports
-~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Function
-   * - ``core_clk``
-     - in
-     - 1
-     - control
-     - Clock
-   * - ``rst_n``
-     - in
-     - 1
-     - control
-     - Synchronous reset, active low, from the top's first reset register
-   * - ``clk_en``
-     - in
-     - 1
-     - control
-     - Root clock gate enable
-   * - ``in_valid``
-     - in
-     - 1
-     - control
-     - Qualifies the symbol presented one cycle earlier on ``sym_*``
-   * - ``sym_xi``, ``sym_xq``, ``sym_yi``, ``sym_yq``
-     - in
-     - 8 each
-     - west
-     - Symbol from the equalizer
-   * - ``theta``
-     - in
-     - 16
-     - control
-     - Slot phase
-   * - ``off_cos``, ``off_sin``
-     - in
-     - 10·M each
-     - control
-     - sincos(m·Δ) for m = 1 .. M, entry m-1 in bits 10m-1 to 10m-10
-   * - ``choice_cos``, ``choice_sin``
-     - in
-     - 10 each
-     - control
-     - Cosine and sine of the chosen offset
-   * - ``pd_x``, ``pd_y``
-     - out
-     - 12 each
-     - control
-     - Phase detector outputs
-   * - ``distance``
-     - out
-     - 12·N
-     - control
-     - Distance of each test angle, entry k in bits 12k+11 to 12k
-   * - ``err_xi``, ``err_xq``, ``err_yi``, ``err_yq``
-     - out
-     - 8 each
-     - west
-     - Decision error in the equalizer's frame
-   * - ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
-     - out
-     - 8 each
-     - east
-     - Corrected symbol
-   * - ``scan_en``
-     - in
-     - 1
-     - control
-     - Scan shift enable
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 3 each
-     - control
-     - Scan chains (outputs tied low in the RTL, stitched in the layout)
+Its ports are listed in Gibli-CPR interface, Tile ports.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -297,6 +216,8 @@ Top control
 The top holds five units: control, configuration, loop, offsets and search.
 It registers the block's ports that the tiles do not: the valid, reset and
 configuration inputs, and the valid outputs.
+The block's ports, their timing and the behaviour that can be seen at them
+are given in Gibli-CPR interface.
 
 Control and reset
 ~~~~~~~~~~~~~~~~~
@@ -305,14 +226,14 @@ Control and reset
 whose reset register captures it at the next edge. The top's own logic takes
 its reset from a second register (``rst_q2``), so the top and every tile clear
 their registers on the same edge, the second after ``rst_n`` is first sampled
-low. The block accepts a symbol only if ``rst_n`` was sampled high at the edge
-before the symbol's edge. In short, a symbol sampled at the edge that first
-sees ``rst_n`` high is dropped, and the one after it is accepted.
+low. The tiles' valid register is cleared by the tile's reset register, so a
+symbol is accepted only if ``rst_n`` was sampled high at the edge before its
+own.
 
-``rst_n`` must be held low for at least four cycles. A shorter pulse still
-clears every register that has a reset, but the tiles' phase registers, which
-have none, may then carry a loop phase from before the reset into the first
-symbols after it.
+``rst_n`` must be held low for at least four cycles because the tiles' phase
+registers have no reset. A shorter pulse clears every register that has one,
+but the first symbols after it may then be derotated by a loop phase from
+before the reset.
 
 The valid path works the same way. ``valid_q1`` captures
 ``eq_valid & en_d2`` and feeds every tile's ``in_valid``. The top's copy,
@@ -329,81 +250,19 @@ after the last accepted symbol's commit, when every output has returned to
 zero, and open them one cycle ahead of the loop phase that the first symbol
 after an enable uses.
 
-Sequence of a disable committed at edge s: symbols sampled at edges up to
-s+2 are accepted, later ones are dropped, the pipelines drain and every output
-is zero from edge s+19 on.
-
-Sequence of an enable committed at edge s: Φ and F are cleared at edge s,
-the gates open, and the first symbol accepted is the one sampled at edge s+3.
-
-Data outputs are zero whenever their valid is low. During reset every clock
-gate is open.
+The sequences that result at the ports are given in Gibli-CPR interface,
+Enable and disable.
 
 Configuration
 ~~~~~~~~~~~~~
 
-The configuration stream (``cfg_in_valid``, ``cfg_in_data``) and the frame
-sync (``sync_in``) are registered in the south port strip and again in the
-north strip, and leave as ``cfg_out_valid``, ``cfg_out_data`` and
-``sync_out`` two cycles later, whether or not a packet is addressed here. The
-north registers are cleared while the top is in reset.
-
-A packet is exactly four consecutive valid bytes, followed by an idle cycle:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Byte
-     - Content
-   * - 0
-     - Header: bit 7 broadcast, bits 1 to 0 instance ID, bits 6 to 2 ignored
-   * - 1
-     - Register address
-   * - 2
-     - Data bits 15 to 8
-   * - 3
-     - Data bits 7 to 0
-
-The decoder counts consecutive valid bytes of the registered stream from 0 to
-5, where 5 marks a run too long to be a packet. The count clears on every idle
-cycle and in reset. At an idle cycle with a count of exactly 4, the packet is
-taken if its broadcast bit is set or its instance ID equals ``cfg_id``, and
-its data is written to the shadow register of its address. Fragments, runs of
-five or more bytes and unknown addresses change nothing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Register
-     - Fields
-     - Reset
-   * - 0x00
-     - ``CTRL``
-     - bit 0: subcarrier enable
-     - 1
-   * - 0x01
-     - ``LOOP_GAIN``
-     - bits 1 to 0: ``kp_sel``; bits 10 to 8: ``ki_sel``
-     - ``kp_sel`` 2, ``ki_sel`` 1
-   * - 0x02
-     - ``SEARCH_SPACING``
-     - bits 11 to 0: Δ in units of 2^-16 turn
-     - 128
-
-The decoder and the commit read the south registers, so a ``sync_in`` sampled
-at edge k commits the shadow registers at edge k+1.
-
-Unlisted bits are ignored. At every registered frame sync the shadow registers
-are copied to the active registers. A write that completes in the cycle of a
-sync lands in the shadow register and takes effect at the next sync; the sync
-copies the shadow values from before the write. Writes are accepted during
-disable, and are dropped while the top is in reset.
-
-The proportional shift is ``kp = 4 + kp_sel`` (4 to 7) and the integral shift
-``ki = 15 + ki_sel`` (15 to 22). Every pair in these ranges is stable at the
-loop delay of 11 cycles (see Loop performance), and the reset values give
-kp = 6 and ki = 16.
+The stream and the frame sync are registered in the south port strip and
+again in the north strip. The decoder and the commit read the south
+registers. The decoder counts consecutive valid bytes of the registered
+stream from 0 to 5, where 5 marks a run too long to be a packet, and holds the
+four bytes of the current run. The shadow and active registers hold the
+fields of the register map in Gibli-CPR interface, Configuration. The north
+registers are cleared while the top is in reset.
 
 Loop
 ~~~~
@@ -443,100 +302,6 @@ the top's choice register holds sincos(m·Δ(n)) with m the magnitude of j and
 the sine negated for j < 0, and
 (511, 0) for j = 0, where Δ(n) is the spacing that block n's candidates used.
 The tiles register the choice at edge 14.
-
-Ports of the block
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Function
-   * - ``core_clk``
-     - in
-     - 1
-     - west
-     - Clock, 937.5 MHz
-   * - ``rst_n``
-     - in
-     - 1
-     - west
-     - Synchronous reset, active low
-   * - ``eq_valid``
-     - in
-     - 1
-     - west
-     - Symbols valid
-   * - ``eq_xi``, ``eq_xq``, ``eq_yi``, ``eq_yq``
-     - in
-     - 128 each
-     - west
-     - Symbols; slot s in bits 8s+7 to 8s
-   * - ``err_valid``
-     - out
-     - 1
-     - west
-     - Errors valid
-   * - ``err_xi``, ``err_xq``, ``err_yi``, ``err_yq``
-     - out
-     - 128 each
-     - west
-     - Decision errors
-   * - ``dm_valid``
-     - out
-     - 1
-     - east
-     - Corrected symbols valid
-   * - ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
-     - out
-     - 128 each
-     - east
-     - Corrected symbols
-   * - ``cfg_in_valid``, ``cfg_in_data``
-     - in
-     - 1, 8
-     - south
-     - Configuration stream in
-   * - ``sync_in``
-     - in
-     - 1
-     - south
-     - Frame sync in
-   * - ``cfg_out_valid``, ``cfg_out_data``
-     - out
-     - 1, 8
-     - north
-     - Configuration stream to the next instance
-   * - ``sync_out``
-     - out
-     - 1
-     - north
-     - Frame sync to the next instance
-   * - ``cfg_id``
-     - in
-     - 2
-     - west
-     - Instance ID, a static strap
-   * - ``scan_en``
-     - in
-     - 1
-     - west
-     - Scan shift enable
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 51 each
-     - west
-     - Scan chains: tile t chain c is chain 3t+c, the top's are 48 to 50
-
-Latency at the ports
-~~~~~~~~~~~~~~~~~~~~
-
-A symbol sampled at edge n leaves as an error after edge n+5 and as a
-corrected symbol after edge n+16. The equalizer captures the error at edge
-n+6, so the error return takes 6 cycles against a limit of 9.
 
 Loop performance
 ----------------

@@ -1,0 +1,332 @@
+Gibli-CPR interface
+===================
+
+This document gives what is seen at the ports of the block ``gibli_cpr`` and
+of its tile ``cpr_tile``, fully enough to verify the design from. Edges are
+rising edges of ``core_clk``. A signal is sampled at an edge when the register
+behind its port captures it there, and an output changes after the edge of
+the register that drives it.
+
+Block ports
+-----------
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - Clock, 937.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset, active low
+   * - ``eq_valid``
+     - in
+     - 1
+     - west
+     - Symbols valid
+   * - ``eq_xi``, ``eq_xq``, ``eq_yi``, ``eq_yq``
+     - in
+     - 128 each
+     - west
+     - Symbols; slot s in bits 8s+7 to 8s
+   * - ``err_valid``
+     - out
+     - 1
+     - west
+     - Errors valid
+   * - ``err_xi``, ``err_xq``, ``err_yi``, ``err_yq``
+     - out
+     - 128 each
+     - west
+     - Decision errors
+   * - ``dm_valid``
+     - out
+     - 1
+     - east
+     - Corrected symbols valid
+   * - ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
+     - out
+     - 128 each
+     - east
+     - Corrected symbols
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - in
+     - 1, 8
+     - south
+     - Configuration stream in
+   * - ``sync_in``
+     - in
+     - 1
+     - south
+     - Frame sync in
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 1, 8
+     - north
+     - Configuration stream to the next instance
+   * - ``sync_out``
+     - out
+     - 1
+     - north
+     - Frame sync to the next instance
+   * - ``cfg_id``
+     - in
+     - 2
+     - west
+     - Instance ID, a static strap
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 51 each
+     - west
+     - Scan chains: tile t chain c is chain 3t+c, the top's are 48 to 50
+
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - Symbol on ``eq_*`` with ``eq_valid`` high, sampled
+     - n
+   * - Its decision error on ``err_*`` with ``err_valid`` high
+     - after n+5, captured by the equalizer at n+6
+   * - Its corrected symbol on ``dm_*`` with ``dm_valid`` high
+     - after n+16
+   * - Configuration byte or frame sync on the south ports, sampled
+     - k
+   * - The same byte or sync on the north ports
+     - after k+2
+   * - A frame sync's commit of the shadow registers
+     - k+1
+
+The error return therefore takes 6 cycles against the equalizer's limit of 9.
+Every output is driven by a register. Data outputs are zero whenever their
+valid is low, and the block sustains 16 symbols per polarization in every
+cycle, with no backpressure.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+four cycles. The block clears its registers at the second edge after
+``rst_n`` is first sampled low, and from that edge on every output is zero
+and every symbol in flight is lost. A symbol is accepted only if ``rst_n`` was
+sampled high at the edge before its own. So the symbol sampled at the edge
+that first sees ``rst_n`` high is dropped, and the one after it is the first
+that is accepted. During reset every clock gate of the block is open.
+
+A reset restores the configuration registers of the table below, clears the
+loop phase and frequency, and empties the search window. It drops a packet
+that is in progress, and the byte count starts afresh after it. The
+configuration outputs on the north edge are zero while the block is in reset.
+
+Enable and disable
+------------------
+
+The subcarrier enable (``CTRL`` bit 0) takes effect at a frame sync, at the
+commit edge s.
+
+* Disable: symbols sampled up to edge s+2 are accepted and leave normally,
+  later ones are dropped, and every output is zero from edge s+19 on. Once
+  the pipelines have drained the block stops the clocks of its tiles and of
+  its datapath 24 cycles after s.
+* Enable: the loop phase and frequency are cleared at edge s, the clocks
+  start, and the first symbol accepted is the one sampled at edge s+3.
+
+While disabled, the configuration stream and the frame sync still pass
+through, packets are still decoded and committed, and ``eq_*`` is ignored. A
+sync that writes the enable it already has changes nothing.
+
+Configuration
+-------------
+
+Instances are chained from south to north. Each instance registers the
+stream twice and passes it on, whether or not a packet is addressed to it. A
+packet is exactly four consecutive valid bytes, followed by an idle cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Header: bit 7 broadcast, bits 1 to 0 instance ID, bits 6 to 2 ignored
+   * - 1
+     - Register address
+   * - 2
+     - Data bits 15 to 8
+   * - 3
+     - Data bits 7 to 0
+
+The byte count clears on every idle cycle and in reset. A packet is taken at
+the idle cycle after its fourth byte if its broadcast bit is set or its
+instance ID equals ``cfg_id``. Fragments of one to three bytes, runs of five
+or more bytes and unknown addresses change nothing, and the next packet is
+framed afresh after the next idle cycle. Writes land in shadow registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+     - Reset
+   * - 0x00
+     - ``CTRL``
+     - bit 0: subcarrier enable
+     - 1
+   * - 0x01
+     - ``LOOP_GAIN``
+     - bits 1 to 0: ``kp_sel``; bits 10 to 8: ``ki_sel``
+     - ``kp_sel`` 2, ``ki_sel`` 1
+   * - 0x02
+     - ``SEARCH_SPACING``
+     - bits 11 to 0: Δ in units of 2^-16 turn
+     - 128
+
+Unlisted bits and the header's bits 6 to 2 are ignored. At every frame sync
+the shadow registers are copied to the active ones, whether or not they
+changed. The proportional shift is ``kp = 4 + kp_sel`` (4 to 7) and the
+integral shift ``ki = 15 + ki_sel`` (15 to 22), so the reset values give
+kp = 6 and ki = 16.
+
+Concurrent events
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events that meet
+     - Outcome
+   * - A packet completes in the cycle of a frame sync
+     - The sync commits the shadow values from before the write. The write
+       lands in the shadow register and takes effect at the next sync.
+   * - A packet arrives during reset, or reset is released in the middle of
+       one
+     - The bytes seen in reset are lost, and the rest of the run is a
+       fragment, so nothing is written.
+   * - A packet arrives while the subcarrier is disabled
+     - It is decoded and committed at the next sync as usual.
+   * - Two packets write the same register before one sync
+     - The later write stands.
+   * - A spacing change commits while symbols are in flight
+     - Each symbol's distances and its final rotation use the spacing that
+       was active when it was sampled, so a block of 16 symbols is never
+       rotated by an offset of another spacing. The window of three blocks
+       may mix distances of two spacings.
+   * - A gain change commits
+     - The new gains act on the loop update from the edge after the commit.
+   * - A disable commits while symbols are in flight
+     - Symbols sampled up to two edges after the commit complete normally.
+   * - Reset in mid-traffic
+     - Every symbol in flight is lost, and outputs are zero from the second
+       edge after ``rst_n`` is sampled low.
+
+Tile ports
+----------
+
+The tile registers every input port and drives every output port from a
+register, with the exception of the scan ports. ``in_valid`` qualifies the
+symbol that was presented on ``sym_*`` one cycle earlier. A symbol captured at
+edge 0 leaves as ``pd_x`` and ``pd_y`` after edge 4, as an error after edge 5,
+as ``distance`` after edge 6 and as a corrected symbol after edge 16, and is
+rotated by the ``choice_cos`` and ``choice_sin`` captured at edge 14.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - control
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     - control
+     - Synchronous reset, active low, from the top's first reset register
+   * - ``clk_en``
+     - in
+     - 1
+     - control
+     - Root clock gate enable
+   * - ``in_valid``
+     - in
+     - 1
+     - control
+     - Qualifies the symbol presented one cycle earlier on ``sym_*``
+   * - ``sym_xi``, ``sym_xq``, ``sym_yi``, ``sym_yq``
+     - in
+     - 8 each
+     - west
+     - Symbol from the equalizer
+   * - ``theta``
+     - in
+     - 16
+     - control
+     - Slot phase
+   * - ``off_cos``, ``off_sin``
+     - in
+     - 10·M each
+     - control
+     - sincos(m·Δ) for m = 1 .. M, entry m-1 in bits 10m-1 to 10m-10
+   * - ``choice_cos``, ``choice_sin``
+     - in
+     - 10 each
+     - control
+     - Cosine and sine of the chosen offset
+   * - ``pd_x``, ``pd_y``
+     - out
+     - 12 each
+     - control
+     - Phase detector outputs
+   * - ``distance``
+     - out
+     - 12·N
+     - control
+     - Distance of each test angle, entry k in bits 12k+11 to 12k
+   * - ``err_xi``, ``err_xq``, ``err_yi``, ``err_yq``
+     - out
+     - 8 each
+     - west
+     - Decision error in the equalizer's frame
+   * - ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
+     - out
+     - 8 each
+     - east
+     - Corrected symbol
+   * - ``scan_en``
+     - in
+     - 1
+     - control
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3 each
+     - control
+     - Scan chains (outputs tied low in the RTL, stitched in the layout)
+
