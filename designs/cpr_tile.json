@@ -50,8 +50,11 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cpr_tile_func.sdc",
+      "constraints/cpr_tile_shift.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

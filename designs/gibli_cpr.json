@@ -64,8 +64,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gibli_cpr_func.sdc",
+      "constraints/gibli_cpr_shift.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

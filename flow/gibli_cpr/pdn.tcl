@@ -1,0 +1,51 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top rows and the mesh above the tiles
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M5 repeats every 2.16 um so that each 3.888 um side strip holds a pair
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 2.16 -spacing 0.96 -offset 0.48
+
+# M6 repeats every 4.32 um and its pair is 2.16 um apart, so every channel
+# and strip on the 2.16 um grid holds one strap of each net
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 4.32 -spacing 1.872 -offset 0.936
+
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.428
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 4.6
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 21.6 -offset 4.6
+
+# Cut pitches are set where the default via arrays break the deck's via
+# spacing (V6) or the GDS check of the wires (V8).
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, joined at their M5 supply pins
+set tile_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tile_cells [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name tile -macro -cells [lsort -unique $tile_cells] -halo 0 \
+  -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M5 M6}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# the kit gives M8 and M9 no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning

@@ -1,0 +1,59 @@
+include = "signoff/cpr_tile.limits.toml"
+design = "designs/cpr_tile.json"
+
+[files]
+synth = "build/cpr_tile/synth.v"
+def = "build/cpr_tile/final.def"
+gds = "build/cpr_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and their chains are made in the layout"
+
+# port budgets of the tile, derived from the block's
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+load_ff = 10
+
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+output_ns = [0.0, 0.480]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
