@@ -1,7 +1,7 @@
 package cpr_pkg;
 
   // sizing
-  localparam int TEST_ANGLES = 4;
+  localparam int TEST_ANGLES = 6;
   localparam int ZERO_INDEX = TEST_ANGLES / 2;
   localparam int OFFSET_MAGNITUDES = (ZERO_INDEX > TEST_ANGLES - 1 - ZERO_INDEX) ? ZERO_INDEX : TEST_ANGLES - 1 - ZERO_INDEX;
   localparam int SLOTS = 16;

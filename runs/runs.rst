@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is setup
+slack at the SS corner with 5% derates and 30 ps uncertainty. Until the
+clock tree is built, clocks are ideal. Synthesis slack is the synthesis
+estimate with fan-out wires. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (µm²)
+   * - r01
+     - bd0575f
+     - ``cpr_tile``, 4 angles
+     - synthesis
+     - -95.2
+     - -7,522
+     - not timed
+     - n/a
+     - n/a
+     - 12,103
+     - 1,691.6
+   * - r01
+     - bd0575f
+     - ``gibli_cpr`` own cells, 4 angles
+     - synthesis
+     - not read
+     - not read
+     - not timed
+     - n/a
+     - n/a
+     - 9,900
+     - 1,497.9
+   * - r02
+     - bd0575f
+     - ``cpr_tile``, 4 angles
+     - placement
+     - +43.7
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 13,304
+     - 1,898.1
+   * - r02
+     - bd0575f
+     - ``gibli_cpr``, 4 angles
+     - placement
+     - +23.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 22,831
+     - 2,485.9
+   * - r03
+     - see r03
+     - ``cpr_tile``, 6 angles
+     - synthesis
+     - -86.9
+     - -9,741
+     - not timed
+     - n/a
+     - n/a
+     - 14,735
+     - 2,062.4
+   * - r03
+     - see r03
+     - ``gibli_cpr`` own cells, 6 angles
+     - synthesis
+     - -40.5
+     - -1,074
+     - not timed
+     - n/a
+     - n/a
+     - 13,103
+     - 1,974.9
+
+The records: Number of test angles (r01, r03), First placement of both levels
+(r02).
