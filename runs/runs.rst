@@ -65,7 +65,7 @@ estimate with fan-out wires. Area is standard-cell area.
      - 22,831
      - 2,485.9
    * - r03
-     - see r03
+     - e301573
      - ``cpr_tile``, 6 angles
      - synthesis
      - -86.9
@@ -76,7 +76,7 @@ estimate with fan-out wires. Area is standard-cell area.
      - 14,735
      - 2,062.4
    * - r03
-     - see r03
+     - e301573
      - ``gibli_cpr`` own cells, 6 angles
      - synthesis
      - -40.5
