@@ -13,6 +13,8 @@ import argparse
 import pathlib
 import random
 import sys
+import shutil
+import tempfile
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -674,7 +676,13 @@ def main():
     names = list(BLOCK_CASES) + list(TILE_CASES) + ["tile_slot"]
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help=f"cases to write, all by default: {' '.join(names)}")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and fail if any committed case differs")
     args = parser.parse_args()
+    global CASE_DIR
+    committed = CASE_DIR
+    if args.check:
+        CASE_DIR = pathlib.Path(tempfile.mkdtemp(prefix="gen_cases_"))
     unknown = sorted(set(args.names) - set(names))
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")
@@ -701,7 +709,16 @@ def main():
         print(f"gen_cases: {error}", file=sys.stderr)
         return 1
     size = sum(path.stat().st_size for path in CASE_DIR.glob("*.*"))
-    print(f"{len(selected)} cases in {time.time() - start:.1f} s, tests/cases holds {size / 1e6:.2f} MB")
+    print(f"{len(selected)} cases in {time.time() - start:.1f} s, {size / 1e6:.2f} MB")
+    if args.check:
+        stale = [path.name for path in sorted(CASE_DIR.glob("*.*"))
+                 if not (committed / path.name).exists()
+                 or (committed / path.name).read_bytes() != path.read_bytes()]
+        shutil.rmtree(CASE_DIR)
+        if stale:
+            print(f"gen_cases: committed cases differ from the model: {' '.join(stale)}", file=sys.stderr)
+            return 1
+        print("committed cases equal the model's")
     return 0
 
 
