@@ -54,7 +54,8 @@
       "+case=locked",
       "+case=extremes",
       "+case=step",
-      "+case=gaps"
+      "+case=gaps",
+      "+case=search"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,7 +25,7 @@ Parameters
      - Value
      - Meaning
    * - ``TEST_ANGLES`` (N)
-     - 4 (3 to 6)
+     - 6 (3 to 6)
      - Number of test angles of the phase search
    * - ``ZERO_INDEX`` (z)
      - floor(N/2)

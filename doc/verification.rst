@@ -44,16 +44,16 @@ Tile cases (``cpr_tile``, names starting with ``tile_``):
 
    * - File
      - Fields, most significant first
-     - Bits (N = 4, M = 2)
+     - Bits (N = 6, M = 3)
    * - ``.stim``
      - ``rst_n``, ``clk_en``, ``in_valid``, ``sym_xi``, ``sym_xq``,
        ``sym_yi``, ``sym_yq``, ``theta``, ``off_cos``, ``off_sin``,
        ``choice_cos``, ``choice_sin``
-     - 111
+     - 131
    * - ``.exp``
      - check, ``pd_x``, ``pd_y``, ``distance``, ``err_xi``, ``err_xq``,
        ``err_yi``, ``err_yq``, ``dm_xi``, ``dm_xq``, ``dm_yi``, ``dm_yq``
-     - 137
+     - 161
 
 The check bit is 0 in rows whose outputs the reset has not yet defined; those
 rows are not compared. Scan inputs are held at 0.

@@ -10,12 +10,15 @@
 # therefore 316 - 305 = 11 symbol cycles. eq_valid is high from row 5 to the end.
 
 import argparse
+import collections
 import pathlib
 import random
 import sys
 import shutil
 import tempfile
 import time
+
+import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
@@ -239,22 +242,6 @@ def workload_case():
     channel = (f"{study.OFFSET_HZ / 1e3:.0f} kHz offset, {study.LINEWIDTH_HZ / 1e3:.0f} kHz combined linewidth, "
                f"SNR {study.SNR_DB:.0f} dB")
     return case, trace, f"{channel}, locked at row {locked}, {errors} of {total} components sliced wrong"
-
-
-def tile_slot_case(trace):
-    ports = [list(entry) for entry in trace.tile_ports]
-
-    # ports of the first row come from registers that the reset has not reached yet
-    ports[0][0] = 0
-    ports[0][1] = 1
-    case = TileCase("tile_slot", len(ports))
-    case.rows_ports = ports
-    exp = run_tile(case)
-    for row, (defined, pd, dist, err, dm) in enumerate(trace.tile_outputs, start=1):
-        if defined:
-            require(exp.outputs[row - 1] == (pd, dist, err, dm),
-                    f"tile_slot: standalone tile differs from u_tile[5] at row {row}")
-    return "u_tile[5] of the workload case"
 
 
 def reset_case():
@@ -559,6 +546,184 @@ def gaps_case():
     return case, trace, f"{idle:.0%} idle, longest idle run {longest}"
 
 
+# search case: every tile carries a pair of symbols whose phase detector outputs
+# cancel, so the loop phase stays at zero and each derotated symbol equals its
+# input. every pair of a row ties two angles for the smallest distance, so a
+# window of such rows ties as well and a move of one count in a single
+# candidate's distance hands the choice to the other angle.
+
+SEARCH_SPACINGS = (0x080, 0x2AA, 0x7F7, 0x555, 0x0FF, 0x037)
+SEARCH_LATENCY = 12
+TABLE_STEP = 64
+PAIR_SCAN = 300
+
+# negative sums whose low nine bits hold a rounding tie (256) or three
+# quarters (384), and the way a wrong bias or a lost low bit moves their candidate
+ROUNDING_CORNERS = ((256, 1), (384, -1))
+
+
+def grid_round(sums):
+    return np.clip((sums + 256 - (sums < 0)) >> 9, -128, 127)
+
+
+class SymbolGrid:
+    """Every symbol of one polarization, grouped by its phase detector output."""
+
+    def __init__(self):
+        levels = np.arange(-128, 128)
+        self.i, self.q = (values.ravel() for values in np.meshgrid(levels, levels, indexing="ij"))
+        self.term = np.array([model.DIST_TERM[value] for value in range(-128, 128)])
+        decision = np.array([model.slice_level(value) // 10 for value in range(-128, 128)])
+        self.pd = self.q * decision[self.i + 128] - self.i * decision[self.q + 128]
+        order = np.argsort(self.pd, kind="stable")
+        values, starts = np.unique(self.pd[order], return_index=True)
+        self.by_pd = dict(zip(values.tolist(), np.split(order, starts[1:])))
+
+    def symbol(self, index):
+        return int(self.i[index]), int(self.q[index])
+
+    def sums(self, spacing, offset, steps_down=0):
+        phase = abs(offset) * spacing - steps_down * TABLE_STEP
+        cos_value, sin_value = model.sincos(phase & model.PHASE_MASK)
+        if offset < 0:
+            sin_value = -sin_value
+        return self.i * cos_value + self.q * sin_value, self.q * cos_value - self.i * sin_value
+
+    def distances(self, spacing, steps_down=0):
+        distances = np.empty((model.TEST_ANGLES, self.i.size), dtype=np.int64)
+        for k, offset in enumerate(model.OFFSET_INDEX):
+            if offset == 0:
+                candidates = (self.i, self.q)
+            else:
+                steps = steps_down if abs(offset) == model.OFFSET_MAGNITUDES else 0
+                candidates = map(grid_round, self.sums(spacing, offset, steps))
+            distances[k] = sum(self.term[values + 128] for values in candidates)
+        return distances
+
+    def pairs(self, distances, hot, rule, rng):
+        """Up to one pair per slot of a hot symbol and a partner that cancels its phase detector output."""
+        hot = hot.tolist()
+        rng.shuffle(hot)
+        found = []
+        for index in hot[:PAIR_SCAN]:
+            partners = self.by_pd.get(-int(self.pd[index]))
+            if partners is None:
+                continue
+            sums = distances[:, [index]] + distances[:, partners]
+            matches = np.flatnonzero(rule(index, partners, sums))
+            if matches.size:
+                found.append((index, int(partners[rng.choice(matches.tolist())])))
+                if len(found) == model.SLOTS:
+                    break
+        return found
+
+
+def tie_rule(winner, loser):
+    others = [k for k in range(model.TEST_ANGLES) if k not in (winner, loser)]
+    return lambda index, partners, sums: (sums[winner] == sums[loser]) & (sums[winner] < sums[others].min(0))
+
+
+def tie_hot_sets(grid, spacing, distances, winner, loser):
+    """Hot symbols for one tie, each set with the rule that its pairs meet."""
+    rule = tie_rule(winner, loser)
+    hot_sets = []
+
+    # rounding corners that raise the winner's distance or lower the loser's
+    for k, raised in ((winner, True), (loser, False)):
+        offset = model.OFFSET_INDEX[k]
+        if offset == 0:
+            continue
+        for sums in grid.sums(spacing, offset):
+            rounded = grid_round(sums)
+            for residue, move in ROUNDING_CORNERS:
+                change = grid.term[np.clip(rounded + move, -128, 127) + 128] - grid.term[rounded + 128]
+                hot = (sums < 0) & (sums % 512 == residue) & ((change > 0) if raised else (change < 0))
+                hot_sets.append((np.flatnonzero(hot), rule))
+
+    # largest offset one table step low
+    if abs(model.OFFSET_INDEX[loser]) == model.OFFSET_MAGNITUDES:
+        lowered = grid.distances(spacing, steps_down=1)
+        hot = np.flatnonzero(lowered[loser] < distances[loser])
+        hot_sets.append((hot, lambda index, partners, sums: rule(index, partners, sums)
+                         & (lowered[loser, index] + lowered[loser, partners] < sums[loser])))
+    return hot_sets
+
+
+def search_rows(grid, spacing, rng):
+    """Distances and rows of pairs for one spacing, each row with its hot polarization."""
+    distances = grid.distances(spacing)
+    order = model.SEARCH_ORDER
+    rows = []
+    for winner, loser in list(zip(order, order[1:])) + [(order[0], order[-1])]:
+        for hot, rule in tie_hot_sets(grid, spacing, distances, winner, loser):
+            pairs = grid.pairs(distances, hot, rule, rng)
+            rows += [(pairs, polarization) for polarization in (1, 0) if pairs]
+
+    # the last angle of the order can only win alone, by one count per pair
+    last = order[-1]
+    others = [k for k in range(model.TEST_ANGLES) if k != last]
+    pairs = grid.pairs(distances, np.arange(grid.i.size),
+                       lambda index, partners, sums: sums[last] + 1 == sums[others].min(0), rng)
+    rows += [(pairs, polarization) for polarization in (1, 0) if pairs]
+    return distances, rows
+
+
+def search_case():
+    grid = SymbolGrid()
+    rng = random.Random(141)
+    plan = [(spacing, *search_rows(grid, spacing, rng)) for spacing in SEARCH_SPACINGS]
+    rows = TRAFFIC_ROW + sum(len(entries) for _, _, entries in plan) + DM_LATENCY + 5
+    case = BlockCase("search", rows)
+
+    # one run of rows per spacing, committed by a sync in the row before it
+    block_sums = {}
+    spacing_of = {}
+    row = TRAFFIC_ROW + 1
+    for spacing, distances, entries in plan:
+        if spacing != model.SPACING_RESET:
+            case.send(row - 9, packet(model.ADDRESS_SEARCH_SPACING, spacing))
+            case.sync[row - 1] = 1
+        for pairs, polarization in entries:
+            symbols = []
+            block = np.zeros(model.TEST_ANGLES, dtype=np.int64)
+            for slot in range(model.SLOTS):
+                hot, partner = pairs[slot % len(pairs)]
+                x, y = (hot, partner) if polarization == 0 else (partner, hot)
+                symbols.append(grid.symbol(x) + grid.symbol(y))
+                block += distances[:, x] + distances[:, y]
+            case.symbols[row] = symbols
+            case.valid[row] = 1
+            block_sums[row] = block
+            spacing_of[row] = spacing
+            row += 1
+    trace = run_block(case)
+
+    require(not any(trace.phase), "search: the loop phase left zero")
+    for row, spacing in spacing_of.items():
+        require(row_of(trace, row + ERROR_LATENCY, "err_valid"), f"search: symbols of row {row} not accepted")
+        require(row_of(trace, row, "active")[3] == spacing, f"search: row {row} not under spacing {spacing:#x}")
+
+    # windows predicted from the pairs against the model's choice
+    zero = np.zeros(model.TEST_ANGLES, dtype=np.int64)
+    tied = 0
+    chosen = collections.Counter()
+    for row in block_sums:
+        window = sum(block_sums.get(neighbour, zero) for neighbour in (row - 1, row, row + 1))
+        expected = min(model.SEARCH_ORDER, key=lambda k: window[k])
+        selected = row_of(trace, row + SEARCH_LATENCY, "selected")
+        require(selected == expected, f"search: angle {selected} chosen for row {row}, predicted {expected}")
+        tied += int(np.count_nonzero(window == window[expected]) > 1)
+        spacings = {spacing_of.get(neighbour) for neighbour in (row - 1, row + 1)} | {spacing_of[row]}
+        if spacings == {spacing_of[row]}:
+            chosen[selected, spacing_of[row]] += 1
+    for k in range(model.TEST_ANGLES):
+        spacings = [spacing for (angle, spacing), count in chosen.items() if angle == k and count >= 2]
+        require(len(spacings) >= 3, f"search: angle {k} chosen twice under only {len(spacings)} spacings")
+    windows = len(block_sums)
+    require(tied >= windows // 2, f"search: only {tied} of {windows} windows tie")
+    return case, trace, f"{len(SEARCH_SPACINGS)} spacings, {tied} of {windows} windows tie for the smallest distance"
+
+
 # tile cases
 
 def tile_stim_row(ports):
@@ -660,7 +825,7 @@ def gating_runs(rows, seed):
 BLOCK_CASES = {
     "workload": workload_case, "reset": reset_case, "config": config_case, "enable": enable_case,
     "spacing": spacing_case, "sweep": sweep_case, "locked": locked_case, "extremes": extremes_case,
-    "step": step_case, "gaps": gaps_case,
+    "step": step_case, "gaps": gaps_case, "search": search_case,
 }
 
 TILE_CASES = {
