@@ -57,3 +57,46 @@ Tile cases (``cpr_tile``, names starting with ``tile_``):
 
 The check bit is 0 in rows whose outputs the reset has not yet defined; those
 rows are not compared. Scan inputs are held at 0.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. With the seed of the sign-off tool, these survive the
+testbenches and are each shown to change no output in any cycle, so no test
+can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Mutant
+     - Why no output changes
+   * - Tile, all
+     - The enable of a datapath clock gate stuck at 1
+     - The gate only stops idle registers. Clocked while idle, they load
+       values that no output register takes without a valid.
+   * - Block, all
+     - A tile's root clock gate enable register stuck at 1
+     - As above, for the whole tile.
+   * - Block, all
+     - The slicer's comparison with 0 moved to 1 in a distance
+     - A component of exactly 0 lies 10 from both -10 and 10, so its
+       squared error is 100 either way.
+   * - Block, all
+     - The saturation bound -128 of a candidate moved to -136
+     - The values from -129 to -136 then wrap to 120 to 127. Both the wrapped
+       and the saturated value have a clamped error of 31, so the distance is
+       961 either way.
+   * - Block, control
+     - A tile's reset term inverted in a datapath gate enable
+     - The gate is then open outside reset, and during reset the stage's
+       valid is already low, so its registers hold values that no output
+       takes.
+   * - Block, control
+     - A tile's root clock gate enable register stuck at 1
+     - As for the tile.
+
+The figures of the last runs: tile 28 of 30 caught (all) and 20 of 20
+(control); block 27 of 30 (all, one more proved equivalent by the tool) and
+18 of 20 (control).
