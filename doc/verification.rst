@@ -97,6 +97,7 @@ can catch them:
      - A tile's root clock gate enable register stuck at 1
      - As for the tile.
 
-The figures of the last runs: tile 28 of 30 caught (all) and 20 of 20
-(control); block 27 of 30 (all, one more proved equivalent by the tool) and
-18 of 20 (control).
+The figures of the last runs: the tile caught 29 of 30 (all) and 20 of 20
+(control) at four test angles, before the change to six, and the block 27 of
+30 (all, one more proved equivalent by the tool) and 18 of 20 (control) at
+six.
