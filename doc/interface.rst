@@ -91,9 +91,9 @@ Block ports
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 51 each
+     - 52 each
      - west
-     - Scan chains: tile t chain c is chain 3t+c, the top's are 48 to 50
+     - Scan chains: tile t chain c is chain 3t+c, the top's are 48 to 51
 
 
 Timing at the ports

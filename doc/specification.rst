@@ -40,10 +40,10 @@ Parameters
      - 3
      - Scan chains of one tile
    * - ``TOP_CHAINS``
-     - 3
+     - 4
      - Scan chains of the top control
    * - ``SCAN_CHAINS`` (K)
-     - 51
+     - 52
      - 16 x ``TILE_CHAINS`` + ``TOP_CHAINS``
 
 Number formats

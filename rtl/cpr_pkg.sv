@@ -6,7 +6,7 @@ package cpr_pkg;
   localparam int OFFSET_MAGNITUDES = (ZERO_INDEX > TEST_ANGLES - 1 - ZERO_INDEX) ? ZERO_INDEX : TEST_ANGLES - 1 - ZERO_INDEX;
   localparam int SLOTS = 16;
   localparam int TILE_CHAINS = 3;
-  localparam int TOP_CHAINS = 3;
+  localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = SLOTS * TILE_CHAINS + TOP_CHAINS;
 
   // widths

@@ -2,11 +2,9 @@
 set grid_x 0.432
 set grid_y 2.16
 set channel_width 4.32
-set band_height 17.28
+set band_height 21.6
 set strip_north_south 4.32
 set strip_west_east 3.888
-set side_layer M4
-set end_layer M5
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -56,7 +54,7 @@ set die_width [expr {2 * $strip_we + $tile_width}]
 set die_height [expr {$band_top + $half * $tile_pitch + $strip_ns}]
 set middle [expr {$die_height / 2}]
 
-# rows over the whole die, in the site of the netlist's cells
+# rows in the site of the netlist's cells
 set site NULL
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [[$inst getMaster] getSite] ne "NULL"} {
@@ -64,12 +62,21 @@ foreach inst [$block getInsts] {
     break
   }
 }
+if {$site eq "NULL"} {
+  error "floorplan: the netlist has no standard cells to take the row site from"
+}
+
+# the core stands a site and a row inside the outline, so that no rail
+# reaches the edge of the die
 set die_area [list 0 0 [um $die_width] [um $die_height]]
-initialize_floorplan -die_area $die_area -core_area $die_area -site [$site getName]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core_area [list [um $site_width] [um $row_height] \
+  [um [expr {$die_width - $site_width}]] [um [expr {$die_height - $row_height}]]]
+initialize_floorplan -die_area $die_area -core_area $core_area -site [$site getName]
+make_kit_tracks
 
 # tile column
-set tile_x [expr {$strip_we}]
 foreach entry $tiles {
   lassign $entry slot inst
   if {$slot < $half} {
@@ -79,18 +86,18 @@ foreach entry $tiles {
     set tile_y [expr {$band_top + $channel + ($slot - $half) * $tile_pitch}]
     set orient MX
   }
-  place_macro -macro_name [$inst getName] -location [list [um $tile_x] [um $tile_y]] \
+  place_macro -macro_name [$inst getName] -location [list [um $strip_we] [um $tile_y]] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
 # rows stop a site short of the tiles and one row short of their upper and
 # lower edges, so that the rails stay clear of the tile's obstructions
-cut_rows -halo_width_x [um [$site getWidth]] -halo_width_y [um [$site getHeight]]
+cut_rows -halo_width_x [um $site_width] -halo_width_y [um $row_height]
 
 # tracks on the tile pins
-# The tile's horizontal tracks turn over with the upper tiles, so the top's
-# tracks of such a layer are laid in two halves that meet in the band.
+# the tile's horizontal tracks turn over in the upper tiles, so the top's
+# tracks of such a layer are laid in two halves that meet in the band
 proc pin_layer {iterm} {
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -282,10 +289,12 @@ set north [concat [ports cfg_out_valid] [ports cfg_out_data*] [ports sync_out]]
 if {[llength $south] != [llength $north]} {
   error "floorplan: the configuration inputs and outputs differ in width"
 }
-set layer [$tech findLayer $end_layer]
-set spacing [dbu $grid_x]
+# the pins stand 1.08 um apart on the centre line's grid, which keeps them
+# halfway between the M5 supply straps
+set layer [$tech findLayer M5]
+set spacing [dbu 1.08]
 set choices [tracks $layer 0 $die_width]
-set first [expr {$die_width / 2 - ([llength $south] - 1) * $spacing / 2}]
+set first [expr {$die_width / 2 - [llength $south] / 2 * $spacing}]
 for {set index 0} {$index < [llength $south]} {incr index} {
   set target [expr {$first + $index * $spacing}]
   set nearest [lindex $choices 0]
@@ -300,13 +309,13 @@ for {set index 0} {$index < [llength $south]} {incr index} {
 set placed [concat $placed $south $north]
 
 # the rest beside the band, with the clock in the middle
-set layer [$tech findLayer $side_layer]
+set layer [$tech findLayer M4]
 spread_pins [ports dm_valid] $layer east $band_bottom $band_top
 lappend placed dm_valid
 set rest {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {$name ni $placed && $name ne "core_clk" && [$bterm getSigType] eq "SIGNAL"} {
+  if {$name ni $placed && $name ne "core_clk" && [$bterm getSigType] ni {POWER GROUND}} {
     lappend rest $name
   }
 }
@@ -314,9 +323,9 @@ set rest [lsort -dictionary $rest]
 set rest [linsert $rest [expr {[llength $rest] / 2}] core_clk]
 spread_pins $rest $layer west $band_bottom $band_top
 
-# soft blockages keep the placer's logic out of the channels between tiles
-# and the side strips beside them, which are left for repeaters and port
-# buffers
+# soft blockages keep the global placer's logic out of the channels between
+# tiles and the side strips beside them, which are left for repeaters and
+# port buffers
 foreach entry [lrange $tiles 0 end-1] next [lrange $tiles 1 end] {
   set top [[lindex $entry 1] getBBox]
   set bottom [[lindex $next 1] getBBox]
@@ -335,8 +344,10 @@ foreach group [list $lower_tiles $upper_tiles] {
 }
 
 # summary
-puts [format "floorplan: die %.3f x %.3f, band %.3f to %.3f" \
-  [um $die_width] [um $die_height] [um $band_bottom] [um $band_top]]
+set core [$block getCoreArea]
+puts [format "floorplan: die %.3f x %.3f, core %.3f %.3f %.3f %.3f, band %.3f to %.3f" \
+  [um $die_width] [um $die_height] [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] \
+  [um [$core yMax]] [um $band_bottom] [um $band_top]]
 foreach entry $tiles {
   set inst [lindex $entry 1]
   set box [$inst getBBox]

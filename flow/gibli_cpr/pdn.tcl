@@ -9,19 +9,27 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M5 repeats every 2.16 um so that each 3.888 um side strip holds a pair
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 2.16 -spacing 0.96 -offset 0.48
+# the M5 pairs repeat every 2.16 um, so each 3.888 um side strip holds one,
+# and stand 0.54 um either side of the centre line, clear of the
+# configuration pins
+set core [[ord::get_db_block] getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set offset [expr {($centre - [ord::microns_to_dbu 0.54] - [$core xMin]) % [ord::microns_to_dbu 2.16]}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 2.16 -spacing 0.96 \
+  -offset [ord::dbu_to_microns $offset]
 
-# M6 repeats every 4.32 um and its pair is 2.16 um apart, so every channel
-# and strip on the 2.16 um grid holds one strap of each net
+# M6 straps stand 2.16 um apart, so every channel and strip on the 2.16 um
+# grid holds one of each net
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 4.32 -spacing 1.872 -offset 0.936
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.428
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 4.6
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 21.6 -offset 4.6
 
-# Cut pitches are set where the default via arrays break the deck's via
-# spacing (V6) or the GDS check of the wires (V8).
+# the M9 pins run to the outline and meet those of the stacked blocks
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 21.6 -offset 4.6 -extend_to_boundary
+
+# the default via arrays break the V6 spacing of the kit's deck and the
+# check of the wires in the GDS at V8, hence the cut pitches
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

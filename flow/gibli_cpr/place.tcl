@@ -7,7 +7,7 @@ set routing_layers M1-M7
 set density 0.65
 
 # the tiles carry chains 0 to 47 on their own pins
-set scan_ports {{scan_in[48] scan_out[48]} {scan_in[49] scan_out[49]} {scan_in[50] scan_out[50]}}
+set scan_ports {{scan_in[48] scan_out[48]} {scan_in[49] scan_out[49]} {scan_in[50] scan_out[50]} {scan_in[51] scan_out[51]}}
 set scan_chain_limit 1000
 set scan_strip 10.0
 set scan_buffer BUFx2_ASAP7_75t_R

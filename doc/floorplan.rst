@@ -1,0 +1,399 @@
+Floorplan
+=========
+
+The block ``gibli_cpr`` holds its sixteen tiles in one column, each spanning
+the full width between two narrow port strips. The top control sits in a
+horizontal band at mid-height. Tiles 0 to 7 lie below the band in orientation
+R0, with tile 0 at the bottom, and tiles 8 to 15 lie above it mirrored about
+the x axis (MX), with tile 15 at the top. Every tile therefore turns its
+control edge, the north edge in its own frame, towards the band. Channels of
+top-level rows separate the tiles from each other and from the band, and port
+strips of rows line the four edges of the block. With the current tile of
+197.424 µm by 19.44 µm the block is 205.2 µm wide and 406.08 µm tall.
+
+The floorplan script (``flow/gibli_cpr/floorplan.tcl``) sets the outline,
+rows and tracks and places the tiles and pins. It computes every coordinate
+from the sizes below and from the tile's abstract, so the outline follows the
+tile. The power grid script (``flow/gibli_cpr/pdn.tcl``) then builds the supply
+grid. Both run in a session that has read the technology and cell LEFs, the
+tile's abstract and Liberty, the block netlist and its SDC, with the netlist
+linked. The kit's tracks come from the flow's kit procedures.
+
+Grids
+-----
+
+Every edge of the outline, the tiles, the band and the channels lies on a grid
+of 0.432 µm in x and 2.16 µm in y. The x grid is 8 sites of 0.054 µm and
+9 pitches of M5. The y grid is 8 rows of 0.27 µm and 45 pitches of M4. Rows,
+sites and the M4 and M5 tracks of a tile in R0 thus line up with those of the
+top across the tile's boundary.
+
+Mirroring moves a tile's M4 tracks by half a pitch (0.024 µm), because the
+kit's tracks start a quarter pitch (0.012 µm) above the tile's lower edge. The
+top's M4 tracks are therefore laid in two halves that meet at mid-height
+of the block, where the last lower track and the first upper one stand
+0.072 µm apart. Without the split, the router finds no access point on the
+768 M4 pins of the mirrored tiles. The tracks of every layer that holds tile
+pins take their offset from those pins, in each half for a horizontal layer,
+and the floorplan script stops if the pins of one layer lie on more than one
+track grid. The other layers keep the kit's tracks.
+
+Sizes
+-----
+
+The tile's outline is sized from its synthesized cell area at 60 %
+utilization. At six test angles the tile synthesized to 2,062.4 µm², which
+needs 3,437 µm² of rows. The tile is 197.424 µm by 19.44 µm (457 by 0.432 µm
+and 9 by 2.16 µm), and its rows, which stop one row short of its upper and
+lower edges, hold 3,731 µm². That is 55.3 % at synthesis and leaves room for
+the buffers of repair and the clock tree. The 64 west pins of a slot take one
+M4 track in six along the tile's 19.44 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size (µm)
+     - Use
+   * - Channel
+     - 4.32 (16 rows)
+     - Repeaters, and the wires from the band to each tile's control pins
+   * - Band
+     - 17.28 (64 rows)
+     - Top control
+   * - North and south strips
+     - 4.32 (16 rows)
+     - Port buffers and the configuration registers
+   * - West and east strips
+     - 3.888 (72 sites)
+     - Port buffers of the slot ports
+
+A channel must not exceed 12 µm. The outline follows from these sizes and
+the tile's width W and height H:
+
+* width = 2 × 3.888 + W
+* height = 2 × 4.32 + 16 × H + 16 × 4.32 + 17.28
+
+The sixteen channels are the fourteen between tiles and the two beside the
+band. The band with its two channels is 25.92 µm tall and centred on the
+block's mid-height. The top synthesized to 1,974.9 µm², which fills 56 % of
+the band's 3,544 µm² of rows and 38 % of the 5,205 µm² that the band and the
+two channels beside it hold together. The plan's first tile of 229.824 µm by
+23.76 µm gave an outline of 237.6 µm by 475.2 µm.
+
+The core stands one site (0.054 µm) inside the west and east edges and one row
+(0.27 µm) inside the north and south edges, so that no rail reaches the die's
+edge. Rows are cut one site short of each tile in x and one row short of it in
+y, so that the rails keep clear of the tile's obstructions. A channel thus keeps
+14 rows. The tap insertion of the floorplan stage must use the same margins
+(0.054 µm and 0.27 µm), or it cuts the channels further.
+
+Coordinates
+-----------
+
+The floorplan script prints the table below at the end of its run. These
+figures come from a run of the block's floorplan stage on the abstract of the
+first routed tile and the block netlist, both at six test angles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - x0 (µm)
+     - y0 (µm)
+     - x1 (µm)
+     - y1 (µm)
+     - Orientation
+   * - Die
+     - 0
+     - 0
+     - 205.200
+     - 406.080
+     -
+   * - Core
+     - 0.054
+     - 0.270
+     - 205.146
+     - 405.810
+     -
+   * - Band
+     - 0
+     - 194.400
+     - 205.200
+     - 211.680
+     -
+   * - Tile 0
+     - 3.888
+     - 4.320
+     - 201.312
+     - 23.760
+     - R0
+   * - Tile 1
+     - 3.888
+     - 28.080
+     - 201.312
+     - 47.520
+     - R0
+   * - Tile 2
+     - 3.888
+     - 51.840
+     - 201.312
+     - 71.280
+     - R0
+   * - Tile 3
+     - 3.888
+     - 75.600
+     - 201.312
+     - 95.040
+     - R0
+   * - Tile 4
+     - 3.888
+     - 99.360
+     - 201.312
+     - 118.800
+     - R0
+   * - Tile 5
+     - 3.888
+     - 123.120
+     - 201.312
+     - 142.560
+     - R0
+   * - Tile 6
+     - 3.888
+     - 146.880
+     - 201.312
+     - 166.320
+     - R0
+   * - Tile 7
+     - 3.888
+     - 170.640
+     - 201.312
+     - 190.080
+     - R0
+   * - Tile 8
+     - 3.888
+     - 216.000
+     - 201.312
+     - 235.440
+     - MX
+   * - Tile 9
+     - 3.888
+     - 239.760
+     - 201.312
+     - 259.200
+     - MX
+   * - Tile 10
+     - 3.888
+     - 263.520
+     - 201.312
+     - 282.960
+     - MX
+   * - Tile 11
+     - 3.888
+     - 287.280
+     - 201.312
+     - 306.720
+     - MX
+   * - Tile 12
+     - 3.888
+     - 311.040
+     - 201.312
+     - 330.480
+     - MX
+   * - Tile 13
+     - 3.888
+     - 334.800
+     - 201.312
+     - 354.240
+     - MX
+   * - Tile 14
+     - 3.888
+     - 358.560
+     - 201.312
+     - 378.000
+     - MX
+   * - Tile 15
+     - 3.888
+     - 382.320
+     - 201.312
+     - 401.760
+     - MX
+
+Tile pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``sym_*``, ``err_*``
+     - West, at x = 0
+     - M4
+   * - ``dm_*``
+     - East
+     - M4
+   * - All others (control edge), ``core_clk`` in the middle of the edge
+     - North
+     - M5
+   * - ``VDD``, ``VSS``
+     - Straps across the tile
+     - M5
+
+The tile routes on M1 to M5.
+
+Block pins
+----------
+
+A slot pin sits at the height of the tile pin on its net, so each crosses the
+west or east strip on one M4 track. Every pin is four tracks long and of the
+layer's least width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``eq_*[8s+7:8s]``, ``err_*[8s+7:8s]``
+     - West
+     - M4
+     - Facing the ``sym_*`` and ``err_*`` pins of tile s
+   * - ``dm_*[8s+7:8s]``
+     - East
+     - M4
+     - Facing the ``dm_*`` pins of tile s
+   * - ``core_clk``, ``rst_n``, ``eq_valid``, ``err_valid``, ``cfg_id``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - West
+     - M4
+     - Spread evenly beside the band, ``core_clk`` in the middle
+   * - ``dm_valid``
+     - East
+     - M4
+     - Beside the middle of the band
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``sync_in``
+     - South
+     - M5
+     - 1.08 µm apart around the centre line
+   * - ``cfg_out_valid``, ``cfg_out_data``, ``sync_out``
+     - North
+     - M5
+     - At the x of the matching south pin
+
+The north and south pins of stacked instances meet by abutment. Pins on the
+west and east edges may also use M6, and those on the north and south edges
+M7. The top routes on M1 to M7.
+
+Placement blockages
+-------------------
+
+Soft placement blockages cover the fourteen channels between tiles and the
+west and east strips beside the tiles. They keep the global placer's logic in
+the band, the two channels beside it and the north and south strips, while
+repair and legalization can still put repeaters and port buffers under them.
+No routing blockage is set.
+
+Power grid
+----------
+
+The block's supply pins are the M9 straps, which run the full height of the
+block and meet those of the stacked instances. M8 and M9 carry the block's
+grid. M5 and M6 reach the top's rows, and M6 with M7 reach the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (µm)
+     - Pitch (µm)
+     - First VDD centre (µm)
+     - Extent
+   * - M1, M2
+     - 0.018
+     - Rows
+     - Rails
+     - Top rows
+   * - M5
+     - 0.12
+     - 2.16
+     - 0.54 left of the centre line
+     - Top rows, none over the tiles
+   * - M6
+     - 0.288
+     - 4.32
+     - 1.206 (y)
+     - Core, over the tiles too
+   * - M7
+     - 0.544
+     - 10.8
+     - 2.482 (x)
+     - Core
+   * - M8
+     - 1.6
+     - 21.6
+     - 4.87 (y)
+     - Core
+   * - M9
+     - 1.6
+     - 21.6
+     - 4.654 (x)
+     - Die, pins
+
+Each layer pairs a VSS strap with every VDD strap at half the pitch. The M5
+pairs stand 0.54 µm either side of the centre line, so each 3.888 µm side strip
+holds one strap of each net and the north and south pins fall halfway between
+two straps. The M6 pitch is twice the 2.16 µm grid, so every channel and strip
+on that grid holds one M6 strap of each net.
+
+The tiles' M5 supply pins connect to the M6 straps above them through a macro
+grid, which also joins M6 to M7 there. Vias join M1 to M2, M2 to M5, M5 to
+M6, M6 to M7, M7 to M8 and M8 to M9. The via arrays between M6 and M7 use a
+cut pitch of 0.078 µm, because the default 0.066 µm breaks the kit's V6
+spacing of 45 nm. Those between M8 and M9 use 0.114 µm.
+
+The kit gives M8 and M9 no resistance, which stops the router's drop analysis.
+Every session that analyses the grid sets them to 8.4e-3 and 8.9e-3 kΩ/µm,
+the extraction rules' values for wires of the least width (0.04 µm).
+
+Floorplan check
+---------------
+
+The floorplan check reads the placed tile and block DEFs, the kit's LEFs, the
+routing limits of the sign-off configuration and the band height of the
+floorplan script. It fails on any of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Tile utilization
+     - Cells, with taps and without fillers or decaps, between 50 % and 70 %
+       of the tile's rows. The block's figures are reported only.
+   * - Tiles
+     - Inside the die, not overlapping, tiles 0 to 7 in R0 and 8 to 15 in MX
+   * - Channels
+     - Above 0 and at most 12 µm, the band's two taken as half of what the
+       band leaves between tiles 7 and 8
+   * - Pin sides
+     - As in the pin tables above, with each slot pin within its tile's y
+       span and at the height of its tile pin, and each north pin at the x of
+       its south pin
+   * - Routing layers
+     - Signal wiring and pins up to M5 in the tile and M7 in the block, supply
+       wiring up to the supply pin layer, supply pins on M5 in the tile and
+       on M9 in the block
+   * - Scan chains
+     - At most 1,000 flops each, counted along the netlist from each
+       ``scan_in`` port through buffers, scan flops and tiles, ending at the
+       ``scan_out`` port of the same number
+
+Usage::
+
+    python3 scripts/check_floorplan.py --tile TILE.def --block BLOCK.def
+
+It prints one line for each item and ends with a count of passed and failed
+items, and exits with 1 on any failure or when an input cannot be read.
