@@ -101,3 +101,177 @@ The figures of the last runs: the tile caught 29 of 30 (all) and 20 of 20
 (control) at four test angles, before the change to six, and the block 27 of
 30 (all, one more proved equivalent by the tool) and 18 of 20 (control) at
 six.
+
+Project checks
+--------------
+
+Four checks of the netlists and layouts are made by the project beside
+sign-off. Each is a make target that runs on the flow's outputs under
+``build/``, prints its figures as ``FIGURE name value`` lines and ends with a
+line that starts with ``PASS`` or ``FAIL``. It exits non-zero on a miss, and
+also when an input is missing or cannot be parsed, or when a simulation does
+not reach its end within 30 minutes. ``make -k own-checks`` runs all four,
+also past a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Limit
+   * - ``scan-check``
+     - Every scan chain of the tile and of the block shifts a pattern
+       intact, with the length that the placement stitched
+     - 1,000 flops a chain
+   * - ``xprop-check``
+     - No output of the block is unknown after a reset from an unknown
+       state, and the tiles restart after a reset while disabled
+     - No unknown bit
+   * - ``idle-power``
+     - Standard-cell power with the subcarrier disabled against full load
+     - 15%
+   * - ``slvt-check``
+     - SLVT cells against all logic cells, per level and overall
+     - 25%
+
+The checks read the placed layouts by default. The make variables below
+point them at other stages, for example the routed netlists and DEF files
+once they exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``TILE_NETLIST``, ``BLOCK_NETLIST``
+     - ``build/LEVEL/place.v``, written from the placed database
+     - ``scan-check``, ``idle-power``
+   * - ``TILE_CHAIN_LOG``, ``BLOCK_CHAIN_LOG``
+     - ``build/LEVEL/place.log``
+     - ``scan-check``
+   * - ``XPROP_TILE_NETLIST``, ``XPROP_BLOCK_NETLIST``
+     - ``build/LEVEL/synth.v``
+     - ``xprop-check``
+   * - ``TILE_DEF``, ``BLOCK_DEF``
+     - ``build/LEVEL/place.def``
+     - ``idle-power``, ``slvt-check``
+   * - ``TILE_SPEF``, ``BLOCK_SPEF``
+     - empty, for parasitics estimated from the placement
+     - ``idle-power``
+
+The netlists are simulated with the kit's cell models and without timing.
+The kit models RVT cells alone, so the LVT and SLVT cells of a netlist are
+mapped to their RVT twins, which have the same function.
+
+Scan shift
+~~~~~~~~~~
+
+Each level is simulated from an unknown state with ``scan_en`` high and the
+clock at the shift period of 10 ns. The functional inputs float, so a
+shift that depended on them would show. The block runs with the netlist of
+its tiles, and its chains are numbered as in Gibli-CPR interface, Block ports.
+Each chain receives 1,064 random bits followed by their complement
+(``tests/scan/``).
+
+Every scan flop of the kit has an inverting output, and the placement joins
+each QN to the next scan input. A chain of L flops therefore puts out the
+bit shifted in at edge n after edge n + L - 1, inverted when L is odd. The
+check takes L from the chain lengths in the placement log of each level and
+requires every output bit from edge L on to follow this rule, with no
+unknown bit. It also requires that the chains of a level hold exactly the
+scan flops that the log counts, and that no chain is longer than 1,000
+flops. A chain that differs is reported with the length and polarity
+that it shows, if any (``scripts/scan_check.py``).
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The testbench ``tests/xprop/gibli_cpr_xprop_tb.sv`` runs on the block RTL and
+on the synthesized netlists of the block and its tile, in four states from
+an unknown start. All inputs other than the symbols are held at known idle
+values, and the clock period is 1.0667 ns. The run has three parts:
+
+#. ``rst_n`` low for four cycles, then 60 cycles of random symbols with a
+   random ``eq_valid``, then 30 idle cycles.
+#. A broadcast write of ``CTRL`` that clears the enable and a frame sync,
+   followed by 60 cycles of symbols with ``eq_valid`` high. The tile clocks
+   stop in this time, and ``err_valid`` and ``dm_valid`` must stay low from
+   20 cycles after the sync.
+#. A reset of four cycles while disabled, the case of design review finding
+   R1, then 40 cycles of symbols. The reset restores the enable, so valid
+   errors and corrected symbols must leave the block again, and some error
+   must be nonzero, which only a tile whose clock gate has reopened can give.
+
+Every output, control and data alike, is judged in every cycle from the
+second edge after ``rst_n`` is first sampled low to the end of the run, and
+none may hold an unknown bit (``scripts/xprop_check.py``).
+
+Idle power
+~~~~~~~~~~
+
+The testbench ``tests/power/gibli_cpr_power_tb.sv`` drives the placed
+netlists of the block and its tiles with the workload case twice. The first
+run applies the case as it stands. The second adds a broadcast write that
+clears the enable at row 600 and a frame sync at row 620, while ``eq_valid``
+and the symbols keep arriving as in the case. Both runs dump the activity of
+the nets of the block and of each tile for the 256 cycles from row 1,000,
+well after the pipelines have drained. In that window the first run must
+match the case's expected outputs with ``dm_valid`` high throughout, and the
+second must show no valid output.
+
+Power is reported at the TT corner, with the functional constraints and
+with parasitics estimated from the placement, or read from the extracted
+SPEF where one is given (``scripts/power.tcl``). The tile's layout is
+analysed once for each of the 16 tiles with that tile's own activity, and
+the top once with its own. The block's standard-cell power is
+the sum of the 16 tiles and of the top without its Macro group. Each
+analysis must read activity from the dump for at least 99% of its connected
+pins. The switching of nets driven by input ports is not counted in either
+run. The idle figure must be at most 15% of the full load
+(``scripts/idle_power.py``).
+
+SLVT share
+~~~~~~~~~~
+
+The cells of each level are counted from the components of its DEF, with
+taps, fillers and decaps left out, and the SLVT cells are those whose name
+ends in ``_SL``. The share is reported for the tile, for the top alone and
+for the whole block with each of the 16 tiles counted, and each must be at
+most 25% (``scripts/slvt_check.py``).
+
+Results
+~~~~~~~
+
+The figures below come from ``make -k own-checks`` on the tile and the block
+as placed by the flow, with the block's four top chains, and on the
+synthesized netlists of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+     - Result
+   * - ``scan-check``, tile
+     - 3 chains, 1,977 flops, longest 659
+     - Pass
+   * - ``scan-check``, block
+     - 52 chains, 34,734 flops, longest 776
+     - Pass
+   * - ``xprop-check``
+     - 204 cycles judged in each view, none unknown, 34 nonzero errors
+       after the reset while disabled
+     - Pass
+   * - ``idle-power``
+     - 164.19 mW at full load (top 15.53, tiles 148.66), 1.03 mW idle
+       (top 0.20, tiles 0.84)
+     - Pass, 0.6%
+   * - ``slvt-check``
+     - No SLVT cell among 15,663 tile, 24,865 top and 275,473 block cells
+     - Pass
+
+Note that the limit of 15% does not catch a tile root gate that never
+closes. With that gate held open in every tile the idle figure was 12.3%,
+because the stage gates still stop the clocks of the pipeline. With every
+clock gate of the tiles held open it was 89.2%.
