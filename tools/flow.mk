@@ -11,8 +11,10 @@ slow_liberty = $(foreach vt,$(SYNTH_VT),$(foreach part,SEQ_$(vt)VT_SS_nldm_22012
   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,\
   $(KIT)/lib/NLDM/asap7sc7p5t_$(part)))
 
+LAYOUT_HOOKS := tools/layout.tcl
+
 layout_env = KIT=$(KIT) PLATFORM_DIR=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(PLACE_THREADS) \
-  BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) MACRO_VIEWS="$($(1)_MACROS)"
+  BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) MACRO_VIEWS="$($(1)_MACROS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # $(call run_layout,LEVEL,LOG,SCRIPT,MORE ENVIRONMENT)
 run_layout = $(call layout_env,$(1)) $(4) $(LAYPNR) -exit -no_splash -threads $(PLACE_THREADS) -log $(2) $(3) > /dev/null \
@@ -34,7 +36,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 # layout stages: $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(filter $(BUILD)/%,$(4)) FORCE
-	$$(call inputs_sum,$(4) $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/setup.tcl),$$(laypnr_version) vt=$(LAYOUT_VT))
+	$$(call inputs_sum,$(4) $(3) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(wildcard flow/$(1)/setup.tcl),$$(laypnr_version) vt=$(LAYOUT_VT))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call run_layout,$(1),$(BUILD)/$(1)/$(2).log,$(3))
@@ -47,24 +49,38 @@ $(eval $(call layout_stage,cpr_tile,pdn,flow/cpr_tile/pdn.tcl,$(BUILD)/cpr_tile/
 $(eval $(call layout_stage,cpr_tile,place,flow/cpr_tile/place.tcl,$(BUILD)/cpr_tile/pdn.odb constraints/cpr_tile_func.sdc))
 $(eval $(call layout_stage,cpr_tile,cts,flow/cpr_tile/cts.tcl,$(BUILD)/cpr_tile/place.odb constraints/cpr_tile_func.sdc))
 $(eval $(call layout_stage,cpr_tile,eco,flow/cpr_tile/eco.tcl,$(BUILD)/cpr_tile/cts.odb constraints/cpr_tile_func.sdc))
+$(eval $(call layout_stage,cpr_tile,grt,flow/cpr_tile/grt.tcl,$(BUILD)/cpr_tile/eco.odb constraints/cpr_tile_func.sdc))
+$(eval $(call layout_stage,cpr_tile,route,flow/cpr_tile/route.tcl,$(BUILD)/cpr_tile/grt.odb constraints/cpr_tile_func.sdc))
+$(eval $(call layout_stage,cpr_tile,final,flow/cpr_tile/final.tcl,$(BUILD)/cpr_tile/route.odb constraints/cpr_tile_func.sdc))
 
 $(eval $(call layout_stage,gibli_cpr,pdn,flow/gibli_cpr/setup.tcl,$(BUILD)/gibli_cpr/synth.v constraints/gibli_cpr_func.sdc \
   $(TILE_VIEWS).lef $(TILE_VIEWS)_SS.lib flow/gibli_cpr/floorplan.tcl flow/gibli_cpr/pdn.tcl))
-$(eval $(call layout_stage,gibli_cpr,place,flow/gibli_cpr/place.tcl,$(BUILD)/gibli_cpr/pdn.odb constraints/gibli_cpr_func.sdc))
+$(eval $(call layout_stage,gibli_cpr,place,flow/gibli_cpr/place.tcl,$(BUILD)/gibli_cpr/pdn.odb $(gibli_cpr_STAGE_INPUTS)))
+$(eval $(call layout_stage,gibli_cpr,cts,flow/gibli_cpr/cts.tcl,$(BUILD)/gibli_cpr/place.odb $(gibli_cpr_STAGE_INPUTS) \
+  flow/gibli_cpr/clock.tcl))
+$(eval $(call layout_stage,gibli_cpr,eco,flow/gibli_cpr/eco.tcl,$(BUILD)/gibli_cpr/cts.odb $(gibli_cpr_STAGE_INPUTS)))
+$(eval $(call layout_stage,gibli_cpr,grt,flow/gibli_cpr/grt.tcl,$(BUILD)/gibli_cpr/eco.odb $(gibli_cpr_STAGE_INPUTS)))
+$(eval $(call layout_stage,gibli_cpr,route,flow/gibli_cpr/route.tcl,$(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS)))
+$(eval $(call layout_stage,gibli_cpr,final,flow/gibli_cpr/final.tcl,$(BUILD)/gibli_cpr/route.odb $(gibli_cpr_STAGE_INPUTS)))
 
 $(BUILD)/gibli_cpr/floorplan.odb $(BUILD)/gibli_cpr/floorplan.def: $(BUILD)/gibli_cpr/pdn.odb ;
+$(BUILD)/gibli_cpr/final.v $(BUILD)/gibli_cpr/final.spef: $(BUILD)/gibli_cpr/final.odb ;
 
-# views of the placed tile, a session for each corner, from its constraints without drivers
-# and without the scan exceptions, which the top sets for itself
+# the block's clock seen flat, with the routed tiles' netlist and parasitics under each instance
+$(BUILD)/gibli_cpr/reports/flat_%.rpt: $(BUILD)/gibli_cpr/final.odb $(TILE_VIEWS).v $(TILE_VIEWS).spef flow/gibli_cpr/flat.tcl
+	$(call run_layout,gibli_cpr,$(BUILD)/gibli_cpr/flat_$*.log,flow/gibli_cpr/flat.tcl,\
+	  FLAT_CORNER=$* FLAT_TILE_NETLIST=$(TILE_VIEWS).v FLAT_TILE_SPEF=$(TILE_VIEWS).spef)
+
+# views of the routed tile, a session for each corner, from its constraints without drivers
 $(TILE_VIEWS).sum: $(BUILD)/cpr_tile/$(TILE_VIEW_STAGE).odb FORCE
-	$(call inputs_sum,$< constraints/cpr_tile_func.sdc flow/common/views.tcl $(FLOW_COMMON),$(laypnr_version) vt=$(LAYOUT_VT))
+	$(call inputs_sum,$< constraints/cpr_tile_func.sdc flow/common/views.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS),$(laypnr_version) vt=$(LAYOUT_VT))
 
 $(TILE_VIEWS)_SS.lib: $(TILE_VIEWS).sum
-	sed -e '/^set_driving_cell/d' -e '/^set_false_path/d' constraints/cpr_tile_func.sdc > $(@D)/views.sdc
+	sed -e '/^set_driving_cell/d' constraints/cpr_tile_func.sdc > $(@D)/views.sdc
 	$(foreach corner,SS TT FF,$(call run_layout,cpr_tile,$(@D)/views_$(corner).log,flow/common/views.tcl,\
 	  CORNER=$(corner) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(@D)/views.sdc);)
 
-$(TILE_VIEWS).lef $(TILE_VIEWS)_TT.lib $(TILE_VIEWS)_FF.lib: $(TILE_VIEWS)_SS.lib ;
+$(TILE_VIEWS).lef $(TILE_VIEWS).v $(TILE_VIEWS).spef $(TILE_VIEWS)_TT.lib $(TILE_VIEWS)_FF.lib: $(TILE_VIEWS)_SS.lib ;
 
 # constraints that match nothing, unconstrained ends and open supply pins, in every mode
 $(BUILD)/%/checks.ok: $(BUILD)/%/place.odb constraints/%_func.sdc constraints/%_shift.sdc flow/common/checks.tcl
@@ -87,3 +103,60 @@ $(BUILD)/%/eqcheck/pass: $(BUILD)/%/synth.v tools/eqcheck/job.yaml.in tools/eqch
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep Verdict $(@D)/run.log
 	touch $@
+
+# the project's own checks: netlists of layouts, simulations and power
+
+POPPY := poppy
+poppy_version = $(shell $(POPPY) --version)
+simulate = timeout $(CHECK_TIMEOUT) $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) -nospecify $(CELL_MODELS)
+
+# the placed netlist, written from its database
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST=$@ $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) -log $@.log scripts/write_netlist.tcl > /dev/null \
+	  || { tail -20 $@.log; rm -f $@; exit 1; }
+
+$(CHECKS)/scan_cpr_tile.log: $(CHECKS)/sim/cpr_tile_layout.v rtl/cpr_pkg.sv tests/scan/scan_shift.sv tests/scan/cpr_tile_scan_tb.sv FORCE
+	$(simulate) $(filter-out FORCE,$^) --top cpr_tile_scan_tb +period_ns=$(SHIFT_PERIOD_NS) > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+$(CHECKS)/scan_gibli_cpr.log: $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v rtl/cpr_pkg.sv \
+  tests/scan/scan_shift.sv tests/scan/gibli_cpr_scan_tb.sv FORCE
+	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_scan_tb +period_ns=$(SHIFT_PERIOD_NS) > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+$(CHECKS)/xprop_rtl.log: $(gibli_cpr_RTL) tests/xprop/gibli_cpr_xprop_tb.sv FORCE
+	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_xprop_tb > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+$(CHECKS)/xprop_netlist.log: $(CHECKS)/sim/cpr_tile_synth.v $(CHECKS)/sim/gibli_cpr_synth.v rtl/cpr_pkg.sv \
+  tests/xprop/gibli_cpr_xprop_tb.sv FORCE
+	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_xprop_tb > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# activity of the layout netlists in a window of the workload case, at full load and disabled
+$(CHECKS)/power/sim.sum: $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^) rtl/cpr_pkg.sv tests/power/gibli_cpr_power_tb.sv tests/cases/workload.stim tests/cases/workload.exp \
+	  $(CELL_MODELS),$(poppy_version) first=$(POWER_FIRST) cycles=$(POWER_CYCLES))
+
+$(CHECKS)/power/%.vcd: $(CHECKS)/power/sim.sum
+	$(simulate) $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v rtl/cpr_pkg.sv tests/power/gibli_cpr_power_tb.sv \
+	  --top gibli_cpr_power_tb +mode=$* +first=$(POWER_FIRST) +length=$(POWER_CYCLES) +dump=$@ > $(@D)/$*.sim.log 2>&1 \
+	  || { tail -20 $(@D)/$*.sim.log; rm -f $@; exit 1; }
+
+$(CHECKS)/power/%.sim.log: $(CHECKS)/power/%.vcd ;
+
+# the dump holds nets and no pins, which the router gives to their pins only when told
+POWER_VCD_OPTIONS := -nets
+
+$(CHECKS)/power/layout.sum: $(TILE_DEF) $(BLOCK_DEF) $(TILE_SPEF) $(BLOCK_SPEF) $(TILE_VIEWS).lef $(TILE_VIEWS)_TT.lib FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^) scripts/power.tcl flow/common/kit.tcl constraints/cpr_tile_func.sdc \
+	  constraints/gibli_cpr_func.sdc,$(laypnr_version) vt=$(LAYOUT_VT) vcd=$(POWER_VCD_OPTIONS))
+
+power_run = KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) POWER_VCD=$< POWER_REPORT=$@ \
+  POWER_VCD_OPTIONS="$(POWER_VCD_OPTIONS)" \
+  $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) -log $(@:.rpt=.log) scripts/power.tcl > /dev/null \
+  || { tail -20 $(@:.rpt=.log); rm -f $@; exit 1; }
+
+$(CHECKS)/power/%_tiles.rpt: $(CHECKS)/power/%.vcd $(CHECKS)/power/layout.sum
+	LEVEL=cpr_tile POWER_DEF=$(TILE_DEF) POWER_SPEF=$(TILE_SPEF) MACRO_VIEWS= \
+	POWER_SCOPES="$(foreach tile,$(shell seq 0 $$(($(TILES) - 1))),gibli_cpr_power_tb/dut/u_tile[$(tile)])" $(power_run)
+
+$(CHECKS)/power/%_top.rpt: $(CHECKS)/power/%.vcd $(CHECKS)/power/layout.sum
+	LEVEL=gibli_cpr POWER_DEF=$(BLOCK_DEF) POWER_SPEF=$(BLOCK_SPEF) MACRO_VIEWS=$(TILE_VIEWS) POWER_SCOPES=gibli_cpr_power_tb/dut \
+	  $(power_run)
