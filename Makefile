@@ -17,14 +17,15 @@ cpr_tile_RTL := $(call design_files,cpr_tile)
 cpr_tile_BLACKBOX :=
 cpr_tile_MACROS :=
 
-TILE_VIEW_STAGE := place
+TILE_VIEW_STAGE := final
 TILE_VIEWS := $(BUILD)/cpr_tile/views/cpr_tile
 
 gibli_cpr_RTL := $(call design_files,gibli_cpr)
 gibli_cpr_BLACKBOX := cpr_tile
 gibli_cpr_MACROS := $(TILE_VIEWS)
+gibli_cpr_STAGE_INPUTS := constraints/gibli_cpr_func.sdc flow/gibli_cpr/settings.tcl $(TILE_VIEWS)_SS.lib
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := flow/common/kit.tcl flow/common/reports.tcl flow/common/scan.tcl flow/common/stage.tcl
 
 # $(call inputs_sum,FILES,WORDS) renews $@ only when the files' content or the words change,
 # so that a stage redoes on new inputs and not on new timestamps
@@ -36,9 +37,32 @@ endef
 
 .PHONY: all synth place cts eco views pictures early ci-flow ci-eqcheck FORCE \
   cpr_tile-synth cpr_tile-floorplan cpr_tile-pdn cpr_tile-place cpr_tile-cts cpr_tile-eco \
+  cpr_tile-grt cpr_tile-route cpr_tile-final cpr_tile-gds cpr_tile-views \
   gibli_cpr-synth gibli_cpr-floorplan gibli_cpr-place
 
 all: place
+
+# inputs of the project's own checks, the placed layouts until routed ones take their place
+TILE_NETLIST ?= $(BUILD)/cpr_tile/place.v
+BLOCK_NETLIST ?= $(BUILD)/gibli_cpr/place.v
+TILE_DEF ?= $(BUILD)/cpr_tile/place.def
+BLOCK_DEF ?= $(BUILD)/gibli_cpr/place.def
+TILE_SPEF ?=
+BLOCK_SPEF ?=
+TILE_CHAIN_LOG ?= $(BUILD)/cpr_tile/place.log
+BLOCK_CHAIN_LOG ?= $(BUILD)/gibli_cpr/place.log
+XPROP_TILE_NETLIST ?= $(BUILD)/cpr_tile/synth.v
+XPROP_BLOCK_NETLIST ?= $(BUILD)/gibli_cpr/synth.v
+
+CHECKS = $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TIMEOUT := 1800
+TILES := 16
+SHIFT_PERIOD_NS := 10
+POWER_FIRST := 1000
+POWER_CYCLES := 256
+CELL_MODELS := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
 include tools/flow.mk
 
@@ -48,6 +72,11 @@ cpr_tile-pdn: $(BUILD)/cpr_tile/pdn.def
 cpr_tile-place: $(BUILD)/cpr_tile/place.def $(BUILD)/cpr_tile/place.png
 cpr_tile-cts: $(BUILD)/cpr_tile/cts.def
 cpr_tile-eco: $(BUILD)/cpr_tile/eco.def
+cpr_tile-grt: $(BUILD)/cpr_tile/grt.def
+cpr_tile-route: $(BUILD)/cpr_tile/route.def
+cpr_tile-final: $(BUILD)/cpr_tile/final.def $(BUILD)/cpr_tile/final.png
+cpr_tile-gds: $(BUILD)/cpr_tile/final.gds
+cpr_tile-views: $(TILE_VIEWS)_SS.lib
 gibli_cpr-floorplan: $(BUILD)/gibli_cpr/pdn.def
 gibli_cpr-place: $(BUILD)/gibli_cpr/place.def $(BUILD)/gibli_cpr/place.png
 
@@ -56,12 +85,27 @@ place: cpr_tile-place gibli_cpr-place
 cts: cpr_tile-cts
 eco: cpr_tile-eco
 views: $(TILE_VIEWS)_SS.lib
-pictures: $(BUILD)/cpr_tile/place.png $(BUILD)/gibli_cpr/place.png
+pictures: $(BUILD)/cpr_tile/place.png $(BUILD)/cpr_tile/final.png $(BUILD)/gibli_cpr/place.png
 
 # pictures of a layout, drawn from its DEF
-$(BUILD)/%/place.png: $(BUILD)/%/place.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" MACRO_LEFS="$(addsuffix .lef,$($*_MACROS))" \
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=2400 openroad -exit -no_splash flow/common/picture.tcl > $(@D)/picture.log 2>&1
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" MACRO_LEFS="$(addsuffix .lef,$($(firstword $(subst /, ,$*))_MACROS))" \
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=2400 openroad -exit -no_splash flow/common/picture.tcl > $(basename $@).picture.log 2>&1
+
+# the routed tile with the kit's cell layouts, which stay cells of their own; the layer map
+# comes from the platform's KLayout technology, whose LEF paths count from the DEF's folder
+# A GDS carries the time it was written, so it is streamed again only when its inputs change.
+$(BUILD)/cpr_tile/gds.sum: $(BUILD)/cpr_tile/final.def FORCE
+	$(call inputs_sum,$< $(KIT)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v) vt=$(LAYOUT_VT))
+
+$(BUILD)/cpr_tile/final.gds: $(BUILD)/cpr_tile/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --reference-dir $(@D)
+	klayout -zz -rd design_name=cpr_tile -rd in_def=$(@D)/final.def -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd in_files="$(foreach vt,$(LAYOUT_VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	! grep -F '[ERROR]' $(@D)/gds.log
 
 # constraints and taps of each level before routing
 early: $(BUILD)/cpr_tile/place.def $(BUILD)/gibli_cpr/synth.v
@@ -72,6 +116,69 @@ ci-flow: $(BUILD)/gibli_cpr/synth.v $(BUILD)/cpr_tile/checks.ok
 
 ci-eqcheck: $(BUILD)/cpr_tile/eqcheck/pass $(BUILD)/gibli_cpr/eqcheck/pass
 
+# the project's own checks, beside sign-off
+.PHONY: own-checks scan-check xprop-check slvt-check idle-power
+
+own-checks: scan-check xprop-check slvt-check idle-power
+
+scan-check: $(CHECKS)/scan_cpr_tile.log $(CHECKS)/scan_gibli_cpr.log
+	python3 scripts/scan_check.py $(CHECKS)/scan_cpr_tile.log --level cpr_tile --lengths $(TILE_CHAIN_LOG):1
+	python3 scripts/scan_check.py $(CHECKS)/scan_gibli_cpr.log --level gibli_cpr \
+	  --lengths $(TILE_CHAIN_LOG):$(TILES) --lengths $(BLOCK_CHAIN_LOG):1
+
+xprop-check: $(CHECKS)/xprop_rtl.log $(CHECKS)/xprop_netlist.log
+	python3 scripts/xprop_check.py rtl=$(CHECKS)/xprop_rtl.log netlist=$(CHECKS)/xprop_netlist.log
+
+slvt-check: $(TILE_DEF) $(BLOCK_DEF)
+	python3 scripts/slvt_check.py --tile $(TILE_DEF) --block $(BLOCK_DEF) --tiles $(TILES)
+
+idle-power: $(foreach mode,workload idle,$(addprefix $(CHECKS)/power/$(mode),.sim.log _top.rpt _tiles.rpt))
+	python3 scripts/idle_power.py --block-scope gibli_cpr_power_tb/dut --tiles $(TILES) \
+	  $(foreach mode,workload idle,--$(mode)-sim $(CHECKS)/power/$(mode).sim.log \
+	  --$(mode)-block $(CHECKS)/power/$(mode)_top.rpt --$(mode)-tiles $(CHECKS)/power/$(mode)_tiles.rpt)
+
+# the kit models its RVT cells alone, and every flavour of a cell has the same function;
+# a copy is replaced only when its content changes
+$(CHECKS)/sim/cpr_tile_layout.v: $(TILE_NETLIST)
+$(CHECKS)/sim/gibli_cpr_layout.v: $(BLOCK_NETLIST)
+$(CHECKS)/sim/cpr_tile_synth.v: $(XPROP_TILE_NETLIST)
+$(CHECKS)/sim/gibli_cpr_synth.v: $(XPROP_BLOCK_NETLIST)
+$(CHECKS)/sim/%.v: FORCE
+	@mkdir -p $(@D)
+	sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t_)(L|SL)\b/\1R/g' $(filter-out FORCE,$^) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
 FORCE:
 
 .SECONDARY:
+
+# the block from its tree to GDS, its clock seen flat, and the floorplan check of both levels
+.PHONY: gibli_cpr-cts gibli_cpr-eco gibli_cpr-grt gibli_cpr-route gibli_cpr-final gibli_cpr-gds gibli_cpr-flat \
+  floorplan-check
+
+gibli_cpr-cts: $(BUILD)/gibli_cpr/cts.def
+gibli_cpr-eco: $(BUILD)/gibli_cpr/eco.def
+gibli_cpr-grt: $(BUILD)/gibli_cpr/grt.def
+gibli_cpr-route: $(BUILD)/gibli_cpr/route.def $(BUILD)/gibli_cpr/route.png $(BUILD)/gibli_cpr/route_small.png
+gibli_cpr-final: $(BUILD)/gibli_cpr/final.def
+gibli_cpr-gds: $(BUILD)/gibli_cpr/final.gds
+gibli_cpr-flat: $(BUILD)/gibli_cpr/reports/flat_SS.rpt $(BUILD)/gibli_cpr/reports/flat_FF.rpt
+
+$(BUILD)/gibli_cpr/route_small.png: $(BUILD)/gibli_cpr/route.png
+	convert $< -resize 300x $@
+
+# the kit's cells and the tile's own GDS, each read once by name, so that the tile stays a cell of its own
+$(BUILD)/gibli_cpr/gds.sum: $(BUILD)/gibli_cpr/final.def $(BUILD)/cpr_tile/final.gds FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^) $(TILE_VIEWS).lef $(KIT)/KLayout/asap7.lyt flow/common/merge_gds.py,$(shell klayout -v) vt=$(LAYOUT_VT))
+
+$(BUILD)/gibli_cpr/final.gds: $(BUILD)/gibli_cpr/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TILE_VIEWS).lef --reference-dir $(@D)
+	klayout -zz -rd design_name=gibli_cpr -rd in_def=$(@D)/final.def -rd tech_file=$(@D)/klayout.lyt \
+	  -rd cell_files="$(foreach vt,$(LAYOUT_VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd macro_files=$(BUILD)/cpr_tile/final.gds -rd out_file=$@ -r flow/common/merge_gds.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+
+floorplan-check: $(TILE_DEF) $(BLOCK_DEF)
+	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF)

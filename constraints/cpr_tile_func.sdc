@@ -39,8 +39,3 @@ set_input_delay {*}$outside -max 530 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 530 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
-
-# scan chains
-# the chains carry data only while scan_en is high, where the shift mode times them
-set_false_path -setup -from [get_ports scan_in]
-set_false_path -setup -to [get_ports scan_out]

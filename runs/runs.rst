@@ -4,7 +4,10 @@ Runs
 Every run of the flow that decided something, newest last. Slack is setup
 slack at the SS corner with 5% derates and 30 ps uncertainty. Until the
 clock tree is built, clocks are ideal. Synthesis slack is the synthesis
-estimate with fan-out wires. Area is standard-cell area.
+estimate with fan-out wires. Area is standard-cell area. A routed run gives
+the sign-off figures on extracted wires: setup slack at SS, and hold slack as
+the worst of the three corners. Its overflow is that of the last global
+route, and its DRC count holds the markers of the rules that sign-off judges.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +89,29 @@ estimate with fan-out wires. Area is standard-cell area.
      - n/a
      - 13,103
      - 1,974.9
+   * - r04
+     - see r04
+     - ``cpr_tile``, 6 angles
+     - sign-off, routed on M1 to M5
+     - +42.9
+     - 0
+     - +9.3
+     - 0
+     - 3
+     - 16,821
+     - 2,384.0
+   * - r05
+     - see r05
+     - ``cpr_tile``, 6 angles
+     - sign-off, routed on M2 to M5
+     - +40.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 16,812
+     - 2,376.8
 
 The records: Number of test angles (r01, r03), First placement of both levels
-(r02).
+(r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
+tile (r05).

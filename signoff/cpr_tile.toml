@@ -14,6 +14,11 @@ sdc = ["constraints/cpr_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_tile_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["theta[0]", "theta[1]", "theta[2]", "theta[3]", "theta[4]"]
+reason = "sincos rounds the phase to its top 11 bits, (p + 32) >> 6, so the five lowest bits never reach the table"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -3,6 +3,11 @@ set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_R
 set kit_tap_distance 25
 
+# each flavour has its own fillers, which carry its implant
+proc kit_fillers {vts} {
+  return [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+}
+
 # flops stay on the scan swap's masters and clock gates come only from the RTL
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL*}
 

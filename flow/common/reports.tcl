@@ -5,7 +5,7 @@ proc cell_area_um2 {} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     incr cells
   }
@@ -29,7 +29,9 @@ proc core_area_um2 {} {
 proc vt_counts {} {
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { dict incr counts $vt }
   }
   return $counts
 }
@@ -50,6 +52,7 @@ proc report_stage {name} {
     lappend lines [format "setup_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -max])}]]
     lappend lines [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
     lappend lines [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
+    lappend lines [format "hold_slack_ps %.1f" [sta::worst_slack -min]]
   }
   set file [open $build/reports/$name.txt w]
   puts $file [join $lines \n]
@@ -79,4 +82,31 @@ proc count_open_supply_pins {} {
     }
   }
   return $open
+}
+
+# latency and skew of a built tree at each corner, and what stands between the clock port and its root gate
+proc report_clock_tree {name clock corners} {
+  global build
+  set gate [root_clock_gate $clock]
+  set path {}
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend path [[$inst getMaster] getName]
+    set iterm [lindex [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0]
+  }
+  set line "root gate [$gate getName] after [llength $path] cells: [join $path { }]"
+  puts $line
+
+  set file [open $build/reports/$name.clock.rpt w]
+  puts $file $line
+  foreach corner $corners {
+    with_output_to_variable latency { report_clock_latency -clock $clock -corner $corner -digits 1 }
+    with_output_to_variable setup { report_clock_skew -clock $clock -corner $corner -digits 1 }
+    with_output_to_variable hold { report_clock_skew -hold -clock $clock -corner $corner -digits 1 }
+    puts $file "\n$corner\n$latency\n$setup\n$hold"
+  }
+  close $file
 }

@@ -77,8 +77,51 @@ proc connect_gate_tests {scan_enable} {
   puts "clock gates: $gates, test enable moved to $scan_enable on $moved"
 }
 
-# chains follow the placement: equal shares in x, each walked through vertical strips
-# in a serpentine; QN feeds the next SI, so every chain inverts at each flop
+proc port_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "port $name has no pin shape: place the scan pins before stitching"
+}
+
+# flops in x-order of a column walk, each column of the given width taken in a serpentine
+proc serpentine {items width reverse} {
+  set walk {}
+  foreach item $items {
+    lassign $item x y inst
+    set column [expr {$x / $width}]
+    if {$reverse} { set column [expr {-$column}] }
+    lappend walk [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  set walk [lsort -integer -index 1 $walk]
+  set walk [lsort -integer -index 0 $walk]
+  return [lmap item $walk { lindex $item 2 }]
+}
+
+proc nearest_item {items point} {
+  lassign $point px py
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach item $items {
+    lassign $item x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# chains follow the placement: each takes a horizontal band of flops, runs away from its
+# pins through the upper half of the band and back through the lower half, column by
+# column, and starts and ends on the flops nearest its own pins; QN feeds the next SI,
+# so every chain inverts at each flop
 proc scan_stitch {ports max_length strip buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -94,26 +137,35 @@ proc scan_stitch {ports max_length strip buffer} {
     set box [$inst getBBox]
     lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }
-  set placed [lsort -integer -index 0 $placed]
+  set placed [lsort -integer -index 1 $placed]
   set width [expr {round($strip * $dbu)}]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
   set dead {}
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [lindex $ports $chain] in out
-    set share [lrange $placed [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    set walk {}
-    foreach item $share {
-      lassign $item x y inst
-      set column [expr {$x / $width}]
-      lappend walk [list $column [expr {$column % 2 ? -$y : $y}] $inst]
-    }
-    set walk [lsort -integer -index 1 $walk]
-    set walk [lsort -integer -index 0 $walk]
+    set in_pin [port_center $in]
+    set out_pin [port_center $out]
+    set band [lrange $placed [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+
+    set first_item [nearest_item $band $in_pin]
+    set first [lindex $band $first_item 2]
+    set band [lreplace $band $first_item $first_item]
+    set last_item [nearest_item $band $out_pin]
+    set last [lindex $band $last_item 2]
+    set band [lreplace $band $last_item $last_item]
+
+    set half [expr {[llength $band] / 2}]
+    set eastward [expr {[lindex $in_pin 0] < $middle}]
+    set walk [concat [list $first] \
+      [serpentine [lrange $band $half end] $width [expr {!$eastward}]] \
+      [serpentine [lrange $band 0 [expr {$half - 1}]] $width $eastward] \
+      [list $last]]
 
     set previous [port_net $in]
-    foreach item $walk {
-      set inst [lindex $item 2]
+    foreach inst $walk {
       set scan [$inst findITerm SI]
       $scan disconnect
       $scan connect $previous
@@ -127,7 +179,6 @@ proc scan_stitch {ports max_length strip buffer} {
         $iterm disconnect
       }
     }
-    set last [lindex $walk end 2]
     set drive [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] scan_out_buffer_$chain]
     [$drive findITerm A] connect $previous
     [$drive findITerm Y] connect $port

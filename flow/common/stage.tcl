@@ -7,6 +7,10 @@ file mkdir $build/reports
 
 set_thread_count $::env(THREADS)
 
+# the tool layer may give the tree builder options of its own
+proc tree_options {max_skew} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 proc read_views {corner {scenes 0}} {
   global layout_vts macro_views
   read_kit_liberty $corner $layout_vts $scenes
@@ -56,4 +60,70 @@ proc snap_to_track {layer x} {
   lassign [$grid getGridPatternX 0] origin lines step
   set index [expr {round(($x * $dbu - $origin) / double($step))}]
   return [expr {($origin + $index * $step) / double($dbu)}]
+}
+
+# the clock gate nearest the clock port, through buffers and inverters alone
+proc root_clock_gate {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set gates {}
+  while {[llength $nets] && ![llength $gates]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend gates $inst
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set gates [lsort -unique $gates]
+  if {[llength $gates] != 1} { error "$port reaches [llength $gates] clock gates first, expected one" }
+  return [lindex $gates 0]
+}
+
+# puts an instance in the first free sites of the top row at or right of x, and fixes it there
+proc place_in_top_row {inst x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top_row NULL
+  foreach row [$block getRows] {
+    if {$top_row eq "NULL" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} { set top_row $row }
+  }
+  set row_box [$top_row getBBox]
+  set site [$top_row getSpacing]
+  set width [[$inst getMaster] getWidth]
+  set y [$row_box yMin]
+  set left [expr {[$row_box xMin] + (round($x * $dbu) - [$row_box xMin]) / $site * $site}]
+
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$other getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > $y} { lappend taken [list [$box xMin] [$box xMax]] }
+  }
+  while {$left + $width <= [$row_box xMax]} {
+    set clash 0
+    foreach span $taken {
+      lassign $span low high
+      if {$low < $left + $width && $high > $left} {
+        set clash 1
+        set left [expr {[$row_box xMin] + ($high - [$row_box xMin] + $site - 1) / $site * $site}]
+        break
+      }
+    }
+    if {!$clash} break
+  }
+  if {$left + $width > [$row_box xMax]} { error "no room for [$inst getName] in the top row right of $x" }
+  $inst setOrient [$top_row getOrient]
+  $inst setLocation $left $y
+  $inst setPlacementStatus FIRM
+  return [list [expr {double($left) / $dbu}] [expr {double($y) / $dbu}]]
 }

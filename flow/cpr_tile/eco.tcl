@@ -8,12 +8,13 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_kit_rc
+set_wire_rc -clock -layer M5
 set_dont_use $kit_dont_use
 set_propagated_clock [all_clocks]
 free_scan_enable scan_en
 
 estimate_parasitics -placement
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
