@@ -275,3 +275,81 @@ Note that the limit of 15% does not catch a tile root gate that never
 closes. With that gate held open in every tile the idle figure was 12.3%,
 because the stage gates still stop the clocks of the pipeline. With every
 clock gate of the tiles held open it was 89.2%.
+
+Liberty views
+~~~~~~~~~~~~~
+
+``make liberty-check`` compares the port timing of the Liberty views in
+``build/handoff/`` with the same quantities timed on each level's routed
+netlist and SPEF from the hand-off, at SS, TT and FF. The netlist is timed in
+a session of its own for each corner, with the kit's cells at that corner,
+the tile's Liberty view of the same corner inside the block, and the level's
+functional constraints with their driving cells and loads. ``scan_en`` is
+left free, as it is when the views are written. The port budgets are
+replaced by zero delays against the clock, so that every quantity counts from
+the clock port (``scripts/liberty_check.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Netlist
+     - Liberty arcs to ``core_clk``
+   * - Input setup
+     - Largest delay from the input to a register plus its setup time, less
+       the early clock latency of that register
+     - ``setup_rising``
+   * - Input hold
+     - Late clock latency of a register plus its hold time, less the
+       smallest delay from the input to it
+     - ``hold_rising``
+   * - Clock to output
+     - Latest and earliest arrival at the output
+     - ``rising_edge``, the largest and the smallest
+
+Each quantity is taken for a rising and a falling port. Clock latencies and
+arrivals count from the clock's arrival at its port, so the delay of the
+clock's driving cell is in neither side. The setup and hold constraints keep
+the derates of the constraints, because a top does not derate a check arc.
+The delays are timed without derates, because the views' delay arcs are
+written without them and a top applies its own to them as to any cell.
+
+The Liberty tables are read at the clock and data slews that the driving
+cells give at the ports of the netlist, and at the constraint's load plus the
+pin's own capacitance, interpolated linearly between the table's indices as a
+timer does (``scripts/liberty_check.py``). Every quantity must agree within
+10 ps, and a quantity that only one side has is a miss. The worst absolute
+difference of each level and corner is printed as
+``FIGURE liberty_error_ps_LEVEL_CORNER``. The make variable ``LIBERTY_VIEWS``
+names another folder of views to check against the same netlists.
+
+The figures below are from the routed databases whose SHA-256 begins with
+``ab2814c5`` (tile) and ``4f8ab4c9`` (block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Quantities a corner
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Tile
+     - 1,172
+     - 0.51
+     - 0.38
+     - 0.25
+   * - Block
+     - 6,668
+     - 0.86
+     - 0.77
+     - 0.56
+
+The largest differences are in clock-to-output delays, except at the block's
+FF corner, where an input setup leads. With one setup arc of the block's TT
+view raised by 20 ps the block's TT figure was 20.72 ps and the check failed.
+
+Note that each view is compared with the timer that wrote it, so an error
+that both share, in the extraction or in the kit's cell Liberty, is not seen
+here. Inside the block the tiles count by their own views, which the tile's
+rows cover.
