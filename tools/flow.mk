@@ -160,3 +160,32 @@ $(CHECKS)/power/%_tiles.rpt: $(CHECKS)/power/%.vcd $(CHECKS)/power/layout.sum
 $(CHECKS)/power/%_top.rpt: $(CHECKS)/power/%.vcd $(CHECKS)/power/layout.sum
 	LEVEL=gibli_cpr POWER_DEF=$(BLOCK_DEF) POWER_SPEF=$(BLOCK_SPEF) MACRO_VIEWS=$(TILE_VIEWS) POWER_SCOPES=gibli_cpr_power_tb/dut \
 	  $(power_run)
+
+# views of the routed block, made as the tile's
+$(BLOCK_VIEWS).sum: $(BUILD)/gibli_cpr/$(BLOCK_VIEW_STAGE).odb FORCE
+	$(call inputs_sum,$< constraints/gibli_cpr_func.sdc flow/common/views.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) \
+	  $(TILE_VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)_$(corner).lib),$(laypnr_version) vt=$(LAYOUT_VT))
+
+$(BLOCK_VIEWS)_SS.lib: $(BLOCK_VIEWS).sum
+	sed -e '/^set_driving_cell/d' constraints/gibli_cpr_func.sdc > $(@D)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call run_layout,gibli_cpr,$(@D)/views_$(corner).log,flow/common/views.tcl,\
+	  CORNER=$(corner) VIEW_STAGE=$(BLOCK_VIEW_STAGE) VIEW_SDC=$(@D)/views.sdc);)
+
+$(BLOCK_VIEWS).lef $(BLOCK_VIEWS).v $(BLOCK_VIEWS).spef $(BLOCK_VIEWS)_TT.lib $(BLOCK_VIEWS)_FF.lib: $(BLOCK_VIEWS)_SS.lib ;
+
+# port timing of each level's hand-off netlist and SPEF, with the level's functional constraints
+liberty_check_run = KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) CORNER=$* CHECK_TABLE=$@ \
+  $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) -log $(@:.tsv=.log) scripts/liberty_check.tcl > /dev/null \
+  || { tail -20 $(@:.tsv=.log); rm -f $@; exit 1; }
+
+$(CHECKS)/liberty/cpr_tile_%.tsv: $(HANDOFF)/cpr_tile.v $(HANDOFF)/cpr_tile.spef constraints/cpr_tile_func.sdc \
+  scripts/liberty_check.tcl flow/common/kit.tcl
+	@mkdir -p $(@D)
+	LEVEL=cpr_tile MACRO_VIEWS= CHECK_NETLIST=$(HANDOFF)/cpr_tile.v CHECK_SPEF=$(HANDOFF)/cpr_tile.spef \
+	  CHECK_SDC=constraints/cpr_tile_func.sdc $(liberty_check_run)
+
+$(CHECKS)/liberty/gibli_cpr_%.tsv: $(HANDOFF)/gibli_cpr.v $(HANDOFF)/gibli_cpr.spef $(HANDOFF)/cpr_tile.lef $(HANDOFF)/cpr_tile_%.lib \
+  constraints/gibli_cpr_func.sdc scripts/liberty_check.tcl flow/common/kit.tcl
+	@mkdir -p $(@D)
+	LEVEL=gibli_cpr MACRO_VIEWS=$(HANDOFF)/cpr_tile CHECK_NETLIST=$(HANDOFF)/gibli_cpr.v CHECK_SPEF=$(HANDOFF)/gibli_cpr.spef \
+	  CHECK_SDC=constraints/gibli_cpr_func.sdc $(liberty_check_run)
