@@ -64,6 +64,12 @@ POWER_CYCLES := 256
 CELL_MODELS := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
+# views of the routed block, and the hand-off of both levels
+BLOCK_VIEW_STAGE := final
+BLOCK_VIEWS := $(BUILD)/gibli_cpr/views/gibli_cpr
+VIEW_CORNERS := SS TT FF
+HANDOFF := $(BUILD)/handoff
+
 include tools/flow.mk
 
 cpr_tile-synth gibli_cpr-synth: %-synth: $(BUILD)/%/synth.v
@@ -182,3 +188,40 @@ $(BUILD)/gibli_cpr/final.gds: $(BUILD)/gibli_cpr/gds.sum
 
 floorplan-check: $(TILE_DEF) $(BLOCK_DEF)
 	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF)
+
+# the checks of every landing, with a line for each and their count at the end
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# both levels' views under their final names, and their Liberty against the netlists and SPEF
+.PHONY: handoff liberty-check
+
+LEVELS := cpr_tile gibli_cpr
+VIEW_FILES := .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)
+
+# the Liberty views under test, the hand-off's unless another folder is named
+LIBERTY_VIEWS ?= $(HANDOFF)
+
+handoff: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIEW_FILES) .gds _func.sdc _shift.sdc))
+
+$(addprefix $(HANDOFF)/cpr_tile,$(VIEW_FILES)): $(HANDOFF)/cpr_tile%: $(TILE_VIEWS)%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/gibli_cpr,$(VIEW_FILES)): $(HANDOFF)/gibli_cpr%: $(BLOCK_VIEWS)%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds): $(HANDOFF)/%.gds: $(BUILD)/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach level,$(LEVELS),$(HANDOFF)/$(level)_func.sdc $(HANDOFF)/$(level)_shift.sdc): $(HANDOFF)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+  $(CHECKS)/liberty/$(level)_$(corner).tsv $(LIBERTY_VIEWS)/$(level)_$(corner).lib))
+	python3 scripts/liberty_check.py $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
+	  --view $(level) $(corner) $(LIBERTY_VIEWS)/$(level)_$(corner).lib $(CHECKS)/liberty/$(level)_$(corner).tsv))

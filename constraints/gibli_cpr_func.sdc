@@ -38,8 +38,3 @@ set_input_delay {*}$outside -max 530 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max 530 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
-
-# scan chains
-# the chains carry data only while scan_en is high, where the shift mode times them
-set_false_path -setup -from [get_ports scan_in]
-set_false_path -setup -to [get_ports scan_out]

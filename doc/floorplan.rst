@@ -9,7 +9,8 @@ the x axis (MX), with tile 15 at the top. Every tile therefore turns its
 control edge, the north edge in its own frame, towards the band. Channels of
 top-level rows separate the tiles from each other and from the band, and port
 strips of rows line the four edges of the block. With the current tile of
-197.424 µm by 19.44 µm the block is 205.2 µm wide and 406.08 µm tall.
+197.424 µm by 19.44 µm the block is 205.2 µm wide and 410.4 µm tall, twice its
+width.
 
 The floorplan script (``flow/gibli_cpr/floorplan.tcl``) sets the outline,
 rows and tracks and places the tiles and pins. It computes every coordinate
@@ -59,7 +60,7 @@ M4 track in six along the tile's 19.44 µm.
      - 4.32 (16 rows)
      - Repeaters, and the wires from the band to each tile's control pins
    * - Band
-     - 17.28 (64 rows)
+     - 21.6 (80 rows)
      - Top control
    * - North and south strips
      - 4.32 (16 rows)
@@ -72,13 +73,14 @@ A channel must not exceed 12 µm. The outline follows from these sizes and
 the tile's width W and height H:
 
 * width = 2 × 3.888 + W
-* height = 2 × 4.32 + 16 × H + 16 × 4.32 + 17.28
+* height = 2 × 4.32 + 16 × H + 16 × 4.32 + 21.6
 
 The sixteen channels are the fourteen between tiles and the two beside the
-band. The band with its two channels is 25.92 µm tall and centred on the
-block's mid-height. The top synthesized to 1,974.9 µm², which fills 56 % of
-the band's 3,544 µm² of rows and 38 % of the 5,205 µm² that the band and the
-two channels beside it hold together. The plan's first tile of 229.824 µm by
+band. The band with its two channels is 30.24 µm tall and centred on the
+block's mid-height. The band's height makes the block exactly twice as tall
+as wide. The top synthesized to 1,982.9 µm², which fills 45 % of the band's
+4,430 µm² of rows and 33 % of the 6,095 µm² that the band and the two
+channels beside it hold together. The plan's first tile of 229.824 µm by
 23.76 µm gave an outline of 237.6 µm by 475.2 µm.
 
 The core stands one site (0.054 µm) inside the west and east edges and one row
@@ -93,7 +95,8 @@ Coordinates
 
 The floorplan script prints the table below at the end of its run. These
 figures come from a run of the block's floorplan stage on the abstract of the
-first routed tile and the block netlist, both at six test angles.
+routed tile and the block netlist, both at six test angles, with the band of
+21.6 µm.
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +111,19 @@ first routed tile and the block netlist, both at six test angles.
      - 0
      - 0
      - 205.200
-     - 406.080
+     - 410.400
      -
    * - Core
      - 0.054
      - 0.270
      - 205.146
-     - 405.810
+     - 410.130
      -
    * - Band
      - 0
      - 194.400
      - 205.200
-     - 211.680
+     - 216.000
      -
    * - Tile 0
      - 3.888
@@ -172,51 +175,51 @@ first routed tile and the block netlist, both at six test angles.
      - R0
    * - Tile 8
      - 3.888
-     - 216.000
+     - 220.320
      - 201.312
-     - 235.440
+     - 239.760
      - MX
    * - Tile 9
      - 3.888
-     - 239.760
+     - 244.080
      - 201.312
-     - 259.200
+     - 263.520
      - MX
    * - Tile 10
      - 3.888
-     - 263.520
+     - 267.840
      - 201.312
-     - 282.960
+     - 287.280
      - MX
    * - Tile 11
      - 3.888
-     - 287.280
+     - 291.600
      - 201.312
-     - 306.720
+     - 311.040
      - MX
    * - Tile 12
      - 3.888
-     - 311.040
+     - 315.360
      - 201.312
-     - 330.480
+     - 334.800
      - MX
    * - Tile 13
      - 3.888
-     - 334.800
+     - 339.120
      - 201.312
-     - 354.240
+     - 358.560
      - MX
    * - Tile 14
      - 3.888
-     - 358.560
+     - 362.880
      - 201.312
-     - 378.000
+     - 382.320
      - MX
    * - Tile 15
      - 3.888
-     - 382.320
+     - 386.640
      - 201.312
-     - 401.760
+     - 406.080
      - MX
 
 Tile pins
@@ -285,7 +288,9 @@ layer's least width.
 
 The north and south pins of stacked instances meet by abutment. Pins on the
 west and east edges may also use M6, and those on the north and south edges
-M7. The top routes on M1 to M7.
+M7. The top routes its signals on M2 to M7 and its clock on M4 to M7. M1 is
+left to the cells' own pins, as in the tile, because router wires there break
+the kit's V0 width rule.
 
 Placement blockages
 -------------------
@@ -357,6 +362,57 @@ spacing of 45 nm. Those between M8 and M9 use 0.114 µm.
 The kit gives M8 and M9 no resistance, which stops the router's drop analysis.
 Every session that analyses the grid sets them to 8.4e-3 and 8.9e-3 kΩ/µm,
 the extraction rules' values for wires of the least width (0.04 µm).
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge in the middle of the band. A buffer
+beside the pin drives the trunk, one wire to the middle of the band, where
+the clock splits into the tile tree and the register tree.
+
+The tile tree is a binary tree of BUFx12 (LVT) cells. One in the middle of
+the band drives one at the middle of each half of the column, and these drive
+one at the middle of each quarter and then one for each pair of tiles. Each
+stands in the channel nearest the middle of the clock pins that it serves, so
+every tile pin sits behind five buffers and the same lengths of wire to
+within a channel pitch.
+
+The tree builder makes the register tree for the top's own 3,102 registers
+and the datapath's clock gate, with the gated branch balanced against the
+free one, and its root is moved to the middle of the band. The top's
+registers must take the clock together with the tiles' registers, that is,
+at the arrival on the tile pin plus the tile's own insertion delay. The clock
+tree stage takes that delay from the tile's timing view, midway between its
+shortest and longest clock tree path at the slew on the pin (266 ps at SS),
+and puts BUFx2 cells between the trunk and the register tree's root until the
+median register latency reaches the mean tile pin arrival plus that delay.
+They are LVT cells, like the tile's own tree, so that the two delays follow
+each other from corner to corner. The planned cells are kept out of later
+repair.
+
+The limits hold for the clock seen flat, with each tile's routed netlist and
+parasitics under its instance: a skew under 100 ps over the late latencies of
+all registers of the block and the tiles, and a latency under 600 ps at SS.
+The flat figures of the routed block are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - Top's registers, late latency
+     - 479.8 to 504.7
+     - 277.6 to 297.2
+   * - Tiles' registers, late latency
+     - 477.7 to 503.8
+     - 281.9 to 304.7
+   * - Skew over all registers
+     - 27.0
+     - 27.1
+   * - Earliest early to latest late latency, with the derates
+     - 86.7
+     - 61.1
 
 Floorplan check
 ---------------

@@ -111,7 +111,52 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 0
      - 16,812
      - 2,376.8
+   * - r06
+     - see r06
+     - ``gibli_cpr``, kit's wire values
+     - placement
+     - -12.2
+     - -73.1
+     - not timed
+     - not routed
+     - not routed
+     - 36,555
+     - 4,118.2
+   * - r06
+     - see r06
+     - ``gibli_cpr``, M6 and M7 wire values
+     - placement
+     - +65.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 31,741
+     - 3,544.2
+   * - r07
+     - see r07
+     - ``gibli_cpr``, tree builder alone
+     - final, extracted
+     - +53.0
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 31,560
+     - 3,624.3
+   * - r08
+     - see r08
+     - ``gibli_cpr``, design repair at global route
+     - global route
+     - -124.3
+     - -1,591.1
+     - -19.3
+     - 82 edges
+     - not routed
+     - 47,291
+     - 4,989.0
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
-tile (r05).
+tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
+Repair at the block's global route (r08).

@@ -1,20 +1,8 @@
-source flow/common/kit.tcl
-source flow/common/stage.tcl
-source flow/common/scan.tcl
-source flow/common/reports.tcl
-
-set routing_layers M1-M7
-set density 0.65
-
-# the tiles carry chains 0 to 47 on their own pins
-set scan_ports {{scan_in[48] scan_out[48]} {scan_in[49] scan_out[49]} {scan_in[50] scan_out[50]} {scan_in[51] scan_out[51]}}
-set scan_chain_limit 1000
-set scan_strip 10.0
-set scan_buffer BUFx2_ASAP7_75t_R
+source flow/gibli_cpr/settings.tcl
 
 load_stage pdn
 set_dont_use $kit_dont_use
-set_routing_layers -signal $routing_layers -clock $routing_layers
+block_layers
 
 free_scan_enable scan_en
 
@@ -25,7 +13,9 @@ global_connect
 global_placement -timing_driven -density $density
 save_stage global
 
+# sign-off wants a buffer at every port, and the slot ports would else meet the tile pins bare
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup
