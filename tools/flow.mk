@@ -91,7 +91,7 @@ $(BUILD)/%/checks.ok: $(BUILD)/%/place.odb constraints/%_func.sdc constraints/%_
 	touch $@
 
 # equivalence of the synthesized netlist with the RTL, in the checker's own folder with its inputs one below
-$(BUILD)/%/eqcheck/pass: $(BUILD)/%/synth.v tools/eqcheck/job.yaml.in tools/eqcheck/drop_outputs.py
+$(BUILD)/%/equivalence/pass: $(BUILD)/%/synth.v tools/eqcheck/job.yaml.in tools/eqcheck/drop_outputs.py
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(slow_liberty)) $(addprefix --blackbox ,$($*_BLACKBOX)) \
