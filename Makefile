@@ -35,7 +35,7 @@ define inputs_sum
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth place cts eco views pictures early ci-flow ci-eqcheck FORCE \
+.PHONY: all synth place cts eco views pictures early ci-flow ci-equivalence FORCE \
   cpr_tile-synth cpr_tile-floorplan cpr_tile-pdn cpr_tile-place cpr_tile-cts cpr_tile-eco \
   cpr_tile-grt cpr_tile-route cpr_tile-final cpr_tile-gds cpr_tile-views \
   gibli_cpr-synth gibli_cpr-floorplan gibli_cpr-place
@@ -120,7 +120,7 @@ early: $(BUILD)/cpr_tile/place.def $(BUILD)/gibli_cpr/synth.v
 
 ci-flow: $(BUILD)/gibli_cpr/synth.v $(BUILD)/cpr_tile/checks.ok
 
-ci-eqcheck: $(BUILD)/cpr_tile/eqcheck/pass $(BUILD)/gibli_cpr/eqcheck/pass
+ci-equivalence: $(BUILD)/cpr_tile/equivalence/pass $(BUILD)/gibli_cpr/equivalence/pass
 
 # the project's own checks, beside sign-off
 .PHONY: own-checks scan-check xprop-check slvt-check idle-power

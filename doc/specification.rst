@@ -352,3 +352,27 @@ computes, agrees on every pair. The study scans kp from 4 to 11 and ki from 15
 to 30 (``python3 model/loop_study.py``). Every pair that the gain fields can
 select (kp 4 to 7, ki 15 to 22) is stable. Outside them, kp of 8 to 11 needs ki
 of at least 16 to 19, which is why the ``kp_sel`` field stops at 7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1926bc1, the last change to ``rtl/``, after the
+first whole sign-off runs of both levels asked for no RTL change. The outlines
+are fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (µm)
+     - Basis
+   * - ``cpr_tile``
+     - 197.424 × 19.44 (457 sites, 72 rows)
+     - 59.4% utilization at the floorplan with the scan flops in
+   * - ``gibli_cpr``
+     - 205.2 × 410.4
+     - 16 tiles, 16 channels of 4.32 µm, a band of 21.6 µm and port strips,
+       twice as tall as wide
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.

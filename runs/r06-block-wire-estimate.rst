@@ -4,13 +4,9 @@ Wire estimate of the block
 The first placement of the block on the routed tile, with the band of
 21.6 µm, used the kit's wire values, which average the lower layers
 (32 Ω/µm). Repair then buffered the nets between the band and the tiles as if
-they ran on M2 and M3.
-
-::
-
-    [INFO RSZ-0037] Found 2917 long wires.
-    [INFO RSZ-0038] Inserted 9763 buffers in 2926 nets.
-    [INFO RSZ-0040] Inserted 8288 buffers.
+they ran on M2 and M3: it found 2,917 long wires and inserted 9,763
+buffers in 2,926 nets, and 8,288 more in the design repair (the log lines
+are kept with the tools' notes).
 
 These nets cross the tiles, and over a tile only M6 and M7 are free, since
 the tile routes on M1 to M5. M6 and M7 have 12 to 13 Ω/µm, so the estimate

@@ -5,14 +5,11 @@ The block's first global route, after the clock tree and hold repair, had no
 overflow and used 12.3% of the tracks. On its estimate setup slack was
 +22.5 ps and hold slack +3.8 ps at FF, and no slew, capacitance or fanout
 limit was broken. The stage then repaired the design as the tile's flow does,
-and the repair took the block apart:
-
-::
-
-    [INFO RSZ-0038] Inserted 49019 buffers in 47486 nets.
-    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.518. 1109 pin(s) have such
-    [INFO RSZ-0059] Removed 37346 buffers.
-    Total          6822104       1559761           22.86%             3 /  3 / 82
+and the repair took the block apart. It inserted 49,019 buffers in 47,486
+nets, warned that 1,109 pins of the tiles could see coupling from switching
+neighbours, then removed 37,346 buffers, and the next global route ended
+with 82 gcell edges of overflow (the log lines are kept with the tools'
+notes).
 
 The design repair buffers nets into and over the tiles against crosstalk from
 neighbouring wires, which no limit of the block asks for. Setup repair then

@@ -59,7 +59,7 @@ block_job=$!
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current python3 tests/gen_cases.py --check
 step flow make ci-flow
-step equivalence make ci-eqcheck
+step equivalence make ci-equivalence
 step early make early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
