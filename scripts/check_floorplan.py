@@ -198,12 +198,42 @@ class Design:
         return sides[0] if len(sides) == 1 else None
 
 
+def listed_misses():
+    # the project's own rows of the pending list carry keys without a colon
+    path = os.path.join(ROOT, "signoff", "pending")
+    if not os.path.exists(path):
+        return {}
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.listed = listed or {}
+        self.seen = set()
 
     def item(self, name, problems, figure=""):
+        key = "floorplan_" + name.replace(" ", "_")
+        if key in self.listed:
+            self.seen.add(key)
+        if problems and key in self.listed:
+            self.missed += 1
+            print(f"MISS {name}{': ' + figure if figure else ''} (listed as {key}: {self.listed[key]})")
+            for problem in problems[:20]:
+                print(f"    {problem}")
+            return
+        if not problems and key in self.listed:
+            self.failed += 1
+            print(f"FAIL {name}: passes, so its row {key} must leave the pending list")
+            return
         if problems:
             self.failed += 1
             print(f"FAIL {name}{': ' + figure if figure else ''}")
@@ -515,7 +545,7 @@ def main():
 
     lefs = args.lef or ([os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
                         + sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))))
-    report = Report()
+    report = Report(listed_misses())
     try:
         library = Library()
         for lef in lefs:
@@ -531,7 +561,11 @@ def main():
     except (CheckError, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL the check could not run: {type(error).__name__}: {error}")
         report.failed += 1
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    for key in sorted(set(report.listed) - report.seen):
+        if key.startswith("floorplan_"):
+            print(f"FAIL pending row {key} names no item of this check")
+            report.failed += 1
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed, {report.missed} listed misses")
     return 1 if report.failed else 0
 
 
