@@ -42,13 +42,14 @@ endef
 
 all: place
 
-# inputs of the project's own checks, the placed layouts until routed ones take their place
-TILE_NETLIST ?= $(BUILD)/cpr_tile/place.v
-BLOCK_NETLIST ?= $(BUILD)/gibli_cpr/place.v
-TILE_DEF ?= $(BUILD)/cpr_tile/place.def
-BLOCK_DEF ?= $(BUILD)/gibli_cpr/place.def
-TILE_SPEF ?=
-BLOCK_SPEF ?=
+# inputs of the project's own checks: the placed layouts, or with LAYOUT_STAGE=final the routed ones
+LAYOUT_STAGE ?= place
+TILE_NETLIST ?= $(BUILD)/cpr_tile/$(LAYOUT_STAGE).v
+BLOCK_NETLIST ?= $(BUILD)/gibli_cpr/$(LAYOUT_STAGE).v
+TILE_DEF ?= $(BUILD)/cpr_tile/$(LAYOUT_STAGE).def
+BLOCK_DEF ?= $(BUILD)/gibli_cpr/$(LAYOUT_STAGE).def
+TILE_SPEF ?= $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/cpr_tile/final.spef)
+BLOCK_SPEF ?= $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/gibli_cpr/final.spef)
 TILE_CHAIN_LOG ?= $(BUILD)/cpr_tile/place.log
 BLOCK_CHAIN_LOG ?= $(BUILD)/gibli_cpr/place.log
 XPROP_TILE_NETLIST ?= $(BUILD)/cpr_tile/synth.v
@@ -225,3 +226,10 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
   $(CHECKS)/liberty/$(level)_$(corner).tsv $(LIBERTY_VIEWS)/$(level)_$(corner).lib))
 	python3 scripts/liberty_check.py $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 	  --view $(level) $(corner) $(LIBERTY_VIEWS)/$(level)_$(corner).lib $(CHECKS)/liberty/$(level)_$(corner).tsv))
+
+# every level to GDS, the sign-off command on each, then the project's own checks on the routed layouts
+.PHONY: signoff
+signoff: cpr_tile-gds gibli_cpr-gds handoff
+	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) --out $(BUILD)/signoff/cpr_tile
+	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) --out $(BUILD)/signoff/gibli_cpr
+	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check gibli_cpr-flat floorplan-check

@@ -26,7 +26,9 @@ pins.
 
 The first whole run then passed every check but ``record``, which wants the
 block's row in the run table of figures. A second whole run with
-``--record`` wrote it.
+``--record`` wrote its 15 figures to ``runs/signoff.csv`` and passed, with 29
+checks passed and five not applicable (frozen, antenna, rebuilt, faults and
+record), in 43 minutes. Both runs gave the same figures.
 
 Figures
 -------
@@ -54,10 +56,10 @@ Figures
      - 198.5 mW, of which 182.6 mW in the tiles
    * - Judged DRC markers
      - 0 (133,254 stock markers in 14 rules)
-   * - Placed cells, taps aside
-     - 24,873
-   * - Cell area, taps aside
-     - 3,396.8 µm²
+   * - Placed cells, taps aside (with taps in the run table)
+     - 24,873 (31,749)
+   * - Cell area, taps aside (with taps)
+     - 3,396.8 µm² (3,597.3 µm²)
    * - Wire, of it on M7
      - 457,522 µm, 205,736 µm
 
@@ -75,6 +77,6 @@ Not checked
 * Sign-off times the tiles by their Liberty views. The flat timing of the
   flow is the only look across the hierarchy, and it uses the flow's own
   extraction, not sign-off's.
-* The floorplan check fails on the tile's supply pins, which also have shapes
-  on M1 and M2 at the tile's west and east edges. That is the tile flow's to
-  mend.
+* The floorplan check passes with one listed miss, the tile's supply pins,
+  which also have shapes on M1 and M2 at the tile's west and east edges.
+  That is the tile flow's to mend.

@@ -155,8 +155,19 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - not routed
      - 47,291
      - 4,989.0
+   * - r09
+     - see r09
+     - ``gibli_cpr``
+     - sign-off
+     - +69.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 31,749
+     - 3,597.3
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
 tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
-Repair at the block's global route (r08).
+Repair at the block's global route (r08), Sign-off of the block (r09).

@@ -12,7 +12,7 @@ layout = pya.Layout()
 layout.read(in_def, options)
 top = layout.cell(design_name)
 
-# the DEF reader leaves an empty cell for each LEF macro; vias and fill are its own
+# the DEF reader's cells of the LEF macros are emptied, its vias and fill kept
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
         cell.clear()

@@ -8,8 +8,8 @@ free_scan_enable scan_en
 set block [ord::get_db_block]
 set tile_view [lindex $macro_views 0]_SS.lib
 
-# The tree builder would hang the tiles on a tree of its own, with up to six of them on one
-# leaf, so their clock pins are taken off for its run and get a planned tree afterwards.
+# The tiles' clock pins are taken off for the tree builder's run and get a planned tree
+# afterwards, because the builder hangs up to six tiles on one leaf.
 set tile_pins [tile_clock_pins]
 set tile_terms [lmap pin $tile_pins { sta::sta_to_db_pin $pin }]
 foreach term $tile_terms { $term disconnect }

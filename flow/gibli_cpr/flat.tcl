@@ -19,7 +19,7 @@ set tile_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[string match u_tile* [get_full_name $pin]]} { lappend tile_pins $pin } else { lappend top_pins $pin }
 }
-# skew is the spread of the late latencies; the early ones add the derates' share
+# skew is the spread of the late latencies, and the early ones add the derates' share
 set lines {}
 foreach {level pins} [list top $top_pins tiles $tile_pins all [concat $top_pins $tile_pins]] {
   set early [lmap pin $pins { get_property $pin arrival_min_rise }]

@@ -14,11 +14,12 @@ free_scan_enable scan_en
 global_route -congestion_report_file $build/reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# no repair_design here: it buffers some 47,000 nets against the tiles' wires, and the second
-# global route then overflows, while the routed limits hold without it
+# Design repair is left out, because it buffers some 47,000 nets over the tiles against
+# coupling and the second global route then overflows. The routed limits hold without it.
 repair_timing -setup -setup_margin $setup_margin
-# the margin was spent after the tree; a margin of 0 here still pads some 3,400 ends that meet
-# hold narrowly, and one just under 0 repairs misses alone
+
+# The hold margin was spent after the tree. A margin of 0 here still pads some 3,400 ends that
+# meet hold narrowly, so one just under 0 is given, which mends misses alone.
 repair_timing -hold -hold_margin -1
 detailed_placement
 check_placement
