@@ -187,6 +187,11 @@ $(BUILD)/gibli_cpr/final.gds: $(BUILD)/gibli_cpr/gds.sum
 	  -rd macro_files=$(BUILD)/cpr_tile/final.gds -rd out_file=$@ -r flow/common/merge_gds.py > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
 
+# clock insertion, skew and slack of the block timed flat, with the tiles' routed netlists and SPEF
+.PHONY: flat-check
+flat-check: $(BUILD)/gibli_cpr/reports/flat_SS.rpt $(BUILD)/gibli_cpr/reports/flat_FF.rpt
+	python3 scripts/flat_check.py $(foreach corner,SS FF,$(corner)=$(BUILD)/gibli_cpr/reports/flat_$(corner).rpt)
+
 floorplan-check: $(TILE_DEF) $(BLOCK_DEF)
 	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF)
 
@@ -232,4 +237,4 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 signoff: cpr_tile-gds gibli_cpr-gds handoff
 	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) --out $(BUILD)/signoff/gibli_cpr
-	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check gibli_cpr-flat floorplan-check
+	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check

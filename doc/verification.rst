@@ -353,3 +353,36 @@ Note that each view is compared with the timer that wrote it, so an error
 that both share, in the extraction or in the kit's cell Liberty, is not seen
 here. Inside the block the tiles count by their own views, which the tile's
 rows cover.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-check`` times the routed block flat at SS and FF, with every
+tile's routed netlist and SPEF under its instance, so that the clock is seen
+down to every flip-flop of both levels (``flow/gibli_cpr/flat.tcl``). It
+holds the largest clock insertion delay at SS to 600 ps, the skew over all
+registers to 100 ps at each corner and the setup and hold slack to zero or
+more (``scripts/flat_check.py``). It fails on a report whose skew was raised
+to 127 ps, and when a report lacks a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, latest (ps)
+     - Skew over 34,734 registers (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - SS
+     - 504.7
+     - 27.0
+     - +31.6
+     - +27.3
+   * - FF
+     - 304.7
+     - 27.1
+     - +296.9
+     - +6.6
+
+The figures come from the routed block of commit a531bf8 (run r09's
+layout).
