@@ -134,9 +134,9 @@ also past a failure.
      - SLVT cells against all logic cells, per level and overall
      - 25%
 
-The checks read the placed layouts by default. The make variables below
-point them at other stages, for example the routed netlists and DEF files
-once they exist.
+The checks read the placed layouts by default, and the routed ones with
+``LAYOUT_STAGE=final``, which ``make signoff`` gives them. The make variables
+below point them at other files.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,25 @@ most 25% (``scripts/slvt_check.py``).
 
 Results
 ~~~~~~~
+
+On the routed layouts of commit a531bf8 (``make -k LAYOUT_STAGE=final
+own-checks``), every check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - ``scan-check``
+     - tile 3 chains, 1,977 flops, longest 659; block 52 chains, 34,734
+       flops, longest 776; no chain broken
+   * - ``xprop-check``
+     - 204 cycles judged in the RTL and in the netlist, none with an unknown
+       output; 34 cycles of nonzero errors after the reset while disabled
+   * - ``idle-power``
+     - 183.0 mW at full load (top 16.5, tiles 166.5), 3.07 mW idle, 1.7%
+   * - ``slvt-check``
+     - no SLVT cell among 16,420 tile, 24,873 top and 287,593 cells in all
 
 The figures below come from ``make -k own-checks`` on the tile and the block
 as placed by the flow, with the block's four top chains, and on the
