@@ -244,7 +244,9 @@ Tile pins
      - Straps across the tile
      - M5
 
-The tile routes on M1 to M5.
+The tile routes its signals on M2 to M5, because router wires on M1 break the
+kit's V0 width rule beside cell pins. Its cells keep their pins on M1, reached
+by V1.
 
 Block pins
 ----------
