@@ -8,6 +8,8 @@ estimate with fan-out wires. Area is standard-cell area. A routed run gives
 the sign-off figures on extracted wires: setup slack at SS, and hold slack as
 the worst of the three corners. Its overflow is that of the last global
 route, and its DRC count holds the markers of the rules that sign-off judges.
+The commit is the one that holds the run's scripts, or, for a run whose
+setting was changed after it, the commit that records it.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +92,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 13,103
      - 1,974.9
    * - r04
-     - see r04
+     - 1dd54ca
      - ``cpr_tile``, 6 angles
      - sign-off, routed on M1 to M5
      - +42.9
@@ -101,7 +103,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 16,821
      - 2,384.0
    * - r05
-     - see r05
+     - 1dd54ca
      - ``cpr_tile``, 6 angles
      - sign-off, routed on M2 to M5
      - +40.0
@@ -112,7 +114,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 16,812
      - 2,376.8
    * - r06
-     - see r06
+     - 5fcbb5f
      - ``gibli_cpr``, kit's wire values
      - placement
      - -12.2
@@ -123,7 +125,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 36,555
      - 4,118.2
    * - r06
-     - see r06
+     - 5fcbb5f
      - ``gibli_cpr``, M6 and M7 wire values
      - placement
      - +65.5
@@ -134,7 +136,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 31,741
      - 3,544.2
    * - r07
-     - see r07
+     - 5fcbb5f
      - ``gibli_cpr``, tree builder alone
      - final, extracted
      - +53.0
@@ -145,7 +147,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 31,560
      - 3,624.3
    * - r08
-     - see r08
+     - 5fcbb5f
      - ``gibli_cpr``, design repair at global route
      - global route
      - -124.3
@@ -156,7 +158,7 @@ route, and its DRC count holds the markers of the rules that sign-off judges.
      - 47,291
      - 4,989.0
    * - r09
-     - see r09
+     - a531bf8
      - ``gibli_cpr``
      - sign-off
      - +69.4
