@@ -455,3 +455,15 @@ Usage::
 
 It prints one line for each item and ends with a count of passed and failed
 items, and exits with 1 on any failure or when an input cannot be read.
+
+Layouts
+-------
+
+The routed tile (run r05) and block (run r09), drawn by OpenROAD from their
+routed DEF files and scaled down.
+
+.. image:: images/cpr_tile_route.png
+   :alt: routed tile, 197.424 by 19.44 µm
+
+.. image:: images/gibli_cpr_route.png
+   :alt: routed block, 205.2 by 410.4 µm

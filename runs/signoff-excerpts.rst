@@ -1,0 +1,89 @@
+Sign-off report excerpts
+========================
+
+The verdict and one line for each check of the two whole sign-off runs, taken
+from their ``report.json``: the tile's run r05 (``build/signoff/cpr_tile``)
+and the block's run r09 with ``--record`` (``build/signoff/gibli_cpr.record``).
+Each line gives the check's status and the text of its first item.
+
+Tile, r05
+---------
+
+::
+
+    SIGNOFF PASS cpr_tile
+    lock         pass  files: 0 of 2 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case=tile_random: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); see /var/cache/gibli/build/signoff/cpr_tile/mutants/
+    gatesim      pass  synth/case=tile_random: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       n/a   the configuration freezes nothing
+    placement    pass  placed: 0 instances are not placed
+    macros       n/a   the layout holds no macro
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 67190 pins
+    ir           pass  drop/VDD: 0.25029 % (at most 0.5), 1.75 mV at output1105 (151.227, 18.9)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 18889 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.040007 ns (at least 0), g_distance[2].u_distance.g_component[3].magnitude[4]$_DFF_P_/QN to g_distance[2].u_dis
+    clocks       pass  tree/func: 1977 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst rebuffer794/A 0.2263 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       n/a   no macro is a hardened block with a gds and no netlist
+    goals        n/a   no [[goal]] has a bound
+    faults       n/a   no [[fault]] is listed for this run
+    record       n/a   12 figures were written to runs/signoff.csv, not compared
+
+Block, r09
+----------
+
+::
+
+    SIGNOFF PASS gibli_cpr
+    lock         pass  files: 0 of 2 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case=workload: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see /var/cache/gibli/build/signoff/gibli_cpr.record/muta
+    gatesim      pass  synth/case=workload: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       n/a   the configuration freezes nothing
+    placement    pass  placed: 0 instances are not placed
+    macros       pass  inside: 0 macros are not placed inside the die
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 81294 pins
+    ir           pass  drop/VDD: 0.64686 % (at most 1.5), 4.53 mV at clkbuf_leaf_6__04639_ (136.026, 408.78)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 29533 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.069449 ns (at least 0), u_loop.phase[0]$_SDFF_PP0_/QN to u_loop.g_slot[7].theta_q[15]$_SDFF_PP0_/D
+    clocks       pass  tree/func: 3118 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst _24885_/A 0.1711 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       pass  cpr_tile: build/signoff/cpr_tile/report.json says PASS
+    goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+    faults       n/a   no [[fault]] is listed for this run
+    record       n/a   15 figures were written to runs/signoff.csv, not compared
