@@ -173,3 +173,6 @@ The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
 tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
 Repair at the block's global route (r08), Sign-off of the block (r09).
+
+The verdict and a line for each check of the two whole sign-off runs stand in
+Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
