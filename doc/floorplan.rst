@@ -45,8 +45,10 @@ Sizes
 The tile's outline is sized from its synthesized cell area at 60 %
 utilization. At six test angles the tile synthesized to 2,062.4 µm², which
 needs 3,437 µm² of rows. The tile is 197.424 µm by 19.44 µm (457 by 0.432 µm
-and 9 by 2.16 µm), and its rows, which stop one row short of its upper and
-lower edges, hold 3,731 µm². That is 55.3 % at synthesis and leaves room for
+and 9 by 2.16 µm). Its rows stop one site short of its west and east edges
+and one row short of its upper and lower edges, so that no rail reaches the
+outline and the tile's supply pins are its M5 straps alone. They hold
+3,729 µm². That is 55.3 % at synthesis and leaves room for
 the buffers of repair and the clock tree. The 64 west pins of a slot take one
 M4 track in six along the tile's 19.44 µm.
 

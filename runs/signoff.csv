@@ -1,16 +1,16 @@
 name,figure,value
-cpr_tile,cell_area_um2,2365.42
-cpr_tile,core_area_um2,3731.31
+cpr_tile,cell_area_um2,2373.49
+cpr_tile,core_area_um2,3729.27
 cpr_tile,die_area_um2,3837.92
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.006754
+cpr_tile,hold_slack_ns,0.006486
 cpr_tile,period_ns,1.0667
-cpr_tile,power_mw,11.4121
-cpr_tile,setup_slack_ns,0.040007
+cpr_tile,power_mw,11.4055
+cpr_tile,setup_slack_ns,0.037773
 cpr_tile,synth_cells,14735
 cpr_tile,timed_endpoints,8258
-cpr_tile,wire_length_um,65992.8
+cpr_tile,wire_length_um,66854.5
 gibli_cpr,bench_error_return_cycles,6
 gibli_cpr,bench_loop_delay_cycles,11
 gibli_cpr,bench_symbols_per_cycle,16

@@ -3,9 +3,10 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 
-# 457 x 0.432 um by 72 rows; the outer rows stay empty, since rails on the die's edge get no vias
+# 457 x 0.432 um by 72 rows; the core stands a site inside the west and east edges and a row
+# inside the others, since rails on the die's edge get no vias and become supply pins
 set die {0 0 197.424 19.44}
-set core {0 0.27 197.424 19.17}
+set core {0.054 0.27 197.37 19.17}
 set density 0.70
 
 # router wires on M1, next to the cells' own pins, break the kit's V0 width rule
