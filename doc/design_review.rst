@@ -5,6 +5,9 @@ The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it. Each finding below gives its failing
 case, the fix now in the specification, and the test or run that covers it.
 Testbench runs are named ``bench/RUN`` after their ``+case`` argument.
+Findings R11 to R14 come from a second review of the plan, made after both
+levels had been signed off, on transfers at the end of reset, the enable
+sequence and the frame sync.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +103,48 @@ Testbench runs are named ``bench/RUN`` after their ``+case`` argument.
      - No change to the limits, which are ceilings. The size is held by
        ``TEST_ANGLES`` and by the outline fixed at RTL freeze.
      - The cell count recorded in the run table at each synthesis
+   * - R11
+     - A configuration packet whose header was sampled at the edge that first
+       sees ``rst_n`` high lost the header to the decoder's reset, and the
+       rest was framed as a fragment. A run of five bytes starting at that
+       edge was framed from its last four bytes and written. Symbols at that
+       edge were already dropped whole, because the tile's input registers
+       have no reset and its valid register leaves reset with the top.
+     - medium
+     - A transfer sampled at that edge is dropped whole on every port and the
+       next one is the first accepted (interface, Reset). A valid byte seen in
+       reset sets the byte count to its too-long value, so a run that the
+       reset cuts is never taken.
+     - ``bench/reset_edge``, ``bench/config`` and the model's unit tests
+   * - R12
+     - The plan accepted symbols from the cycle after an enable, while the
+       tiles' phase inputs and sine and cosine registers still held the
+       phase from before the disable. The first blocks would have been
+       derotated by the old phase and fed its errors into the cleared loop.
+     - medium
+     - None needed in the design, whose first accepted symbol after an
+       enable at edge s is the one sampled at s+3, the first whose
+       derotation uses the cleared phase. The specification now states that
+       the outputs from then on equal those of a block just out of reset
+       (interface, Enable and disable).
+     - ``bench/reenable`` (loop locked at 30 degrees before the disable)
+   * - R13
+     - An enable that committed while a disable was draining cleared Φ and F
+       at once. Phase errors of symbols accepted before the disable then
+       reached the cleared loop, so the restart depended on when the enable
+       came.
+     - medium
+     - An enable requested during the drain is held until the drain ends and
+       then runs the normal enable sequence. The clocks stay on in between
+       (interface, Enable and disable).
+     - ``bench/drain_enable`` (an enable at every edge of the drain)
+   * - R14
+     - A packet's write reached the shadow registers one edge after a frame
+       sync sampled in the packet's idle cycle committed them, so a packet
+       that had ended before the sync waited a whole frame. The interface
+       did not say which byte position a sync still takes.
+     - low
+     - The commit reads the sync from a second register, so a sync sampled in
+       the packet's idle cycle or later takes it, and one sampled with the
+       fourth byte or earlier does not (interface, Configuration).
+     - ``bench/sync_edge`` and the model's unit tests

@@ -113,9 +113,9 @@ Timing at the ports
    * - Configuration byte or frame sync on the south ports, sampled
      - k
    * - The same byte or sync on the north ports
-     - after k+2
+     - after k+1, captured by the next instance at k+2
    * - A frame sync's commit of the shadow registers
-     - k+1
+     - k+2
 
 The error return therefore takes 6 cycles against the equalizer's limit of 9.
 Every output is driven by a register. Data outputs are zero whenever their
@@ -131,12 +131,17 @@ four cycles. The block clears its registers at the second edge after
 and every symbol in flight is lost. A symbol is accepted only if ``rst_n`` was
 sampled high at the edge before its own. So the symbol sampled at the edge
 that first sees ``rst_n`` high is dropped, and the one after it is the first
-that is accepted. During reset every clock gate of the block is open.
+that is accepted. The same rule holds for configuration bytes and the frame
+sync, so a transfer on any port is either taken whole or dropped whole. During
+reset every clock gate of the block is open.
 
 A reset restores the configuration registers of the table below, clears the
 loop phase and frequency, and empties the search window. It drops a packet
-that is in progress, and the byte count starts afresh after it. The
-configuration outputs on the north edge are zero while the block is in reset.
+that is in progress. A run of valid bytes that is still going on when the
+reset ends counts as too long, so none of it is taken, and the next packet is
+framed after the run's idle cycle. The configuration outputs on the north edge
+are zero while the block is in reset, and a byte or sync that is dropped at
+the end of reset is not passed on.
 
 Enable and disable
 ------------------
@@ -149,7 +154,15 @@ commit edge s.
   the pipelines have drained the block stops the clocks of its tiles and of
   its datapath 24 cycles after s.
 * Enable: the loop phase and frequency are cleared at edge s, the clocks
-  start, and the first symbol accepted is the one sampled at edge s+3.
+  start, and the first symbol accepted is the one sampled at edge s+3. That
+  symbol and every later one are derotated with the cleared phase, so the
+  outputs from then on equal those of a block that has just left reset with
+  the same configuration and sees the same symbols.
+* Enable during a drain: an enable that commits while a disable is still
+  draining (edges d+1 to d+24 after a disable committed at edge d) is held.
+  It takes effect at edge d+25, when the drain has ended, exactly as an enable
+  committed at that edge, and the clocks do not stop in between. A disable
+  that commits while an enable is held cancels it.
 
 While disabled, the configuration stream and the frame sync still pass
 through, packets are still decoded and committed, and ``eq_*`` is ignored. A
@@ -176,11 +189,18 @@ packet is exactly four consecutive valid bytes, followed by an idle cycle:
    * - 3
      - Data bits 7 to 0
 
-The byte count clears on every idle cycle and in reset. A packet is taken at
-the idle cycle after its fourth byte if its broadcast bit is set or its
-instance ID equals ``cfg_id``. Fragments of one to three bytes, runs of five
-or more bytes and unknown addresses change nothing, and the next packet is
-framed afresh after the next idle cycle. Writes land in shadow registers.
+The byte count clears on every idle cycle. A packet is taken at the idle
+cycle after its fourth byte if its broadcast bit is set or its instance ID
+equals ``cfg_id``. Fragments of one to three bytes, runs of five or more bytes
+and unknown addresses change nothing, and the next packet is framed afresh
+after the next idle cycle. Writes land in shadow registers.
+
+A frame sync sampled at edge j commits the shadow registers at edge j+2. A
+packet whose fourth byte is sampled at edge k reaches the shadow registers at
+edge k+2, so it takes effect at the first frame sync sampled at edge k+1 (its
+idle cycle) or later. A sync sampled at edge k or earlier cannot know that the
+packet is complete, because a fifth byte would make the run too long, so it
+commits the values from before the packet.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +236,13 @@ Concurrent events
 
    * - Events that meet
      - Outcome
-   * - A packet completes in the cycle of a frame sync
+   * - A frame sync is sampled in the idle cycle that completes a packet
+     - The sync commits the packet's write.
+   * - A frame sync is sampled with the fourth byte of a packet
      - The sync commits the shadow values from before the write. The write
-       lands in the shadow register and takes effect at the next sync.
+       takes effect at the next sync.
+   * - Frame syncs in consecutive cycles
+     - Each commits the shadow registers as they stand at its commit edge.
    * - A packet arrives during reset, or reset is released in the middle of
        one
      - The bytes seen in reset are lost, and the rest of the run is a
@@ -236,6 +260,10 @@ Concurrent events
      - The new gains act on the loop update from the edge after the commit.
    * - A disable commits while symbols are in flight
      - Symbols sampled up to two edges after the commit complete normally.
+   * - An enable commits while a disable drains
+     - The enable is held until the drain ends (Enable and disable).
+   * - A transfer is sampled at the edge that first sees ``rst_n`` high
+     - It is dropped whole, on every port (Reset).
    * - Reset in mid-traffic
      - Every symbol in flight is lost, and outputs are zero from the second
        edge after ``rst_n`` is sampled low.

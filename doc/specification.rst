@@ -243,9 +243,13 @@ The valid path works the same way. ``valid_q1`` captures
 Configuration registers take effect at a frame sync. ``en_d1`` and ``en_d2``
 delay the active enable (both reset to 1). The gate enable ``gate_q1`` sent to
 the tiles' ``clk_en`` captures ``rst_q1 | enable | drain != 0 | enable_commit``,
-where ``enable_commit`` is a sync that turns the enable on in this cycle and
-``drain`` is a counter that loads 24 while the enable is on and counts down to
-zero after it is turned off. The tiles therefore stop their clocks 24 cycles
+where ``drain`` is a counter that loads 24 while the enable is on and counts
+down to zero after it is turned off, and ``enable_commit`` turns the enable on
+in this cycle. The configuration raises ``enable_commit`` while the enable is
+off, the drain is zero and the enable is requested, either by a sync in this
+cycle or by an earlier one whose request is held in ``enable_requested``
+(reset to 1). An enable requested during a drain thus waits for its end, so
+no phase error of a symbol from before the disable reaches the cleared loop. The tiles therefore stop their clocks 24 cycles
 after the last accepted symbol's commit, when every output has returned to
 zero, and open them one cycle ahead of the loop phase that the first symbol
 after an enable uses.
@@ -257,10 +261,14 @@ Configuration
 ~~~~~~~~~~~~~
 
 The stream and the frame sync are registered in the south port strip and
-again in the north strip. The decoder and the commit read the south
-registers. The decoder counts consecutive valid bytes of the registered
-stream from 0 to 5, where 5 marks a run too long to be a packet, and holds the
-four bytes of the current run. The shadow and active registers hold the
+again in the north strip. The decoder reads the south registers. The decoder
+counts consecutive valid bytes of the registered stream from 0 to 5, where 5
+marks a run too long to be a packet, and holds the four bytes of the current
+run. In reset the count goes to 5 on a valid byte and to 0 on an idle one, so
+a run that the reset cuts is never taken. The commit reads the sync from a
+second register, ``sync_commit`` (cleared in reset), one edge after the south
+register, so that a packet completed by the idle cycle in which the sync is
+sampled has reached the shadow registers when the sync commits. The shadow and active registers hold the
 fields of the register map in Gibli-CPR interface, Configuration. The north
 registers are cleared while the top is in reset.
 
@@ -375,4 +383,7 @@ are fixed with it:
        twice as tall as wide
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. The tile's RTL is unchanged since 1926bc1.
+The top's configuration and control changed after it for findings R11, R13
+and R14 of the design review, which added two registers to the top and
+left the outlines as they were.

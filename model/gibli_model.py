@@ -295,6 +295,8 @@ class Block:
         self.packet = (0, 0, 0, 0)
         self.shadow = RESET_CONFIG
         self.active = RESET_CONFIG
+        self.sync_commit = 0
+        self.requested = 1
 
         # loop
         self.pd_regs = [0] * (2 * SLOTS)
@@ -356,16 +358,18 @@ class Block:
             tile.edge(*ports)
 
         # ungated registers
-        enable_commit = bool(south_sync and shadow[0] and not enable and not in_reset)
+        # an enable requested during a drain waits for its end
+        request = shadow[0] if self.sync_commit else self.requested
+        enable_commit = bool(request and not enable and self.drain == 0 and not in_reset)
         self.gate_q1 = self.rst_q1 is not False or bool(enable) or self.drain != 0 or enable_commit
         self.valid_q1 = int(bool(eq_valid) and bool(self.en_d2))
         self.offsets = tuple(zip(*(sincos(m * spacing & PHASE_MASK) for m in range(1, OFFSET_MAGNITUDES + 1))))
         self.rst_q2 = self.rst_q1
         self.rst_q1 = not rst_n
-        north = self.south
+        north = (south_valid, south_data if south_valid else 0, south_sync)
         self.south = (int(bool(cfg_in_valid)), cfg_in_data & 0xFF, int(bool(sync_in)))
         if in_reset:
-            self.reset_edge()
+            self.reset_edge(south_valid)
             return
 
         # control
@@ -376,8 +380,12 @@ class Block:
 
         # configuration
         self.north = north
-        if south_sync:
-            self.active = shadow
+        if self.sync_commit:
+            self.requested = shadow[0]
+            self.active = (int(bool(shadow[0]) and (bool(enable) or enable_commit)),) + shadow[1:]
+        elif enable_commit:
+            self.active = (1,) + self.active[1:]
+        self.sync_commit = south_sync
         if south_valid:
             if self.count < 4:
                 packet = list(self.packet)
@@ -419,17 +427,19 @@ class Block:
         self.dist_partial = [tuple(map(sum, zip(*dist_regs[4 * group:4 * group + 4]))) for group in range(4)]
         self.dist_regs = dist_values
 
-    def reset_edge(self):
+    def reset_edge(self, south_valid):
         self.defined = True
         self.valid_line = [0] * 17
         self.en_d1 = 1
         self.en_d2 = 1
         self.drain = DRAIN_CYCLES
         self.north = (0, 0, 0)
-        self.count = 0
+        self.count = 5 if south_valid else 0
         self.packet = (0, 0, 0, 0)
         self.shadow = RESET_CONFIG
         self.active = RESET_CONFIG
+        self.sync_commit = 0
+        self.requested = 1
         self.pd_regs = [0] * (2 * SLOTS)
         self.pd_partial = [0] * 4
         self.loop_sum = 0

@@ -90,8 +90,24 @@ def test_packet_framing():
     assert after(taken[:4] + [0x00, None]) == (model.SPACING_RESET, model.SPACING_RESET)
     assert after([1, 0x03, 0x01, 0x2C, None]) == (model.SPACING_RESET, model.SPACING_RESET)
 
-    # a write completing in the cycle of a sync waits for the next sync
-    assert after(taken, syncs={4}) == (300, model.SPACING_RESET)
+    # a sync in the idle cycle that completes a packet takes it, one beside its fourth byte does not
+    assert after(taken, syncs={4}) == (300, 300)
+    assert after(taken, syncs={3}) == (300, model.SPACING_RESET)
+
+
+def test_run_cut_by_reset_is_not_taken():
+    idle = [(0, 0, 0, 0)] * model.SLOTS
+    packet = [1, model.ADDRESS_SEARCH_SPACING, 0x01, 0x2C]
+    for first in range(-3, 3):
+        for length in (4, 5):
+            run = ([0x81] + packet)[-length:]
+            block = model.Block()
+            for row in range(-8, 12):
+                index = row - first
+                valid = 0 <= index < length
+                block.edge(int(row >= 0), 0, idle, valid, run[index] if valid else 0, 0, 1)
+            taken = block.shadow[3] == 300
+            assert taken == (first >= 1 and length == 4), (first, length)
 
 
 def test_noiseless_phase_sweep_has_no_decision_error():
