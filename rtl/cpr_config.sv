@@ -8,6 +8,7 @@ module cpr_config
   input  logic [7:0]  cfg_in_data,
   input  logic        sync_in,
   input  logic [1:0]  cfg_id,
+  input  logic        draining,
   output logic        cfg_out_valid,
   output logic [7:0]  cfg_out_data,
   output logic        sync_out,
@@ -45,7 +46,7 @@ module cpr_config
       sync_out <= 1'b0;
     end else begin
       cfg_out_valid <= stream_valid;
-      cfg_out_data <= stream_data;
+      cfg_out_data <= stream_valid ? stream_data : 8'd0;
       sync_out <= sync_q;
     end
   end
@@ -58,9 +59,12 @@ module cpr_config
   logic [3:0] data_high;
   logic [7:0] data_low;
 
+  // a run that is still going on when the reset ends is counted as too long
   always_ff @(posedge core_clk) begin
-    if (rst || !stream_valid) begin
+    if (!stream_valid) begin
       byte_count <= 3'd0;
+    end else if (rst) begin
+      byte_count <= COUNT_OVERRUN;
     end else if (byte_count != COUNT_OVERRUN) begin
       byte_count <= byte_count + 3'd1;
     end
@@ -125,6 +129,35 @@ module cpr_config
     end
   end
 
+  // commit strobe
+  // the sync commits one edge after the south register, when a packet that its
+  // own cycle completed has reached the shadow registers
+  logic sync_commit;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      sync_commit <= 1'b0;
+    end else begin
+      sync_commit <= sync_q;
+    end
+  end
+
+  // enable request
+  // an enable that commits while a disable drains is held until the drain ends
+  logic enable_requested;
+  logic enable_request;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      enable_requested <= 1'b1;
+    end else if (sync_commit) begin
+      enable_requested <= shadow_enable;
+    end
+  end
+
+  assign enable_request = sync_commit ? shadow_enable : enable_requested;
+  assign enable_commit = !rst && enable_request && !enable && !draining;
+
   // active registers
   // the gains also leave as next values for the shift stage of the loop,
   // which works one edge ahead of the update
@@ -133,9 +166,17 @@ module cpr_config
   always_ff @(posedge core_clk) begin
     if (rst) begin
       enable <= 1'b1;
+    end else if (sync_commit && !shadow_enable) begin
+      enable <= 1'b0;
+    end else if (enable_commit) begin
+      enable <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
       spacing <= SPACING_RESET;
-    end else if (sync_q) begin
-      enable <= shadow_enable;
+    end else if (sync_commit) begin
       spacing <= shadow_spacing;
     end
   end
@@ -146,7 +187,7 @@ module cpr_config
     if (rst) begin
       kp_sel_next = KP_SEL_RESET;
       ki_sel_next = KI_SEL_RESET;
-    end else if (sync_q) begin
+    end else if (sync_commit) begin
       kp_sel_next = shadow_kp_sel;
       ki_sel_next = shadow_ki_sel;
     end
@@ -156,7 +197,5 @@ module cpr_config
     kp_sel <= kp_sel_next;
     ki_sel <= ki_sel_next;
   end
-
-  assign enable_commit = !rst && sync_q && shadow_enable && !enable;
 
 endmodule

@@ -13,6 +13,7 @@ module cpr_control
   output logic valid_q1,
   output logic gate_q1,
   output logic gate_enable,
+  output logic draining,
   output logic err_valid,
   output logic dm_valid
 );
@@ -57,7 +58,8 @@ module cpr_control
     end
   end
 
-  assign gate_next = rst_q1 || enable || drain != 5'd0 || enable_commit;
+  assign draining = drain != 5'd0;
+  assign gate_next = rst_q1 || enable || draining || enable_commit;
 
   always_ff @(posedge core_clk) begin
     gate_q1 <= gate_next;

@@ -44,6 +44,7 @@ module gibli_cpr
   logic valid_q1;
   logic gate_q1;
   logic gate_enable;
+  logic draining;
   logic gated_clk;
   logic enable;
   logic enable_commit;
@@ -64,6 +65,7 @@ module gibli_cpr
     .valid_q1(valid_q1),
     .gate_q1(gate_q1),
     .gate_enable(gate_enable),
+    .draining(draining),
     .err_valid(err_valid),
     .dm_valid(dm_valid)
   );
@@ -84,6 +86,7 @@ module gibli_cpr
     .cfg_in_data(cfg_in_data),
     .sync_in(sync_in),
     .cfg_id(cfg_id),
+    .draining(draining),
     .cfg_out_valid(cfg_out_valid),
     .cfg_out_data(cfg_out_data),
     .sync_out(sync_out),
