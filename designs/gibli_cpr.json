@@ -55,7 +55,11 @@
       "+case=extremes",
       "+case=step",
       "+case=gaps",
-      "+case=search"
+      "+case=search",
+      "+case=reset_edge",
+      "+case=reenable",
+      "+case=drain_enable",
+      "+case=sync_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,10 @@ STEP_DEGREES = 5.0
 LOOP_DELAY = 11
 ERROR_LATENCY = 5
 DM_LATENCY = 16
+SYNC_COMMIT = 2
+LAST_AFTER_DISABLE = 2
+FIRST_AFTER_ENABLE = 3
+DRAIN_END = 25
 
 BLOCK_STIM_BITS = 526
 BLOCK_EXP_BITS = 1037
@@ -230,6 +234,93 @@ def lock_row(case, trace, first_row, limit_degrees):
     return locked
 
 
+def accepted(case, trace, row):
+    """Whether the symbol sampled at row leaves the block, checked at both outputs."""
+    error = row_of(trace, row + ERROR_LATENCY, "err_valid")
+    corrected = row_of(trace, row + DM_LATENCY, "dm_valid")
+    require(error == corrected, f"{case.name}: symbol of row {row} gives err_valid {error} but dm_valid {corrected}")
+    return bool(error)
+
+
+def require_gap(case, trace, last, first, episode):
+    """The symbols of rows last and first are accepted and none between them."""
+    require(accepted(case, trace, last), f"{case.name}: {episode}: symbol of row {last} dropped")
+    for row in range(last + 1, first):
+        require(not accepted(case, trace, row), f"{case.name}: {episode}: symbol of row {row} accepted")
+    require(accepted(case, trace, first), f"{case.name}: {episode}: first symbol, of row {first}, dropped")
+
+
+def fresh_outputs(case, first, last, config):
+    """Outputs of a block that leaves reset with config and accepts the case's symbols from row first."""
+    _, kp_sel, ki_sel, spacing = config
+    prelude = [(0, 0, 0, 0)] * RESET_ROWS + [(1, 0, 0, 0)]
+
+    # gains and spacing committed while no symbol arrives, so the loop and the search stay cleared
+    if config != model.RESET_CONFIG:
+        writes = (packet(model.ADDRESS_LOOP_GAIN, gain_data(kp_sel, ki_sel), broadcast=True),
+                  packet(model.ADDRESS_SEARCH_SPACING, spacing, broadcast=True))
+        for data in writes:
+            prelude += [(1, 1, byte, 0) for byte in data] + [(1, 0, 0, 0)]
+        prelude[-1] = (1, 0, 0, 1)
+        prelude += [(1, 0, 0, 0)] * SYNC_COMMIT
+
+    block = model.Block()
+    for rst_n, cfg_valid, cfg_data, sync in prelude:
+        block.edge(rst_n, 0, IDLE_SYMBOLS, cfg_valid, cfg_data, sync, case.cfg_id)
+    require(block.active == config, f"{case.name}: fresh block holds {block.active}, not {config}")
+    outputs = []
+    for row in range(first, last + 1):
+        block.edge(1, case.valid[row], case.symbols[row], 0, 0, 0, case.cfg_id)
+        outputs.append((block.err_valid, [tile.err for tile in block.tiles],
+                        block.dm_valid, [tile.dm for tile in block.tiles]))
+    return outputs
+
+
+def require_fresh(case, trace, first, last, config, episode):
+    """Rows first to last equal those of a fresh block whose first accepted symbol is that of row first."""
+    names = ("err_valid", "err", "dm_valid", "dm")
+    for row, expected in zip(range(first, last + 1), fresh_outputs(case, first, last, config)):
+        for name, value in zip(names, expected):
+            require(row_of(trace, row, name) == value,
+                    f"{case.name}: {episode}: {name} of row {row} differs from a block just out of reset")
+
+
+def degrees(phase):
+    return ((phase / 2 ** 32 + 0.5) % 1.0 - 0.5) * 360
+
+
+def corner_channel(rows, seed, phase_degrees):
+    """Corner points only, on a carrier at a constant phase."""
+    # the corners keep the detector's gain at large phase errors, where random
+    # points let the loop creep or settle short of the carrier
+    rng = random.Random(seed)
+    return study.transmit(rows, seed, phase=phase_degrees / 360, snr_db=30.0,
+                          points=lambda cycle, slot: tuple(rng.choice((-70, 70)) for _ in range(4)))
+
+
+def documented_registers(writes, syncs, row):
+    """Active registers after edge row by the commit rules of the interface.
+
+    Every write is addressed to the block, no reset follows the first, and
+    every enable commits after the drain of the disable before it.
+    """
+    committing = [sync for sync in syncs if sync + SYNC_COMMIT <= row]
+    registers = list(model.RESET_CONFIG)
+    if not committing:
+        return tuple(registers)
+    last = max(committing)
+    for fourth, address, data in sorted(writes):
+        if fourth + 1 > last:
+            continue
+        if address == model.ADDRESS_CTRL:
+            registers[0] = data & 1
+        elif address == model.ADDRESS_LOOP_GAIN:
+            registers[1:3] = [data & model.KP_SEL_MASK, data >> 8 & model.KI_SEL_MASK]
+        elif address == model.ADDRESS_SEARCH_SPACING:
+            registers[3] = data & 0xFFF
+    return tuple(registers)
+
+
 def workload_case():
     rows = 2600
     case = BlockCase("workload", rows)
@@ -302,7 +393,7 @@ def config_case():
         row = case.send(row, packet(address, 0, own)) + 1
     case.sync[row + 4] = 1
 
-    # write completing in the cycle of a sync: the sync takes the spacing, the gains wait
+    # sync in the idle cycle after the gains: it takes them and the spacing before them
     case.send(240, packet(model.ADDRESS_SEARCH_SPACING, 192, own))
     case.send(260, packet(model.ADDRESS_LOOP_GAIN, 0xF3F9, own))
     case.sync[264] = 1
@@ -334,21 +425,34 @@ def config_case():
     case.send(1100, packet(model.ADDRESS_SEARCH_SPACING, 96, instance=2, broadcast=True))
     case.sync[1120] = 1
     case.sync[1300] = 1
+
+    # idle bytes, also in reset and at syncs
+    rng = random.Random(41)
+    for row in range(1, rows + 1):
+        if not case.cfg_valid[row]:
+            case.cfg_data[row] = rng.randrange(1, 256)
     trace = run_block(case)
 
-    # pass-through, two cycles
-    for row in range(RESET_ROWS + 3, rows + 1):
+    # north data with valid low
+    for row in range(1, rows + 1):
+        north_valid, north_data, _ = row_of(trace, row, "cfg_out")
+        require(not row_of(trace, row, "check") or north_valid or north_data == 0,
+                f"config: cfg_out_data is {north_data:#04x} with cfg_out_valid low at row {row}")
+
+    # pass-through, two registers
+    for row in range(3, rows + 1):
         if case.rst_n[row - 2]:
-            expected = (case.cfg_valid[row - 1], case.cfg_data[row - 1], case.sync[row - 1])
+            south_valid = case.cfg_valid[row - 1]
+            expected = (south_valid, case.cfg_data[row - 1] if south_valid else 0, case.sync[row - 1])
         else:
             expected = (0, 0, 0)
         require(row_of(trace, row, "cfg_out") == expected, f"config: pass-through at row {row}")
 
     # the active registers show which packets were taken
-    require(row_of(trace, 265, "active")[1:] == (0, 2, 192),
-            "config: the sync did not take the spacing or took the gains written in its cycle")
-    require(row_of(trace, 301, "active")[1:3] == (1, 3), "config: gains written in the cycle of a sync lost")
-    require(row_of(trace, 361, "active")[0] == 0, "config: disable not taken")
+    require(row_of(trace, 264 + SYNC_COMMIT, "active")[1:] == (1, 3, 192),
+            "config: the sync in the idle cycle after the gains did not take them and the spacing")
+    require(row_of(trace, 300 + SYNC_COMMIT, "active")[1:3] == (1, 3), "config: gains lost at the next sync")
+    require(row_of(trace, 360 + SYNC_COMMIT, "active")[0] == 0, "config: disable not taken")
     for position, first_counted in released:
         spacing = row_of(trace, first_counted + 40, "active")[3]
         expected = 320 if position == 0 else model.SPACING_RESET
@@ -391,15 +495,220 @@ def enable_case():
     trace = run_block(case)
 
     # disable committed at edge s: symbols up to s + 2 accepted, outputs zero from s + 19
-    commit = 171
+    commit = 170 + SYNC_COMMIT
     require(row_of(trace, commit + 2 + ERROR_LATENCY, "err_valid"), "enable: last symbol before disable dropped")
     require(not row_of(trace, commit + 3 + ERROR_LATENCY, "err_valid"), "enable: symbol after disable accepted")
-    for row in range(commit + 19, 321):
+    enable_commit = 320 + SYNC_COMMIT
+    for row in range(commit + 19, enable_commit):
         require(not any(map(any, row_of(trace, row, "dm"))), f"enable: output while disabled at row {row}")
-    commit = 321
+    commit = enable_commit
     require(not row_of(trace, commit + 2 + DM_LATENCY, "dm_valid"), "enable: symbol before enable accepted")
     require(row_of(trace, commit + 3 + DM_LATENCY, "dm_valid"), "enable: first symbol after enable dropped")
     return case, trace, "disable, enable, reset while disabled, enable within the drain"
+
+
+def reset_edge_case():
+    rows = 700
+    case = BlockCase("reset_edge", rows, cfg_id=2)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 151, 50e3, snr_db=30.0))
+    own = case.cfg_id
+
+    # transfers starting around the release, edge 0 being the first to sample rst_n high
+    episodes = []
+    row = 60
+    for length in (RESET_ROWS, 7):
+        for start in (-1, 0, 1, 2, None):
+            case.reset(row, length)
+            release = row + length
+            first = release + (0 if start is None else start)
+            for idle in range(row, first):
+                case.valid[idle] = 0
+            spacing = 0x100 + 0x40 * len(episodes)
+            data = packet(model.ADDRESS_SEARCH_SPACING, spacing, own, ignored=len(episodes))
+            if start is None:
+                # five bytes whose last four are a packet, then a packet after the idle cycle
+                case.send(release, data[:1] + data)
+                case.sync[release + 8] = 1
+                case.send(release + 6, packet(model.ADDRESS_SEARCH_SPACING, spacing + 0x20, own))
+            else:
+                case.send(first, data)
+                case.sync[first] = 1
+            case.sync[release + 20] = 1
+            episodes.append((release, start, spacing))
+            row += 60
+    trace = run_block(case)
+
+    for release, start, spacing in episodes:
+        episode = f"release at row {release}"
+
+        # symbols
+        for row in range(release - 2, release + 5):
+            expected = bool(case.valid[row]) and row > release
+            require(accepted(case, trace, row) == expected,
+                    f"reset_edge: {episode}: symbol of row {row} {'dropped' if expected else 'accepted'}")
+            require(not expected or any(map(any, row_of(trace, row + DM_LATENCY, "dm"))),
+                    f"reset_edge: {episode}: symbol of row {row} corrected to zero")
+        for row in range(release, release + DM_LATENCY + 5):
+            for name in ("err", "dm"):
+                require(row_of(trace, row, f"{name}_valid") or not any(map(any, row_of(trace, row, name))),
+                        f"reset_edge: {episode}: {name} nonzero without its valid at row {row}")
+
+        # north ports carry what was sampled from edge 1 on, whatever the delay
+        sampled = [case.cfg_data[row] for row in range(release + 1, release + 15) if case.cfg_valid[row]]
+        passed = [row_of(trace, row, "cfg_out")[1] for row in range(release - 2, release + 16)
+                  if row_of(trace, row, "cfg_out")[0]]
+        require(passed == sampled, f"reset_edge: {episode}: bytes {passed} passed north, expected {sampled}")
+        syncs = sum(case.sync[release + 1:release + 15])
+        passed = sum(row_of(trace, row, "cfg_out")[2] for row in range(release - 2, release + 16))
+        require(passed == syncs, f"reset_edge: {episode}: {passed} syncs passed north, expected {syncs}")
+
+        # writes, seen after a later sync
+        later = release + 20 + SYNC_COMMIT
+        if start is None:
+            seen = row_of(trace, release + 8 + SYNC_COMMIT, "active")[3]
+            require(seen == model.SPACING_RESET, f"reset_edge: {episode}: run of five bytes wrote spacing {seen}")
+            expected = spacing + 0x20
+        else:
+            expected = spacing if start > 0 else model.SPACING_RESET
+        for row in range(later, later + 20):
+            seen = row_of(trace, row, "active")[3]
+            require(seen == expected, f"reset_edge: {episode}: spacing {seen} at row {row}, expected {expected}")
+    return case, trace, "transfers from the edge before the release to two after it, a run of five bytes"
+
+
+def reenable_case():
+    rows = 800
+    case = BlockCase("reenable", rows)
+    case.traffic(TRAFFIC_ROW, corner_channel(rows, 161, 30.0))
+    config = (1, 1, 2, 200)
+    case.send(6, packet(model.ADDRESS_LOOP_GAIN, gain_data(*config[1:3])))
+    case.send(11, packet(model.ADDRESS_SEARCH_SPACING, config[3]))
+    case.sync[16] = 1
+
+    # disable and enable, the symbols of a locked stretch sent again after the enable
+    replayed = 400
+    replay_rows = 2 * LOOP_DELAY
+    disable_sync = 450
+    enable_sync = 520
+    case.send(disable_sync - 20, packet(model.ADDRESS_CTRL, 0))
+    case.sync[disable_sync] = 1
+    case.send(enable_sync - 20, packet(model.ADDRESS_CTRL, 1))
+    case.sync[enable_sync] = 1
+    disable = disable_sync + SYNC_COMMIT
+    enable = enable_sync + SYNC_COMMIT
+    first = enable + FIRST_AFTER_ENABLE
+    for offset in range(replay_rows):
+        for field in (case.symbols, case.points, case.phases):
+            field[first + offset] = field[replayed + offset]
+    trace = run_block(case)
+
+    for row in range(replayed, replayed + replay_rows):
+        error = loop_error_degrees(case, trace, row)
+        require(abs(error) < 3.0, f"reenable: loop error {error:.1f} degrees at row {row}, not locked")
+    require(row_of(trace, enable - 1, "active")[0] == 0 and row_of(trace, enable, "active") == config,
+            f"reenable: enable or configuration not committed at edge {enable}")
+    require_gap(case, trace, disable + LAST_AFTER_DISABLE, first, "enable")
+    require_fresh(case, trace, first, rows, config, "enable")
+
+    # the cleared phase shows: the same symbols leave otherwise than before the disable
+    for offset in range(replay_rows):
+        for latency, name in ((ERROR_LATENCY, "err"), (DM_LATENCY, "dm")):
+            require(row_of(trace, first + offset + latency, name) != row_of(trace, replayed + offset + latency, name),
+                    f"reenable: {name} of the symbols of row {replayed + offset} unchanged after the enable")
+    phase = degrees(trace.phase[disable])
+    return case, trace, f"loop at {phase:.1f} degrees at the disable, first symbol after the enable at row {first}"
+
+
+def drain_enable_case():
+    rows = 2300
+    case = BlockCase("drain_enable", rows)
+    case.traffic(TRAFFIC_ROW, corner_channel(rows, 171, 30.0))
+
+    # each episode commits a disable at edge d, then enables (1) and disables (0) at the given edges after d
+    plans = [[(k, 1)] for k in range(1, DRAIN_END + 2)] + [[(40, 1)], [(5, 1), (15, 0), (60, 1)],
+                                                           [(12, 1), (24, 0), (60, 1)]]
+    episodes = []
+    disable = 150
+    for plan in plans:
+        case.send(disable - SYNC_COMMIT - 9, packet(model.ADDRESS_CTRL, 0))
+        case.sync[disable - SYNC_COMMIT] = 1
+        for offset, enable in plan:
+            sync = disable + offset - SYNC_COMMIT
+            case.send(sync - 4, packet(model.ADDRESS_CTRL, enable))
+            case.sync[sync] = 1
+        effect = max(disable + DRAIN_END, disable + plan[-1][0])
+        episodes.append((disable, plan, effect))
+        disable = effect + FIRST_AFTER_ENABLE + 40
+    trace = run_block(case)
+
+    for index, (disable, plan, effect) in enumerate(episodes):
+        episode = f"disable at edge {disable}, " + ", ".join(f"{'enable' if enable else 'disable'} at +{offset}"
+                                                             for offset, enable in plan)
+        phase = degrees(trace.phase[disable])
+        require(abs(phase) > 5.0, f"drain_enable: {episode}: loop phase only {phase:.1f} degrees")
+        require(row_of(trace, disable - 1, "active")[0] == 1 and row_of(trace, disable, "active")[0] == 0,
+                f"drain_enable: {episode}: disable not committed at its edge")
+        for row in range(disable, effect):
+            require(row_of(trace, row, "active")[0] == 0, f"drain_enable: {episode}: enabled at edge {row}")
+        require(row_of(trace, effect, "active")[0] == 1, f"drain_enable: {episode}: not enabled at edge {effect}")
+        first = effect + FIRST_AFTER_ENABLE
+        require_gap(case, trace, disable + LAST_AFTER_DISABLE, first, episode)
+        last = rows if index + 1 == len(episodes) else episodes[index + 1][0] + LAST_AFTER_DISABLE + ERROR_LATENCY
+        require_fresh(case, trace, first, last, model.RESET_CONFIG, episode)
+    return case, trace, f"{len(episodes)} episodes, enables from 1 to 26 and 40 edges after the disable, two cancelled"
+
+
+def sync_edge_case():
+    rows = 1000
+    case = BlockCase("sync_edge", rows)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 181, 50e3, snr_db=30.0))
+    writes = []
+    syncs = []
+
+    def write(fourth, address, data):
+        case.send(fourth - 3, packet(address, data))
+        writes.append((fourth, address, data))
+
+    def sync(row):
+        case.sync[row] = 1
+        syncs.append(row)
+
+    # fourth byte at edge k, sync from k - 2 to k + 3, then the next sync
+    values = {
+        model.ADDRESS_LOOP_GAIN: [gain_data(*gains) for gains in ((0, 3), (3, 0), (1, 5), (2, 6), (0, 1), (3, 7))],
+        model.ADDRESS_SEARCH_SPACING: [300, 64, 4095, 1, 2048, 200],
+        model.ADDRESS_CTRL: [0] * 6,
+    }
+    row = 30
+    for address, data in values.items():
+        for offset, value in zip(range(-2, 4), data):
+            write(row, address, value)
+            sync(row + offset)
+            sync(row + offset + 8)
+            row += 20
+            if address == model.ADDRESS_CTRL:
+                write(row + 20, address, 1)
+                sync(row + 22)
+                row += 30
+
+    # syncs in consecutive cycles across three writes
+    for offset, (address, value) in enumerate(((model.ADDRESS_SEARCH_SPACING, 1000), (model.ADDRESS_LOOP_GAIN, 0x0102),
+                                               (model.ADDRESS_SEARCH_SPACING, 128))):
+        write(row + 5 * offset, address, value)
+    for offset in range(-1, 13):
+        sync(row + offset)
+    trace = run_block(case)
+
+    for row in range(TRAFFIC_ROW, rows + 1):
+        expected = documented_registers(writes, syncs, row)
+        seen = row_of(trace, row, "active")
+        require(seen == expected, f"sync_edge: active registers {seen} at row {row}, expected {expected}")
+        before = documented_registers(writes, syncs, row - 1)[0]
+        if expected[0] != before:
+            require(accepted(case, trace, row + LAST_AFTER_DISABLE) == bool(before)
+                    and accepted(case, trace, row + FIRST_AFTER_ENABLE) == bool(expected[0]),
+                    f"sync_edge: valids do not follow the enable committed at edge {row}")
+    return case, trace, f"{len(writes)} writes, {len(syncs)} syncs"
 
 
 def spacing_case():
@@ -675,14 +984,14 @@ def search_case():
     rows = TRAFFIC_ROW + sum(len(entries) for _, _, entries in plan) + DM_LATENCY + 5
     case = BlockCase("search", rows)
 
-    # one run of rows per spacing, committed by a sync in the row before it
+    # one run of rows per spacing, committed at the edge of its first row
     block_sums = {}
     spacing_of = {}
     row = TRAFFIC_ROW + 1
     for spacing, distances, entries in plan:
         if spacing != model.SPACING_RESET:
             case.send(row - 9, packet(model.ADDRESS_SEARCH_SPACING, spacing))
-            case.sync[row - 1] = 1
+            case.sync[row - SYNC_COMMIT] = 1
         for pairs, polarization in entries:
             symbols = []
             block = np.zeros(model.TEST_ANGLES, dtype=np.int64)
@@ -825,7 +1134,8 @@ def gating_runs(rows, seed):
 BLOCK_CASES = {
     "workload": workload_case, "reset": reset_case, "config": config_case, "enable": enable_case,
     "spacing": spacing_case, "sweep": sweep_case, "locked": locked_case, "extremes": extremes_case,
-    "step": step_case, "gaps": gaps_case, "search": search_case,
+    "step": step_case, "gaps": gaps_case, "search": search_case, "reset_edge": reset_edge_case,
+    "reenable": reenable_case, "drain_enable": drain_enable_case, "sync_edge": sync_edge_case,
 }
 
 TILE_CASES = {
