@@ -46,20 +46,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=reset",
-      "+case=config",
-      "+case=enable",
+      "+case=reset,reset_edge",
+      "+case=config,sync_edge",
+      "+case=enable,reenable,drain_enable",
       "+case=spacing",
       "+case=sweep",
       "+case=locked",
       "+case=extremes",
       "+case=step",
       "+case=gaps",
-      "+case=search",
-      "+case=reset_edge",
-      "+case=reenable",
-      "+case=drain_enable",
-      "+case=sync_edge"
+      "+case=search"
     ]
   },
   "spec": "doc/specification.rst",

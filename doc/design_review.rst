@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it. Each finding below gives its failing
 case, the fix now in the specification, and the test or run that covers it.
-Testbench runs are named ``bench/RUN`` after their ``+case`` argument.
+Testbench cases are named ``bench/CASE`` after their case files.
 Findings R11 to R14 come from a second review of the plan, made after both
 levels had been signed off, on transfers at the end of reset, the enable
 sequence and the frame sync.

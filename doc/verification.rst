@@ -6,7 +6,11 @@ generator, ``tests/gen_cases.py``, writes the stimulus and the expected
 outputs of each testbench run into ``tests/cases/``, and the files there are
 committed with it. The testbenches drive the stimulus, compare every output
 port in every cycle with the expected values, valid or not, and print
-``BENCH PASS`` as their last line when nothing differed.
+``BENCH PASS`` as their last line when nothing differed. A run of the block
+testbench plays the cases named in its ``+case`` argument one after another
+(``+case=enable,reenable,drain_enable``), each from its own reset, so that the
+19 block cases fit the sign-off command's limit of twelve runs. A name that
+has no case files fails the run.
 
 Case files
 ----------
@@ -243,8 +247,8 @@ most 25% (``scripts/slvt_check.py``).
 Results
 ~~~~~~~
 
-On the routed layouts of commit a531bf8 (``make -k LAYOUT_STAGE=final
-own-checks``), every check passes:
+On the routed layouts of commit f347e06 (run r11, ``make -k
+LAYOUT_STAGE=final own-checks``), every check passes:
 
 .. list-table::
    :header-rows: 1
@@ -252,15 +256,15 @@ own-checks``), every check passes:
    * - Check
      - Figures
    * - ``scan-check``
-     - tile 3 chains, 1,977 flops, longest 659; block 52 chains, 34,734
+     - tile 3 chains, 1,977 flops, longest 659; block 52 chains, 34,736
        flops, longest 776; no chain broken
    * - ``xprop-check``
      - 204 cycles judged in the RTL and in the netlist, none with an unknown
        output; 34 cycles of nonzero errors after the reset while disabled
    * - ``idle-power``
-     - 183.0 mW at full load (top 16.5, tiles 166.5), 3.07 mW idle, 1.7%
+     - 182.3 mW at full load (top 16.1, tiles 166.2), 2.70 mW idle, 1.5%
    * - ``slvt-check``
-     - no SLVT cell among 16,420 tile, 24,873 top and 287,593 cells in all
+     - no SLVT cell among 16,449 tile, 24,292 top and 287,476 cells in all
 
 The figures below come from ``make -k own-checks`` on the tile and the block
 as placed by the flow, with the block's four top chains, and on the
@@ -342,8 +346,8 @@ difference of each level and corner is printed as
 ``FIGURE liberty_error_ps_LEVEL_CORNER``. The make variable ``LIBERTY_VIEWS``
 names another folder of views to check against the same netlists.
 
-The figures below are from the routed databases whose SHA-256 begins with
-``ab2814c5`` (tile) and ``4f8ab4c9`` (block).
+The figures below are from the routed databases of run r11, whose SHA-256
+begins with ``a1d8928f`` (tile) and ``2fbfe914`` (block).
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +359,14 @@ The figures below are from the routed databases whose SHA-256 begins with
      - FF (ps)
    * - Tile
      - 1,172
-     - 0.51
-     - 0.38
-     - 0.25
+     - 0.49
+     - 0.37
+     - 0.24
    * - Block
      - 6,668
-     - 0.86
-     - 0.77
-     - 0.56
+     - 0.88
+     - 0.80
+     - 0.64
 
 The largest differences are in clock-to-output delays, except at the block's
 FF corner, where an input setup leads. With one setup arc of the block's TT
@@ -389,19 +393,20 @@ to 127 ps, and when a report lacks a line.
 
    * - Corner
      - Insertion delay, latest (ps)
-     - Skew over 34,734 registers (ps)
+     - Skew over 34,736 registers (ps)
      - Setup slack (ps)
      - Hold slack (ps)
    * - SS
-     - 504.7
-     - 27.0
-     - +31.6
-     - +27.3
+     - 489.1
+     - 33.6
+     - +29.3
+     - +17.7
    * - FF
-     - 304.7
-     - 27.1
-     - +296.9
-     - +6.6
+     - 291.8
+     - 23.0
+     - +300.5
+     - +3.1
 
-The figures come from the routed block of commit a531bf8 (run r09's
-layout).
+The figures come from the routed block of commit f347e06 (run r11's
+layout). Hold at FF is 3.1 ps flat against 7.2 ps in the block's own
+sign-off run, so little margin is left for the top's integration.

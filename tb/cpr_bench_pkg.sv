@@ -40,6 +40,25 @@ package cpr_bench_pkg;
     end
   endtask
 
+  // +case=NAME or +case=NAME,NAME,...: the cases of one run, played one after another
+  function automatic void cases_from_plusargs(output string names[$]);
+    string list;
+    int start;
+    names.delete();
+    if (!$value$plusargs("case=%s", list)) begin
+      return;
+    end
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > start) begin
+          names.push_back(list.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  endfunction
+
   function automatic real period_from_plusargs();
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin

@@ -329,7 +329,9 @@ module gibli_cpr_tb;
 
   initial begin : watchdog
     real limit_ns;
-    limit_ns = (MAX_ROWS + WATCHDOG_MARGIN) * period_from_plusargs();
+    string names[$];
+    cases_from_plusargs(names);
+    limit_ns = (names.size() + 1) * (MAX_ROWS + WATCHDOG_MARGIN) * period_from_plusargs();
     #(limit_ns * 1ns);
     $display("watchdog: no verdict after %0.1f ns", limit_ns);
     $display("BENCH FAIL");
@@ -337,56 +339,65 @@ module gibli_cpr_tb;
   end
 
   initial begin : run
+    string names[$];
+    int compared;
     mismatches = 0;
     problems = 0;
-    cycles = 0;
-    error_seen = 1'b0;
-    error_last = '0;
-    step_row = 0;
-    correction_row = 0;
+    compared = 0;
     period_ns = period_from_plusargs();
-    if (!$value$plusargs("case=%s", case_name)) begin
+    cases_from_plusargs(names);
+    if (names.size() == 0) begin
       $display("no +case=NAME given");
       problems++;
-    end else begin
+    end
+
+    // each case starts with its own reset, so the state left by the one before does not count
+    foreach (names[index]) begin
+      int mismatches_before;
+      case_name = names[index];
+      mismatches_before = mismatches;
+      cycles = 0;
+      error_seen = 1'b0;
+      error_last = '0;
+      step_row = 0;
+      correction_row = 0;
       load_case();
-    end
 
-    // stimulus half a period ahead of each rising edge, outputs checked at the falling edge
-    if (cycles > 0) begin
-      drive(1);
-      for (int cycle = 1; cycle <= cycles; cycle++) begin
-        #(period_ns / 2.0 * 1ns);
-        core_clk = 1'b1;
-        #(period_ns / 2.0 * 1ns);
-        core_clk = 1'b0;
-        compare(cycle);
-        if (cycle < cycles) begin
-          drive(cycle + 1);
+      // stimulus half a period ahead of each rising edge, outputs checked at the falling edge
+      if (cycles > 0) begin
+        drive(1);
+        for (int cycle = 1; cycle <= cycles; cycle++) begin
+          #(period_ns / 2.0 * 1ns);
+          core_clk = 1'b1;
+          #(period_ns / 2.0 * 1ns);
+          core_clk = 1'b0;
+          compare(cycle);
+          if (cycle < cycles) begin
+            drive(cycle + 1);
+          end
         end
+        compared++;
       end
-    end
 
-    if (cycles > 0) begin
-      measure_error_return();
-      if (case_name == "workload") begin
-        measure_throughput();
-      end
-      if (case_name == "step") begin
-        measure_loop_delay();
+      if (cycles > 0) begin
+        measure_error_return();
+        if (case_name == "workload") begin
+          measure_throughput();
+        end
+        if (case_name == "step") begin
+          measure_loop_delay();
+        end
+        $display("case %s: %0d differences in %0d cycles", case_name, mismatches - mismatches_before, cycles);
       end
     end
 
     if (mismatches > PRINT_LIMIT) begin
       $display("%0d further differences not printed", mismatches - PRINT_LIMIT);
     end
-    if (mismatches > 0 || problems > 0) begin
-      if (cycles > 0) begin
-        $display("case %s: %0d differences in %0d cycles", case_name, mismatches, cycles);
-      end
+    if (mismatches > 0 || problems > 0 || compared != names.size()) begin
       $display("BENCH FAIL");
     end else begin
-      $display("case %s: %0d cycles compared", case_name, cycles);
+      $display("%0d cases compared", compared);
       $display("BENCH PASS");
     end
     $finish;
