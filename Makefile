@@ -232,9 +232,12 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 	python3 scripts/liberty_check.py $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 	  --view $(level) $(corner) $(LIBERTY_VIEWS)/$(level)_$(corner).lib $(CHECKS)/liberty/$(level)_$(corner).tsv))
 
-# every level to GDS, the sign-off command on each, then the project's own checks on the routed layouts
+# every level to GDS, the sign-off command on each, then the project's own checks on the routed layouts;
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: cpr_tile-gds gibli_cpr-gds handoff
-	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) --out $(BUILD)/signoff/cpr_tile
-	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) --out $(BUILD)/signoff/gibli_cpr
+	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
+	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check

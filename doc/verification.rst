@@ -100,11 +100,14 @@ can catch them:
    * - Block, control
      - A tile's root clock gate enable register stuck at 1
      - As for the tile.
+   * - Tile, control
+     - A stage gate enable stuck at 1, or its reset term inverted
+     - As for the tile's datapath gate and the block's reset term.
 
-The figures of the last runs: the tile caught 29 of 30 (all) and 20 of 20
-(control) at four test angles, before the change to six, and the block 27 of
-30 (all, one more proved equivalent by the tool) and 18 of 20 (control) at
-six.
+The figures of the last runs: the tile caught 29 of 30 (all) and 18 of 20
+(control) in r10, and the block 27 of 30 (all, one more proved equivalent by
+the tool) and 18 of 20 (control) in r11, whose draw hit the same places as
+that of r09.
 
 Project checks
 --------------
@@ -408,5 +411,5 @@ to 127 ps, and when a report lacks a line.
      - +3.1
 
 The figures come from the routed block of commit f347e06 (run r11's
-layout). Hold at FF is 3.1 ps flat against 7.2 ps in the block's own
+layout). Hold at FF is 3.1 ps flat against 5.1 ps in the block's own
 sign-off run, so little margin is left for the top's integration.

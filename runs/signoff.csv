@@ -14,15 +14,15 @@ cpr_tile,wire_length_um,66854.5
 gibli_cpr,bench_error_return_cycles,6
 gibli_cpr,bench_loop_delay_cycles,11
 gibli_cpr,bench_symbols_per_cycle,16
-gibli_cpr,cell_area_um2,3396.8
+gibli_cpr,cell_area_um2,3361.7
 gibli_cpr,core_area_um2,84059
 gibli_cpr,die_area_um2,84214.1
 gibli_cpr,excepted_endpoints,0
 gibli_cpr,exceptions,2
-gibli_cpr,hold_slack_ns,0.007633
+gibli_cpr,hold_slack_ns,0.005145
 gibli_cpr,period_ns,1.0667
-gibli_cpr,power_mw,198.476
-gibli_cpr,setup_slack_ns,0.069449
-gibli_cpr,synth_cells,13211
-gibli_cpr,timed_endpoints,18654
-gibli_cpr,wire_length_um,457522
+gibli_cpr,power_mw,198.028
+gibli_cpr,setup_slack_ns,0.072577
+gibli_cpr,synth_cells,13159
+gibli_cpr,timed_endpoints,18662
+gibli_cpr,wire_length_um,461795
