@@ -168,11 +168,35 @@ setting was changed after it, the commit that records it.
      - 0
      - 31,749
      - 3,597.3
+   * - r10
+     - 8888f51
+     - ``cpr_tile``, core a site inside the west and east edges
+     - sign-off
+     - +37.8
+     - 0
+     - +6.5
+     - 1 edge
+     - 0
+     - 16,841
+     - 2,384.9
+   * - r11
+     - f347e06
+     - ``gibli_cpr``, top after the second review
+     - sign-off, failed the count of testbench runs
+     - +72.6
+     - 0
+     - +5.1
+     - 2 edges
+     - 0
+     - 31,168
+     - 3,562.2
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
 tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
-Repair at the block's global route (r08), Sign-off of the block (r09).
+Repair at the block's global route (r08), Sign-off of the block (r09), Tile
+core inside its west and east edges (r10), Block after the second review
+(r11).
 
 The verdict and a line for each check of the two whole sign-off runs stand in
 Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
