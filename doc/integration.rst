@@ -36,7 +36,9 @@ Stacking
 
 The configuration stream and the frame sync enter on the south edge and leave
 on the north edge at the same x offsets, so stacked instances connect by
-abutment. Each instance adds two cycles of latency to the stream. The
+abutment. Each instance adds two cycles of latency to the stream and to the
+sync, so a broadcast packet followed by a sync takes effect in every instance,
+each two cycles after the one below it. The
 instances are told apart by the ``cfg_id`` strap on the west edge, which must
 differ between them and must be static. A packet with the broadcast bit set
 reaches every instance.
@@ -54,7 +56,9 @@ neighbours against the insertion delay that the block's Liberty gives at each
 corner. ``rst_n`` is synchronous and must be held low for at least four
 cycles. Resetting one instance alone is allowed. Its configuration outputs are
 zero while it is in reset, so a reset of an instance stops the stream to the
-instances above it for that time.
+instances above it for that time. A packet that is cut by the end of that
+reset is lost for the instances above too, because they receive it without
+its first bytes and drop it as a fragment.
 
 Port budgets
 ------------
