@@ -105,9 +105,10 @@ can catch them:
      - As for the tile's datapath gate and the block's reset term.
 
 The figures of the last runs: the tile caught 29 of 30 (all) and 18 of 20
-(control) in r10, and the block 27 of 30 (all, one more proved equivalent by
-the tool) and 18 of 20 (control) in r11, whose draw hit the same places as
-that of r09.
+(control) in r10, and 20 of 20 (control) in r12, where the tool proved more
+draws equivalent or set them aside and drew others in their place. The block caught 27 of 30 (all, one more
+proved equivalent by the tool) and 18 of 20 (control) in r11 and r12, whose
+draw hit the same places as that of r09.
 
 Project checks
 --------------

@@ -1,12 +1,13 @@
 Sign-off report excerpts
 ========================
 
-The verdict and one line for each check of the two whole sign-off runs, taken
-from their ``report.json``: the tile's run r05 (``build/signoff/cpr_tile``)
-and the block's run r09 with ``--record`` (``build/signoff/gibli_cpr.record``).
-Each line gives the check's status and the text of its first item.
+The verdict and one line for each check of the two whole sign-off runs of
+the clean rebuild r12 (``make signoff`` on a fresh clone of commit 7d4a485),
+taken from their ``report.json`` (``build/signoff/cpr_tile`` and
+``build/signoff/gibli_cpr``). Each line gives the check's status and the text
+of its first item, or the reason for a check that had nothing to judge.
 
-Tile, r05
+Tile, r12
 ---------
 
 ::
@@ -16,7 +17,7 @@ Tile, r05
     design       pass  keys: 0 keys missing from the design's JSON
     bench        pass  run/case=tile_random: BENCH PASS
     coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
-    mutants      pass  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); see /var/cache/gibli/build/signoff/cpr_tile/mutants/
+    mutants      pass  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); see build/signoff/cpr_tile/mutants/mutants.csv
     gatesim      pass  synth/case=tile_random: passes from seed1, seed2, seed3, ones
     size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
     equiv        pass  ports: the same port bits as the synthesised netlist
@@ -29,15 +30,15 @@ Tile, r05
     grid         pass  nets: 0 kinds of supply net are missing
     routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
     antenna      n/a   the kit has no antenna rules
-    power        pass  annotated: 100 % (at least 95), of 67190 pins
-    ir           pass  drop/VDD: 0.25029 % (at most 0.5), 1.75 mV at output1105 (151.227, 18.9)
+    power        pass  annotated: 100 % (at least 95), of 67247 pins
+    ir           pass  drop/VDD: 0.32871 % (at most 0.5), 2.3 mV at output1158 (151.47, 18.9)
     drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
     lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
     corners      pass  typical: a typical corner is needed for power and clock slew
-    parasitics   pass  SS: 0 of 18889 loaded nets have no or partial parasitics (unrouted or open?)
-    slack        pass  setup/func/SS: 0.040007 ns (at least 0), g_distance[2].u_distance.g_component[3].magnitude[4]$_DFF_P_/QN to g_distance[2].u_dis
+    parasitics   pass  SS: 0 of 18918 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.037773 ns (at least 0), symbol_xq[1]$_DFF_P_/QN to u_derotator_x.q_sin[16]$_DFF_P_/D
     clocks       pass  tree/func: 1977 clock pins
-    electrical   pass  slew/func/SS: 0 pins over; worst rebuffer794/A 0.2263 ns (at most 0.32)
+    electrical   pass  slew/func/SS: 0 pins over; worst _23961_/A3 0.1705 ns (at most 0.32)
     sdc          pass  read/func: holds at 3 corners
     constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
     exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
@@ -45,9 +46,9 @@ Tile, r05
     levels       n/a   no macro is a hardened block with a gds and no netlist
     goals        n/a   no [[goal]] has a bound
     faults       n/a   no [[fault]] is listed for this run
-    record       n/a   12 figures were written to runs/signoff.csv, not compared
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
 
-Block, r09
+Block, r12
 ----------
 
 ::
@@ -57,7 +58,7 @@ Block, r09
     design       pass  keys: 0 keys missing from the design's JSON
     bench        pass  run/case=workload: BENCH PASS
     coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
-    mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see /var/cache/gibli/build/signoff/gibli_cpr.record/muta
+    mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see build/signoff/gibli_cpr/mutants/mutants.csv
     gatesim      pass  synth/case=workload: passes from seed1, seed2, seed3, ones
     size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
     equiv        pass  ports: the same port bits as the synthesised netlist
@@ -70,15 +71,15 @@ Block, r09
     grid         pass  nets: 0 kinds of supply net are missing
     routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
     antenna      n/a   the kit has no antenna rules
-    power        pass  annotated: 100 % (at least 95), of 81294 pins
-    ir           pass  drop/VDD: 0.64686 % (at most 1.5), 4.53 mV at clkbuf_leaf_6__04639_ (136.026, 408.78)
+    power        pass  annotated: 100 % (at least 95), of 80114 pins
+    ir           pass  drop/VDD: 0.64029 % (at most 1.5), 4.48 mV at output13165 (204.849, 407.16)
     drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
     lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
     corners      pass  typical: a typical corner is needed for power and clock slew
-    parasitics   pass  SS: 0 of 29533 loaded nets have no or partial parasitics (unrouted or open?)
-    slack        pass  setup/func/SS: 0.069449 ns (at least 0), u_loop.phase[0]$_SDFF_PP0_/QN to u_loop.g_slot[7].theta_q[15]$_SDFF_PP0_/D
-    clocks       pass  tree/func: 3118 clock pins
-    electrical   pass  slew/func/SS: 0 pins over; worst _24885_/A 0.1711 ns (at most 0.32)
+    parasitics   pass  SS: 0 of 28979 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.072577 ns (at least 0), u_loop.frequency[0]$_SDFF_PP0_/QN to u_loop.g_slot[11].theta_q[15]$_SDFF_PP0_/D
+    clocks       pass  tree/func: 3120 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst _21758_/A 0.1542 ns (at most 0.32)
     sdc          pass  read/func: holds at 3 corners
     constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
     exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
@@ -86,4 +87,4 @@ Block, r09
     levels       pass  cpr_tile: build/signoff/cpr_tile/report.json says PASS
     goals        pass  bench_symbols_per_cycle: 16 (at least 16)
     faults       n/a   no [[fault]] is listed for this run
-    record       n/a   15 figures were written to runs/signoff.csv, not compared
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
