@@ -261,16 +261,18 @@ Configuration
 ~~~~~~~~~~~~~
 
 The stream and the frame sync are registered in the south port strip and
-again in the north strip. The decoder reads the south registers. The decoder
-counts consecutive valid bytes of the registered stream from 0 to 5, where 5
+again in the north strip. The decoder reads the south registers. It counts
+consecutive valid bytes of the registered stream from 0 to 5, where 5
 marks a run too long to be a packet, and holds the four bytes of the current
 run. In reset the count goes to 5 on a valid byte and to 0 on an idle one, so
 a run that the reset cuts is never taken. The commit reads the sync from a
 second register, ``sync_commit`` (cleared in reset), one edge after the south
 register, so that a packet completed by the idle cycle in which the sync is
-sampled has reached the shadow registers when the sync commits. The shadow and active registers hold the
-fields of the register map in Gibli-CPR interface, Configuration. The north
-registers are cleared while the top is in reset.
+sampled has reached the shadow registers when the sync commits. The shadow
+and active registers hold the fields of the register map in Gibli-CPR
+interface, Configuration. The north registers are cleared while the top is
+in reset, and the north data register takes zero in a cycle whose byte is
+not valid.
 
 Loop
 ~~~~
