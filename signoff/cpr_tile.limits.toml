@@ -2,7 +2,7 @@
 # Its port budgets are derived from the block's in the specification.
 kind = "block"
 kit = "asap7"
-cells = 48000                     # twice the planned 24,000 at four test angles
+cells = 30000                     # twice the 15,000 of the first synthesis at six test angles
 
 [limits]
 ir_drop_pct = 0.5                 # tile share of the 2% rail budget; the block holds 1.5%
@@ -22,3 +22,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 3838.0                      # outline fixed at RTL freeze: 197.424 um x 19.44 um

@@ -2,7 +2,7 @@
 # Port budgets count from the mean clock arrival at the port registers.
 kind = "block"
 kit = "asap7"
-cells = 32000                     # the top's own cells: twice its planned 16,000
+cells = 27000                     # the top's own cells: twice the 13,500 of the first synthesis at six test angles
 
 [limits]
 ir_drop_pct = 1.5                 # block share of the 2% rail budget; the tile holds 0.5%
@@ -61,3 +61,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 84215.0                     # outline fixed at RTL freeze: 205.2 um x 410.4 um
