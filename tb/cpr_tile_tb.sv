@@ -6,48 +6,6 @@ module cpr_tile_tb;
   import cpr_pkg::*;
   import cpr_bench_pkg::*;
 
-  localparam int OFFSET_BITS = TRIG_BITS * OFFSET_MAGNITUDES;
-  localparam int DIST_WIDTH = DIST_BITS * TEST_ANGLES;
-
-  typedef struct packed {
-    logic                   rst_n;
-    logic                   clk_en;
-    logic                   in_valid;
-    logic [7:0]             sym_xi;
-    logic [7:0]             sym_xq;
-    logic [7:0]             sym_yi;
-    logic [7:0]             sym_yq;
-    logic [15:0]            theta;
-    logic [OFFSET_BITS-1:0] off_cos;
-    logic [OFFSET_BITS-1:0] off_sin;
-    logic [9:0]             choice_cos;
-    logic [9:0]             choice_sin;
-  } stimulus_t;
-
-  typedef struct packed {
-    logic                  check;
-    logic [11:0]           pd_x;
-    logic [11:0]           pd_y;
-    logic [DIST_WIDTH-1:0] distance;
-    logic [7:0]            err_xi;
-    logic [7:0]            err_xq;
-    logic [7:0]            err_yi;
-    logic [7:0]            err_yq;
-    logic [7:0]            dm_xi;
-    logic [7:0]            dm_xq;
-    logic [7:0]            dm_yi;
-    logic [7:0]            dm_yq;
-  } expected_t;
-
-  // rows are padded to whole hex digits
-  localparam int STIM_BITS = $bits(stimulus_t);
-  localparam int EXP_BITS = $bits(expected_t);
-  localparam int STIM_ROW_BITS = 4 * ((STIM_BITS + 3) / 4);
-  localparam int EXP_ROW_BITS = 4 * ((EXP_BITS + 3) / 4);
-
-  logic [STIM_ROW_BITS-1:0] stim_rows [0:MAX_ROWS];
-  logic [EXP_ROW_BITS-1:0]  exp_rows [0:MAX_ROWS];
-
   logic                   core_clk = 1'b0;
   logic                   rst_n;
   logic                   clk_en;
@@ -113,25 +71,12 @@ module cpr_tile_tb;
   int    problems;
 
   task automatic drive(input int cycle);
-    stimulus_t row;
-    row = stimulus_t'(stim_rows[cycle][STIM_BITS-1:0]);
-    rst_n = row.rst_n;
-    clk_en = row.clk_en;
-    in_valid = row.in_valid;
-    sym_xi = row.sym_xi;
-    sym_xq = row.sym_xq;
-    sym_yi = row.sym_yi;
-    sym_yq = row.sym_yq;
-    theta = row.theta;
-    off_cos = row.off_cos;
-    off_sin = row.off_sin;
-    choice_cos = row.choice_cos;
-    choice_sin = row.choice_sin;
+    {rst_n, clk_en, in_valid, sym_xi, sym_xq, sym_yi, sym_yq, theta, off_cos, off_sin, choice_cos, choice_sin} = stim_rows[cycle][$bits(tile_stimulus_t)-1:0];
   endtask
 
   task automatic compare(input int cycle);
-    expected_t row;
-    row = expected_t'(exp_rows[cycle][EXP_BITS-1:0]);
+    tile_expected_t row;
+    row = exp_rows[cycle][$bits(tile_expected_t)-1:0];
     if (row.check) begin
       compare_port(cycle, "pd_x", 128'(pd_x), 128'(row.pd_x), PD_BITS, PD_BITS, mismatches);
       compare_port(cycle, "pd_y", 128'(pd_y), 128'(row.pd_y), PD_BITS, PD_BITS, mismatches);
@@ -144,33 +89,6 @@ module cpr_tile_tb;
       compare_port(cycle, "dm_xq", 128'(dm_xq), 128'(row.dm_xq), 8, 8, mismatches);
       compare_port(cycle, "dm_yi", 128'(dm_yi), 128'(row.dm_yi), 8, 8, mismatches);
       compare_port(cycle, "dm_yq", 128'(dm_yq), 128'(row.dm_yq), 8, 8, mismatches);
-    end
-  endtask
-
-  // case files
-  task automatic load_case();
-    for (int row = 0; row <= MAX_ROWS; row++) begin
-      stim_rows[row] = '1;
-      exp_rows[row] = '1;
-    end
-    $readmemh({"tests/cases/", case_name, ".stim"}, stim_rows);
-    $readmemh({"tests/cases/", case_name, ".exp"}, exp_rows);
-
-    // a short or missing file leaves rows of ones, whose padding bits are set
-    cycles = int'(stim_rows[0][31:0]);
-    if (cycles < 1 || cycles > MAX_ROWS || exp_rows[0] !== EXP_ROW_BITS'(stim_rows[0])) begin
-      $display("case %s: cannot read its cycle count", case_name);
-      cycles = 0;
-      problems++;
-      return;
-    end
-    for (int row = 1; row <= cycles; row++) begin
-      if (stim_rows[row][STIM_ROW_BITS-1:STIM_BITS] !== '0 || exp_rows[row][EXP_ROW_BITS-1:EXP_BITS] !== '0) begin
-        $display("case %s: row %0d missing or malformed", case_name, row);
-        cycles = 0;
-        problems++;
-        return;
-      end
     end
   endtask
 
@@ -191,7 +109,10 @@ module cpr_tile_tb;
       $display("no +case=NAME given");
       problems++;
     end else begin
-      load_case();
+      cycles = read_case(case_name, $bits(tile_stimulus_t), $bits(tile_expected_t));
+      if (cycles == 0) begin
+        problems++;
+      end
     end
 
     // stimulus half a period ahead of each rising edge, outputs checked at the falling edge

@@ -9,45 +9,6 @@ module gibli_cpr_tb;
   localparam int ERROR_RETURN_LIMIT = 9;
   localparam int LOOP_DELAY_LIMIT = 13;
 
-  typedef struct packed {
-    logic         rst_n;
-    logic         eq_valid;
-    logic [127:0] eq_xi;
-    logic [127:0] eq_xq;
-    logic [127:0] eq_yi;
-    logic [127:0] eq_yq;
-    logic         cfg_in_valid;
-    logic [7:0]   cfg_in_data;
-    logic         sync_in;
-    logic [1:0]   cfg_id;
-  } stimulus_t;
-
-  typedef struct packed {
-    logic         check;
-    logic         err_valid;
-    logic [127:0] err_xi;
-    logic [127:0] err_xq;
-    logic [127:0] err_yi;
-    logic [127:0] err_yq;
-    logic         dm_valid;
-    logic [127:0] dm_xi;
-    logic [127:0] dm_xq;
-    logic [127:0] dm_yi;
-    logic [127:0] dm_yq;
-    logic         cfg_out_valid;
-    logic [7:0]   cfg_out_data;
-    logic         sync_out;
-  } expected_t;
-
-  // rows are padded to whole hex digits
-  localparam int STIM_BITS = $bits(stimulus_t);
-  localparam int EXP_BITS = $bits(expected_t);
-  localparam int STIM_ROW_BITS = 4 * ((STIM_BITS + 3) / 4);
-  localparam int EXP_ROW_BITS = 4 * ((EXP_BITS + 3) / 4);
-
-  logic [STIM_ROW_BITS-1:0] stim_rows [0:MAX_ROWS];
-  logic [EXP_ROW_BITS-1:0]  exp_rows [0:MAX_ROWS];
-
   logic                   core_clk = 1'b0;
   logic                   rst_n;
   logic                   eq_valid;
@@ -106,6 +67,20 @@ module gibli_cpr_tb;
     .scan_out     (scan_out)
   );
 
+  // checks of the top's control
+  // sign-off refuses a bench that binds into the design, so the bind is compiled
+  // only with GIBLI_CPR_CONTROL_CHECKS, which the RTL runs of make control-checks
+  // define. u_config is found upward from the control, in gibli_cpr.
+`ifdef GIBLI_CPR_CONTROL_CHECKS
+  bind cpr_control gibli_cpr_control_checks u_checks (
+    .core_clk        (core_clk),
+    .rst_q2          (rst_q2),
+    .enable          (enable),
+    .enable_requested(u_config.enable_requested),
+    .gate_q1         (gate_q1)
+  );
+`endif
+
   string case_name;
   real   period_ns;
   int    cycles;
@@ -123,23 +98,12 @@ module gibli_cpr_tb;
   int           correction_row;
 
   task automatic drive(input int cycle);
-    stimulus_t row;
-    row = stimulus_t'(stim_rows[cycle][STIM_BITS-1:0]);
-    rst_n = row.rst_n;
-    eq_valid = row.eq_valid;
-    eq_xi = row.eq_xi;
-    eq_xq = row.eq_xq;
-    eq_yi = row.eq_yi;
-    eq_yq = row.eq_yq;
-    cfg_in_valid = row.cfg_in_valid;
-    cfg_in_data = row.cfg_in_data;
-    sync_in = row.sync_in;
-    cfg_id = row.cfg_id;
+    {rst_n, eq_valid, eq_xi, eq_xq, eq_yi, eq_yq, cfg_in_valid, cfg_in_data, sync_in, cfg_id} = block_stimulus(cycle);
   endtask
 
   task automatic compare(input int cycle);
-    expected_t row;
-    row = expected_t'(exp_rows[cycle][EXP_BITS-1:0]);
+    block_expected_t row;
+    row = block_expected(cycle);
     if (row.check) begin
       err_valid_seen[cycle] = err_valid;
       dm_valid_seen[cycle] = dm_valid;
@@ -173,47 +137,30 @@ module gibli_cpr_tb;
   // case files
   task automatic load_case();
     for (int row = 0; row <= MAX_ROWS; row++) begin
-      stim_rows[row] = '1;
-      exp_rows[row] = '1;
       err_valid_seen[row] = 1'b0;
       dm_valid_seen[row] = 1'b0;
     end
-    $readmemh({"tests/cases/", case_name, ".stim"}, stim_rows);
-    $readmemh({"tests/cases/", case_name, ".exp"}, exp_rows);
-
-    // a short or missing file leaves rows of ones, whose padding bits are set
-    cycles = int'(stim_rows[0][31:0]);
-    if (cycles < 1 || cycles > MAX_ROWS || exp_rows[0] !== EXP_ROW_BITS'(stim_rows[0])) begin
-      $display("case %s: cannot read its cycle count", case_name);
-      cycles = 0;
+    cycles = read_case(case_name, $bits(block_stimulus_t), $bits(block_expected_t));
+    if (cycles == 0) begin
       problems++;
-      return;
-    end
-    for (int row = 1; row <= cycles; row++) begin
-      if (stim_rows[row][STIM_ROW_BITS-1:STIM_BITS] !== '0 || exp_rows[row][EXP_ROW_BITS-1:EXP_BITS] !== '0) begin
-        $display("case %s: row %0d missing or malformed", case_name, row);
-        cycles = 0;
-        problems++;
-        return;
-      end
     end
   endtask
 
   function automatic logic stim_rst_n(input int cycle);
-    stimulus_t row;
+    block_stimulus_t row;
     if (cycle < 1 || cycle > cycles) begin
       return 1'b0;
     end
-    row = stimulus_t'(stim_rows[cycle][STIM_BITS-1:0]);
+    row = block_stimulus(cycle);
     return row.rst_n;
   endfunction
 
   function automatic logic stim_eq_valid(input int cycle);
-    stimulus_t row;
+    block_stimulus_t row;
     if (cycle < 1 || cycle > cycles) begin
       return 1'b0;
     end
-    row = stimulus_t'(stim_rows[cycle][STIM_BITS-1:0]);
+    row = block_stimulus(cycle);
     return row.eq_valid;
   endfunction
 
@@ -394,7 +341,16 @@ module gibli_cpr_tb;
     if (mismatches > PRINT_LIMIT) begin
       $display("%0d further differences not printed", mismatches - PRINT_LIMIT);
     end
-    if (mismatches > 0 || problems > 0 || compared != names.size()) begin
+    if (assertion_errors > 0) begin
+      $display("%0d assertion failures", assertion_errors);
+    end
+`ifdef GIBLI_CPR_CONTROL_CHECKS
+    if (bound_checkers != 1) begin
+      $display("checks of the control bound %0d times, once expected", bound_checkers);
+      problems++;
+    end
+`endif
+    if (mismatches > 0 || problems > 0 || assertion_errors > 0 || compared != names.size()) begin
       $display("BENCH FAIL");
     end else begin
       $display("%0d cases compared", compared);
@@ -404,3 +360,33 @@ module gibli_cpr_tb;
   end
 
 endmodule
+
+`ifdef GIBLI_CPR_CONTROL_CHECKS
+module gibli_cpr_control_checks (
+  input logic core_clk,
+  input logic rst_q2,
+  input logic enable,
+  input logic enable_requested,
+  input logic gate_q1
+);
+
+  import cpr_bench_pkg::*;
+
+  initial begin
+    bound_checkers++;
+  end
+
+  // an enable requested during a drain waits for its end, and the tiles'
+  // clock enable must not drop in the meantime nor on the edge that commits it
+  logic held;
+
+  assign held = enable_requested && !enable;
+
+  assert property (@(posedge core_clk) disable iff (rst_q2) held || $past(held) |-> gate_q1)
+    else begin
+      assertion_errors++;
+      $error("tiles' clock enable dropped while an enable waited for the end of a drain");
+    end
+
+endmodule
+`endif

@@ -4,45 +4,11 @@ module gibli_cpr_power_tb;
   timeprecision 1ps;
 
   import cpr_pkg::*;
-
-  localparam int MAX_ROWS = 4000;
+  import cpr_bench_pkg::*;
 
   // the disable packet and its sync, in rows of the case
   localparam int DISABLE_ROW = 600;
   localparam int SYNC_ROW = 620;
-  localparam logic [7:0] DISABLE_PACKET [4] = '{8'h80, 8'h00, 8'h00, 8'h00};
-
-  typedef struct packed {
-    logic         rst_n;
-    logic         eq_valid;
-    logic [127:0] eq_xi;
-    logic [127:0] eq_xq;
-    logic [127:0] eq_yi;
-    logic [127:0] eq_yq;
-    logic         cfg_in_valid;
-    logic [7:0]   cfg_in_data;
-    logic         sync_in;
-    logic [1:0]   cfg_id;
-  } stimulus_t;
-
-  typedef struct packed {
-    logic         check;
-    logic         err_valid;
-    logic [511:0] err;
-    logic         dm_valid;
-    logic [511:0] dm;
-    logic         cfg_out_valid;
-    logic [7:0]   cfg_out_data;
-    logic         sync_out;
-  } expected_t;
-
-  localparam int STIM_BITS = $bits(stimulus_t);
-  localparam int EXP_BITS = $bits(expected_t);
-  localparam int STIM_ROW_BITS = 4 * ((STIM_BITS + 3) / 4);
-  localparam int EXP_ROW_BITS = 4 * ((EXP_BITS + 3) / 4);
-
-  logic [STIM_ROW_BITS-1:0] stim_rows [0:MAX_ROWS];
-  logic [EXP_ROW_BITS-1:0]  exp_rows [0:MAX_ROWS];
 
   logic         core_clk = 1'b0;
   logic         rst_n;
@@ -111,34 +77,25 @@ module gibli_cpr_power_tb;
   int    valid_cycles;
 
   task automatic drive(input int row);
-    stimulus_t stimulus;
-    stimulus = stimulus_t'(stim_rows[row][STIM_BITS-1:0]);
+    block_stimulus_t stimulus;
+    stimulus = block_stimulus(row);
     if (mode == "idle") begin
-      if (row >= DISABLE_ROW && row < DISABLE_ROW + 4) begin
+      if (row >= DISABLE_ROW && row < DISABLE_ROW + PACKET_BYTES) begin
         stimulus.cfg_in_valid = 1'b1;
-        stimulus.cfg_in_data = DISABLE_PACKET[row - DISABLE_ROW];
+        stimulus.cfg_in_data = enable_packet(1'b0, row - DISABLE_ROW);
       end
       if (row == SYNC_ROW) begin
         stimulus.sync_in = 1'b1;
       end
     end
-    rst_n = stimulus.rst_n;
-    eq_valid = stimulus.eq_valid;
-    eq_xi = stimulus.eq_xi;
-    eq_xq = stimulus.eq_xq;
-    eq_yi = stimulus.eq_yi;
-    eq_yq = stimulus.eq_yq;
-    cfg_in_valid = stimulus.cfg_in_valid;
-    cfg_in_data = stimulus.cfg_in_data;
-    sync_in = stimulus.sync_in;
-    cfg_id = stimulus.cfg_id;
+    {rst_n, eq_valid, eq_xi, eq_xq, eq_yi, eq_yq, cfg_in_valid, cfg_in_data, sync_in, cfg_id} = stimulus;
   endtask
 
   // in the workload the outputs must be the case's own, so that the activity is that of
   // real traffic; while idle the block must show no valid output at all
   task automatic observe(input int row);
-    expected_t expected;
-    expected = expected_t'(exp_rows[row][EXP_BITS-1:0]);
+    block_expected_t expected;
+    expected = block_expected(row);
     if (dm_valid === 1'b1) begin
       valid_cycles++;
     end
@@ -146,8 +103,9 @@ module gibli_cpr_power_tb;
       if (err_valid !== 1'b0 || dm_valid !== 1'b0) begin
         mismatches++;
       end
-    end else if (expected.check && ({err_valid, err_xi, err_xq, err_yi, err_yq} !== {expected.err_valid, expected.err}
-        || {dm_valid, dm_xi, dm_xq, dm_yi, dm_yq} !== {expected.dm_valid, expected.dm})) begin
+    end else if (expected.check && {err_valid, err_xi, err_xq, err_yi, err_yq, dm_valid, dm_xi, dm_xq, dm_yi, dm_yq}
+        !== {expected.err_valid, expected.err_xi, expected.err_xq, expected.err_yi, expected.err_yq,
+             expected.dm_valid, expected.dm_xi, expected.dm_xq, expected.dm_yi, expected.dm_yq}) begin
       mismatches++;
     end
   endtask
@@ -157,19 +115,13 @@ module gibli_cpr_power_tb;
       $fatal(1, "+mode=workload or +mode=idle is needed");
     end
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0667;
+    period_ns = period_from_plusargs();
     if (!$value$plusargs("first=%d", first)) first = 1000;
     if (!$value$plusargs("length=%d", length)) length = 400;
     if (!$value$plusargs("dump=%s", dump_file)) dump_file = "activity.vcd";
 
-    for (int row = 0; row <= MAX_ROWS; row++) begin
-      stim_rows[row] = '1;
-      exp_rows[row] = '1;
-    end
-    $readmemh({"tests/cases/", case_name, ".stim"}, stim_rows);
-    $readmemh({"tests/cases/", case_name, ".exp"}, exp_rows);
-    cycles = int'(stim_rows[0][31:0]);
-    if (cycles < 1 || cycles > MAX_ROWS || stim_rows[cycles][STIM_ROW_BITS-1:STIM_BITS] !== '0) begin
+    cycles = read_case(case_name, $bits(block_stimulus_t), $bits(block_expected_t));
+    if (cycles == 0) begin
       $fatal(1, "case %s: cannot read its rows", case_name);
     end
     if (first <= SYNC_ROW + 64 || first + length - 1 > cycles) begin

@@ -4,10 +4,9 @@ module gibli_cpr_xprop_tb;
   timeprecision 1ps;
 
   import cpr_pkg::*;
+  import cpr_bench_pkg::*;
 
-  localparam real PERIOD_NS = 1.0667;
   localparam int RESET_CYCLES = 4;
-  localparam int PRINT_LIMIT = 20;
 
   logic         core_clk = 1'b0;
   logic         rst_n;
@@ -89,10 +88,10 @@ module gibli_cpr_xprop_tb;
   endtask
 
   task automatic cycle();
-    #(PERIOD_NS / 2.0 * 1ns);
+    #(DEFAULT_PERIOD_NS / 2.0 * 1ns);
     core_clk = 1'b1;
     edges++;
-    #(PERIOD_NS / 2.0 * 1ns);
+    #(DEFAULT_PERIOD_NS / 2.0 * 1ns);
     core_clk = 1'b0;
     if (checking) begin
       check_outputs();
@@ -125,13 +124,11 @@ module gibli_cpr_xprop_tb;
     rst_n = 1'b1;
   endtask
 
-  // CTRL write of the enable bit, broadcast, then a frame sync
+  // CTRL write of the enable bit, then a frame sync
   task automatic write_enable(input logic value);
-    logic [7:0] bytes [4];
-    bytes = '{8'h80, 8'h00, 8'h00, {7'd0, value}};
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < PACKET_BYTES; index++) begin
       cfg_in_valid = 1'b1;
-      cfg_in_data = bytes[index];
+      cfg_in_data = enable_packet(value, index);
       cycle();
     end
     cfg_in_valid = 1'b0;
