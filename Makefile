@@ -65,11 +65,13 @@ POWER_CYCLES := 256
 CELL_MODELS := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
-# views of the routed block, and the hand-off of both levels
-BLOCK_VIEW_STAGE := final
+# views of the routed block, and the hand-off of both levels; the block's views follow the tile's
+# stage, so that the landing checks, which take the tile's placed views, need no routed block
+BLOCK_VIEW_STAGE := $(TILE_VIEW_STAGE)
 BLOCK_VIEWS := $(BUILD)/gibli_cpr/views/gibli_cpr
 VIEW_CORNERS := SS TT FF
 HANDOFF := $(BUILD)/handoff
+LEVELS := cpr_tile gibli_cpr
 
 include tools/flow.mk
 
@@ -127,6 +129,9 @@ ci-equivalence: $(BUILD)/cpr_tile/equivalence/pass $(BUILD)/gibli_cpr/equivalenc
 .PHONY: own-checks scan-check xprop-check slvt-check idle-power
 
 own-checks: scan-check xprop-check slvt-check idle-power
+
+.PHONY: stack-check
+stack-check: $(CHECKS)/stack.log
 
 scan-check: $(CHECKS)/scan_cpr_tile.log $(CHECKS)/scan_gibli_cpr.log
 	python3 scripts/scan_check.py $(CHECKS)/scan_cpr_tile.log --level cpr_tile --lengths $(TILE_CHAIN_LOG):1
@@ -192,8 +197,8 @@ $(BUILD)/gibli_cpr/final.gds: $(BUILD)/gibli_cpr/gds.sum
 flat-check: $(BUILD)/gibli_cpr/reports/flat_SS.rpt $(BUILD)/gibli_cpr/reports/flat_FF.rpt
 	python3 scripts/flat_check.py $(foreach corner,SS FF,$(corner)=$(BUILD)/gibli_cpr/reports/flat_$(corner).rpt)
 
-floorplan-check: $(TILE_DEF) $(BLOCK_DEF)
-	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF)
+floorplan-check: $(TILE_DEF) $(BLOCK_DEF) $(BLOCK_VIEWS).lef
+	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF) --block-lef $(BLOCK_VIEWS).lef
 
 # the checks of every landing, with a line for each and their count at the end
 .PHONY: ci
@@ -201,15 +206,17 @@ ci:
 	bash scripts/ci.sh
 
 # both levels' views under their final names, and their Liberty against the netlists and SPEF
-.PHONY: handoff liberty-check
+.PHONY: handoff liberty-check handoff-check
 
-LEVELS := cpr_tile gibli_cpr
 VIEW_FILES := .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)
+MODES := func shift
+HANDOFF_SDC_FILES := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc))
+HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIEW_FILES) .gds $(HANDOFF_SDC_FILES)))
 
 # the Liberty views under test, the hand-off's unless another folder is named
 LIBERTY_VIEWS ?= $(HANDOFF)
 
-handoff: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIEW_FILES) .gds _func.sdc _shift.sdc))
+handoff: $(HANDOFF)/MANIFEST.csv
 
 $(addprefix $(HANDOFF)/cpr_tile,$(VIEW_FILES)): $(HANDOFF)/cpr_tile%: $(TILE_VIEWS)%
 	@mkdir -p $(@D)
@@ -223,9 +230,64 @@ $(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds): $(HANDOFF)/%.gds: $(BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach level,$(LEVELS),$(HANDOFF)/$(level)_func.sdc $(HANDOFF)/$(level)_shift.sdc): $(HANDOFF)/%: constraints/%
+# the tree is recorded as it stands, with a note where it holds uncommitted changes
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_FILES)
+
+# the kit's Liberty of a corner, whose clock gates pass no edge in OpenSTA while their enable or test
+# input is held high; a run-time copy drops that condition from the clock arcs, as sign-off does, so the
+# shift mode keeps its tree
+kit_liberty = $(foreach vt,$(LAYOUT_VT),$(foreach part,INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz AO_$(vt)VT_$(1)_nldm_211120.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz,\
+  $(KIT)/lib/NLDM/asap7sc7p5t_$(part)) $(BUILD)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+$(BUILD)/liberty/%.lib: $(KIT)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	awk '/(timing|internal_power) \(\) \{/ { arc = 0 } /timing_type : combinational/ { arc = 1 } \
+	  arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when.*/, "") } { print }' $< > $@
+
+# standalone constraints of each level, mode and corner, with the port budgets resolved on the routed
+# layout; OpenROAD writes them, timing the layout as sign-off does (tools/README.rst, Steps)
+define handoff_sdc
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.def constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl \
+  flow/common/kit.tcl $(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))
+	@mkdir -p $$(@D)
+	KIT=$(KIT) LEVEL=$(1) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) MACRO_VIEWS="$($(1)_MACROS)" \
+	  HANDOFF_LIBERTY="$(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))" HANDOFF_DEF=$(BUILD)/$(1)/final.def \
+	  HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ openroad -no_splash -exit flow/common/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  || { tail -20 $$(@:.sdc=.log); rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# port slack of the standalone constraints against the sign-off runs, timed as sign-off times them; sign-off
+# times the tile's shift mode at the slow corner alone, so its hold is compared there
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+HANDOFF_SLACK := $(CHECKS)/handoff
+hold_corner = $(if $(filter cpr_tile_shift,$(1)_$(2)),SS,FF)
+
+define handoff_slack
+$(HANDOFF_SLACK)/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(1)_$(2)_$(3).sdc $(SIGNOFF_RUNS)/$(1)/layout/final.odb \
+  $(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef scripts/port_slack.tcl
+	@mkdir -p $$(@D)
+	SLACK_SIGNOFF=$(SIGNOFF_RUNS)/$(1) SLACK_LIBERTY="$(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))" \
+	  SLACK_DB=$(SIGNOFF_RUNS)/$(1)/layout/final.odb SLACK_SPEF=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef \
+	  SLACK_SDC=$(HANDOFF)/$(1)_$(2)_$(3).sdc SLACK_TABLE=$$@ openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/port_slack.tcl \
+	  > $$(@:.tsv=.log) 2>&1 || { tail -20 $$(@:.tsv=.log); rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,\
+  $(eval $(call handoff_slack,$(level),$(mode),$(corner))))))
+
+handoff-check: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
+  $(sort $(HANDOFF_SLACK)/$(level)_$(mode)_SS.tsv $(HANDOFF_SLACK)/$(level)_$(mode)_$(call hold_corner,$(level),$(mode)).tsv)))
+	python3 scripts/handoff_slack_check.py $(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
+	  $(foreach corner,$(VIEW_CORNERS),--sdc $(HANDOFF)/$(level)_$(mode)_$(corner).sdc) \
+	  --compare $(level)/$(mode)/SS/setup max $(SIGNOFF_RUNS)/$(level)/timing/$(mode)/SS/sta.tsv $(HANDOFF_SLACK)/$(level)_$(mode)_SS.tsv \
+	  --compare $(level)/$(mode)/$(call hold_corner,$(level),$(mode))/hold min \
+	  $(SIGNOFF_RUNS)/$(level)/timing/$(mode)/$(call hold_corner,$(level),$(mode))/sta.tsv \
+	  $(HANDOFF_SLACK)/$(level)_$(mode)_$(call hold_corner,$(level),$(mode)).tsv))
 
 liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
   $(CHECKS)/liberty/$(level)_$(corner).tsv $(LIBERTY_VIEWS)/$(level)_$(corner).lib))
@@ -240,4 +302,5 @@ SIGNOFF_FLAGS ?=
 signoff: cpr_tile-gds gibli_cpr-gds handoff
 	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
-	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check
+	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
+	  control-checks stack-check

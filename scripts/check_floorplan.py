@@ -28,6 +28,7 @@ CHAIN_PORTS = {
     "south": ["cfg_in_valid", "cfg_in_data", "sync_in"],
     "north": ["cfg_out_valid", "cfg_out_data", "sync_out"],
 }
+ABUTMENT_SUPPLY_LAYER = "M9"
 
 
 class CheckError(Exception):
@@ -71,11 +72,19 @@ class Library:
                     macro["size"] = (float(words[1]), float(words[3]))
                 elif macro and key == "PIN":
                     pin = words[1]
-                    macro["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                    macro["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL", "shapes": []}
+                    layer = None
                 elif pin and key == "DIRECTION":
                     macro["pins"][pin]["direction"] = words[1]
                 elif pin and key == "USE":
                     macro["pins"][pin]["use"] = words[1]
+                elif pin and key == "LAYER":
+                    layer = words[1]
+                elif pin and key == "RECT":
+                    values = [float(v) for v in (words[3:7] if words[1] == "MASK" else words[1:5])]
+                    macro["pins"][pin]["shapes"].append((layer, tuple(values)))
+                elif pin and key == "POLYGON":
+                    macro["pins"][pin]["shapes"].append((layer, None))
                 elif pin and key == "END" and words[1:2] == [pin]:
                     pin = None
                 elif macro and key == "END" and words[1:2] == [macro["name"]]:
@@ -532,12 +541,111 @@ def check_block(block, tile, library, report, band_height, tile_chains):
     report.item("block scan chains", problems, f"{len(chains)} chains, longest {longest} flops")
 
 
+def edge_spans(shapes, layer, height=None):
+    # x spans in picometres, so that equal coordinates compare exactly; the south edge without a height
+    spans = set()
+    for shape_layer, box in shapes:
+        if shape_layer != layer or box is None:
+            continue
+        offset = box[1] if height is None else box[3] - height
+        if abs(offset) < 1e-9:
+            spans.add((round(box[0] * 1e6), round(box[2] * 1e6)))
+    return spans
+
+
+def span_text(spans):
+    return ", ".join(f"{low / 1e6:.3f} to {high / 1e6:.3f}" for low, high in sorted(spans)) or "none"
+
+
+def check_abutment(path, report):
+    try:
+        library = Library()
+        library.read(path)
+        blocks = [m for m in library.macros.values() if m["class"].startswith("BLOCK")]
+        if len(blocks) != 1:
+            raise CheckError(f"{path} holds {len(blocks)} block macros, expected one")
+        macro = blocks[0]
+    except (CheckError, OSError, ValueError, IndexError) as error:
+        report.item("block abutment", [f"the block LEF could not be read: {type(error).__name__}: {error}"])
+        return
+
+    pins = macro["pins"]
+    height = macro["size"][1]
+    if height <= 0:
+        report.item("block abutment", [f"{macro['name']} has no height in {path}"])
+        return
+    problems = []
+    for name, pin in sorted(pins.items()):
+        if any(box is None for _, box in pin["shapes"]):
+            problems.append(f"pin {name} has a polygon, which this check does not read")
+
+    # the upper copy stands at the block's height, so its south edge is the lower copy's north edge
+    pairs = 0
+    for south_base, north_base in zip(CHAIN_PORTS["south"], CHAIN_PORTS["north"]):
+        south = {n for n in pins if re.fullmatch(rf"{south_base}(\[\d+\])?", n)}
+        north = {n for n in pins if re.fullmatch(rf"{north_base}(\[\d+\])?", n)}
+        if not south:
+            problems.append(f"no pin {south_base} in {macro['name']}")
+        if not north:
+            problems.append(f"no pin {north_base} in {macro['name']}")
+        for name in sorted(north - {n.replace(south_base, north_base) for n in south}):
+            problems.append(f"north pin {name} has no south pin")
+        for name in sorted(south):
+            partner = name.replace(south_base, north_base)
+            if partner not in north:
+                problems.append(f"south pin {name} has no north pin {partner}")
+                continue
+            layers = {layer for layer, _ in pins[name]["shapes"] + pins[partner]["shapes"]}
+            met = False
+            for layer in sorted(layers):
+                upper = edge_spans(pins[name]["shapes"], layer)
+                lower = edge_spans(pins[partner]["shapes"], layer, height)
+                if upper != lower:
+                    problems.append(f"{partner} on {layer} at x {span_text(lower)} meets "
+                                    f"{name} at x {span_text(upper)}")
+                met = met or bool(upper)
+            if not met:
+                problems.append(f"{name} and {partner} have no shapes on the south and north edges")
+            pairs += 1
+
+    straps = 0
+    edges = {}
+    for net in ("VDD", "VSS"):
+        pin = pins.get(net)
+        if pin is None:
+            problems.append(f"no supply pin {net} in {macro['name']}")
+            continue
+        upper = edge_spans(pin["shapes"], ABUTMENT_SUPPLY_LAYER)
+        lower = edge_spans(pin["shapes"], ABUTMENT_SUPPLY_LAYER, height)
+        edges[net] = (lower, upper)
+        if not lower or not upper:
+            problems.append(f"{net} has no {ABUTMENT_SUPPLY_LAYER} strap on the "
+                            f"{'north' if not lower else 'south'} edge")
+        for span in sorted(lower - upper):
+            problems.append(f"{net} {ABUTMENT_SUPPLY_LAYER} strap at x {span_text([span])} on the north edge "
+                            f"meets no {net} strap on the south edge")
+        for span in sorted(upper - lower):
+            problems.append(f"{net} {ABUTMENT_SUPPLY_LAYER} strap at x {span_text([span])} on the south edge "
+                            f"meets no {net} strap on the north edge")
+        straps += len(lower & upper)
+    for net, other in (("VDD", "VSS"), ("VSS", "VDD")):
+        if net in edges and other in edges:
+            for low, high in edges[net][0]:
+                for other_low, other_high in edges[other][1]:
+                    if low < other_high and other_low < high:
+                        problems.append(f"{net} strap at x {span_text([(low, high)])} touches {other} strap "
+                                        f"at x {span_text([(other_low, other_high)])}")
+    report.item("block abutment", problems,
+                f"{pairs} chain pins and {straps} {ABUTMENT_SUPPLY_LAYER} straps meet at {height:.3f} um")
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile", required=True, help="placed tile DEF")
     parser.add_argument("--block", required=True, help="placed block DEF")
+    parser.add_argument("--block-lef", required=True, help="block LEF, stacked on itself at its height")
     parser.add_argument("--lef", action="append", help="technology and cell LEF (default: the kit's)")
     parser.add_argument("--floorplan", default=os.path.join(ROOT, "flow", "gibli_cpr", "floorplan.tcl"),
                         help="floorplan script that holds the band height")
@@ -561,6 +669,7 @@ def main():
     except (CheckError, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL the check could not run: {type(error).__name__}: {error}")
         report.failed += 1
+    check_abutment(args.block_lef, report)
     for key in sorted(set(report.listed) - report.seen):
         if key.startswith("floorplan_"):
             print(f"FAIL pending row {key} names no item of this check")

@@ -58,6 +58,9 @@ block_job=$!
 
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current python3 tests/gen_cases.py --check
+step stack-cases-current python3 tests/stack/gen_stack_cases.py --check
+step stack make stack-check
+step control-checks make control-checks
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early make early

@@ -51,7 +51,7 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
-# the kit gives M8 and M9 no resistance, which stops the drop analysis
+# the kit gives M8 and M9 no resistance, which stops the grid check; values from the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
