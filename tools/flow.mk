@@ -122,21 +122,47 @@ $(CHECKS)/scan_gibli_cpr.log: $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibl
   tests/scan/scan_shift.sv tests/scan/gibli_cpr_scan_tb.sv FORCE
 	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_scan_tb +period_ns=$(SHIFT_PERIOD_NS) > $@ 2>&1 || { tail -20 $@; exit 1; }
 
-$(CHECKS)/xprop_rtl.log: $(gibli_cpr_RTL) tests/xprop/gibli_cpr_xprop_tb.sv FORCE
+$(CHECKS)/xprop_rtl.log: $(gibli_cpr_RTL) tb/cpr_bench_pkg.sv tests/xprop/gibli_cpr_xprop_tb.sv FORCE
 	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_xprop_tb > $@ 2>&1 || { tail -20 $@; exit 1; }
 
 $(CHECKS)/xprop_netlist.log: $(CHECKS)/sim/cpr_tile_synth.v $(CHECKS)/sim/gibli_cpr_synth.v rtl/cpr_pkg.sv \
-  tests/xprop/gibli_cpr_xprop_tb.sv FORCE
+  tb/cpr_bench_pkg.sv tests/xprop/gibli_cpr_xprop_tb.sv FORCE
 	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_xprop_tb > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# four instances in a column against four chained models, every case under tests/stack/cases
+STACK_CASES = $(subst $(space),$(comma),$(sort $(basename $(notdir $(wildcard tests/stack/cases/*.stim)))))
+
+$(CHECKS)/stack.log: $(gibli_cpr_RTL) tb/cpr_bench_pkg.sv tests/stack/gibli_cpr_stack_tb.sv FORCE
+	@mkdir -p $(@D)
+	@test -n '$(STACK_CASES)' || { echo 'stack: no cases in tests/stack/cases'; exit 1; }
+	$(simulate) $(filter-out FORCE,$^) --top gibli_cpr_stack_tb +case=$(STACK_CASES) > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
+
+# the block testbench on the RTL with the assertions on the top's control bound in, run by run as in
+# sign-off, which builds the bench without them because it refuses a bind into the design
+CONTROL_CHECK_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  designs/gibli_cpr.json)
+
+.PHONY: control-checks
+
+control-checks: $(gibli_cpr_RTL) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
+	@mkdir -p $(CHECKS)/control
+	@test -n '$(CONTROL_CHECK_RUNS)' || { echo 'control-checks: no runs read from designs/gibli_cpr.json'; exit 1; }
+	for run in $(CONTROL_CHECK_RUNS); do \
+	  log=$(CHECKS)/control/$${run#+}.log; \
+	  $(simulate) +define+GIBLI_CPR_CONTROL_CHECKS $^ --top gibli_cpr_tb $$run > $$log 2>&1 \
+	    && tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	done
 
 # activity of the layout netlists in a window of the workload case, at full load and disabled
 $(CHECKS)/power/sim.sum: $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v FORCE
-	$(call inputs_sum,$(filter-out FORCE,$^) rtl/cpr_pkg.sv tests/power/gibli_cpr_power_tb.sv tests/cases/workload.stim tests/cases/workload.exp \
+	$(call inputs_sum,$(filter-out FORCE,$^) rtl/cpr_pkg.sv tb/cpr_bench_pkg.sv tests/power/gibli_cpr_power_tb.sv \
+	  tests/cases/workload.stim tests/cases/workload.exp \
 	  $(CELL_MODELS),$(poppy_version) first=$(POWER_FIRST) cycles=$(POWER_CYCLES))
 
 $(CHECKS)/power/%.vcd: $(CHECKS)/power/sim.sum
-	$(simulate) $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v rtl/cpr_pkg.sv tests/power/gibli_cpr_power_tb.sv \
-	  --top gibli_cpr_power_tb +mode=$* +first=$(POWER_FIRST) +length=$(POWER_CYCLES) +dump=$@ > $(@D)/$*.sim.log 2>&1 \
+	$(simulate) $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v rtl/cpr_pkg.sv tb/cpr_bench_pkg.sv \
+	  tests/power/gibli_cpr_power_tb.sv --top gibli_cpr_power_tb +mode=$* +first=$(POWER_FIRST) +length=$(POWER_CYCLES) +dump=$@ > $(@D)/$*.sim.log 2>&1 \
 	  || { tail -20 $(@D)/$*.sim.log; rm -f $@; exit 1; }
 
 $(CHECKS)/power/%.sim.log: $(CHECKS)/power/%.vcd ;
