@@ -363,9 +363,20 @@ M6, M6 to M7, M7 to M8 and M8 to M9. The via arrays between M6 and M7 use a
 cut pitch of 0.078 µm, because the default 0.066 µm breaks the kit's V6
 spacing of 45 nm. Those between M8 and M9 use 0.114 µm.
 
-The kit gives M8 and M9 no resistance, which stops the router's drop analysis.
-Every session that analyses the grid sets them to 8.4e-3 and 8.9e-3 kΩ/µm,
-the extraction rules' values for wires of the least width (0.04 µm).
+The kit's technology LEF gives M8 and M9 no resistance, and the router's grid
+check (``check_power_grid``) stops on a layer without one. The power grid
+stage therefore sets them to 8.4e-3 and 8.9e-3 kΩ/µm. These are the values of
+the kit's OpenRCX extraction rules (the Metal 8 and Metal 9 ``RESOVER``
+tables, 0.00844656 and 0.00889465 kΩ/µm), which the rules give for a single
+width of 0.04 µm at every spacing. At that width they come to 0.34 and
+0.36 Ω per square, beside 0.38 and 0.40 Ω per square for M6 and M7 in the
+same rules.
+
+No IR-drop figure of this project depends on them. The grid check in the flow
+only confirms that every strap and pin is connected. The drop figures in the
+tables of this document, the integration notes and the runs are the sign-off
+command's, which reads the resistances of the kit and ignores what a session
+set with ``set_layer_rc``. The tile uses neither layer.
 
 Clock tree
 ----------
