@@ -261,11 +261,10 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-# port slack of the standalone constraints against the sign-off runs, timed as sign-off times them; sign-off
-# times the tile's shift mode at the slow corner alone, so its hold is compared there
+# port slack of the standalone constraints against the sign-off runs, timed as sign-off times them
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 HANDOFF_SLACK := $(CHECKS)/handoff
-hold_corner = $(if $(filter cpr_tile_shift,$(1)_$(2)),SS,FF)
+hold_corner = FF
 
 define handoff_slack
 $(HANDOFF_SLACK)/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(1)_$(2)_$(3).sdc $(SIGNOFF_RUNS)/$(1)/layout/final.odb \
