@@ -201,13 +201,24 @@ setting was changed after it, the commit that records it.
      - 0
      - 16,841, 31,168
      - 2,384.9, 3,562.2
+   * - r13
+     - a939d43
+     - both levels, Release 1.0 by ``make signoff`` with ``--release``
+     - sign-off, SIGNOFF PASS at both levels
+     - +37.8, +72.6
+     - 0
+     - +6.5, +5.1
+     - 1 edge, 2 edges
+     - 0
+     - 16,841, 31,168
+     - 2,384.9, 3,562.2
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
 tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
 Repair at the block's global route (r08), Sign-off of the block (r09), Tile
 core inside its west and east edges (r10), Block after the second review
-(r11), Clean rebuild and sign-off of both levels (r12).
+(r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13).
 
 The verdict and a line for each check of the two whole sign-off runs stand in
 Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.

@@ -2,17 +2,18 @@ Sign-off report excerpts
 ========================
 
 The verdict and one line for each check of the two whole sign-off runs of
-the clean rebuild r12 (``make signoff`` on a fresh clone of commit 7d4a485),
-taken from their ``report.json`` (``build/signoff/cpr_tile`` and
-``build/signoff/gibli_cpr``). Each line gives the check's status and the text
-of its first item, or the reason for a check that had nothing to judge.
+Release 1.0, run r13 (``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit a939d43), with every item of the ``goals`` check. Generated
+from the runs' ``report.json`` by ``scripts/signoff_excerpts.py``. Each line
+gives the check's status and the text of its first item, or the reason for a
+check that had nothing to judge.
 
-Tile, r12
+Tile, r13
 ---------
 
 ::
 
-    SIGNOFF PASS cpr_tile
+    SIGNOFF PASS cpr_tile  (--release)
     lock         pass  files: 0 of 2 locked files are missing or changed
     design       pass  keys: 0 keys missing from the design's JSON
     bench        pass  run/case=tile_random: BENCH PASS
@@ -44,16 +45,16 @@ Tile, r12
     exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
     rebuilt      n/a   no [[rebuilt]] view is listed
     levels       n/a   no macro is a hardened block with a gds and no netlist
-    goals        n/a   no [[goal]] has a bound
+    goals        pass  die_area_um2: 3837.9 (at most 3838)
     faults       n/a   no [[fault]] is listed for this run
     record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
 
-Block, r12
+Block, r13
 ----------
 
 ::
 
-    SIGNOFF PASS gibli_cpr
+    SIGNOFF PASS gibli_cpr  (--release)
     lock         pass  files: 0 of 2 locked files are missing or changed
     design       pass  keys: 0 keys missing from the design's JSON
     bench        pass  run/case=workload: BENCH PASS
@@ -86,5 +87,7 @@ Block, r12
     rebuilt      n/a   no [[rebuilt]] view is listed
     levels       pass  cpr_tile: build/signoff/cpr_tile/report.json says PASS
     goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+                 pass  die_area_um2: 84214 (at most 84215)
     faults       n/a   no [[fault]] is listed for this run
     record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
