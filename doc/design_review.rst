@@ -7,7 +7,9 @@ case, the fix now in the specification, and the test or run that covers it.
 Testbench cases are named ``bench/CASE`` after their case files.
 Findings R11 to R14 come from a second review of the plan, made after both
 levels had been signed off, on transfers at the end of reset, the enable
-sequence and the frame sync.
+sequence and the frame sync. Findings R15 to R19 come from a review of the
+landed work against its tests and its hand-off, with runs named in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,54 @@ sequence and the frame sync.
        the packet's idle cycle or later takes it, and one sampled with the
        fourth byte or earlier does not (interface, Configuration).
      - ``bench/sync_edge`` and the model's unit tests
+   * - R15
+     - Idle symbols were zero in the reset rows and in the ``search`` and
+       ``sweep`` cases, and idle bytes in every case but ``config``. A zero
+       symbol gives zero phase error and the same distance at every test
+       angle, so a design that let an idle slot into a sum could pass.
+     - medium
+     - Every block case drives random data on ``eq_*`` and ``cfg_in_data``
+       whenever their valid is low, and the generator asserts that output
+       data are zero while their valid is low. Of five faults planted in
+       scratch copies, the final rotator's clear without its valid hid behind
+       the zero symbols of ``search`` and is now caught there. The others
+       were already caught by the tile cases and ``gaps``.
+     - Every block case, ``bench/search`` in particular (verification, Idle
+       inputs)
+   * - R16
+     - The hand-off constraints were copies of the flow's, which source the
+       sign-off command's port budget helper by its absolute path, so the
+       chip's top could not read them.
+     - medium
+     - ``make handoff`` writes standalone constraints for each level, mode
+       and corner with the budgets resolved on the routed layout. A file for
+       all corners could not match sign-off, because the register nearest the
+       mean clock arrival differs between SS and FF (up to 1.8 ps).
+     - ``make handoff-check``, run r13: every port within 1 ps of sign-off
+       (verification, Hand-off constraints)
+   * - R17
+     - No case could see that the tiles' clocks stay on while an enable
+       waits for the end of a drain (R13), because the ports show the same
+       outputs either way.
+     - low
+     - An assertion bound into ``cpr_control`` checks the tiles' clock
+       enable on every edge of a held enable. Sign-off refuses a bench that
+       binds into the design, so it runs in a make target of its own.
+     - ``make control-checks`` (verification, Control assertion), failed
+       on a planted fault that the port checks missed
+   * - R18
+     - The block, four-state and power benches each held their own copy of
+       the code that reads and drives the case files.
+     - low
+     - One package holds the row types, the loader and the enable packet.
+       Every bench prints the same lines and figures as before.
+     - Sign-off's bench and gate-level runs, ``make own-checks``, run r13
+   * - R19
+     - The block's grid stage set resistances for M8 and M9 with no source,
+       and it was not said which IR-drop figures depend on them.
+     - low
+     - The values are the kit's extraction rules for those layers
+       (Gibli-CPR floorplan, Power grid). Only the router's grid check reads
+       them, and sign-off's drop figures use the kit's own resistances.
+     - Run r13's IR drop, from sign-off
+

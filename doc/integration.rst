@@ -2,68 +2,146 @@ Gibli-CPR integration notes
 ===========================
 
 Four instances of ``gibli_cpr`` are stacked in a column, one for each
-subcarrier. This note gives what the chip's top level must know to place,
-connect, time and test them. The ports and their behaviour are given in
-Gibli-CPR interface.
+subcarrier, and joined by abutment. This note gives what the chip's top level
+must know to place, connect, time, power and test them. The ports and their
+behaviour are given in Gibli-CPR interface. Figures named with a run come
+from that run, recorded in ``runs/``.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels in ``build/handoff``.
+``make handoff`` builds the views of both levels in ``build/handoff`` and
+lists them in ``build/handoff/MANIFEST.csv`` with the SHA-256 of each file,
+its make target, the commit of the tree and whether the tree held
+uncommitted changes. The tile's views are needed with the block's, because
+the block's netlist, SPEF and GDS instantiate the tile.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Notes
+     - Files (LEVEL is ``gibli_cpr`` or ``cpr_tile``)
+     - Corners
+     - Units and notes
    * - GDS
-     - The tile is a cell of its own, placed 16 times.
-   * - LEF
-     - Supply pins on M9, signal pins on M4 to M7 at the edges.
-   * - Liberty at SS, TT and FF
-     - Written in one session for each corner, from the functional
-       constraints without driving cells, so that the top adds its own. The
-       project's Liberty check holds them to the routed block's timing
-       within 10 ps.
-   * - Netlist and SPEF
-     - The tiles' netlists, SPEF and views come with them, for flat timing.
-   * - SDC
-     - The functional and scan shift modes. They source the sign-off
-       command's port budget helper, ``at_mean_arrival``.
+     - ``LEVEL.gds``
+     - 
+     - The tile is a cell of its own in the block's GDS, placed 16 times.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - 
+     - µm. Supply pins on M9 (block) and M5 (tile), signal pins on M4 and M5
+       at the edges, obstructions on every layer used.
+   * - Liberty timing view
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - SS, TT, FF
+     - ps, fF, kΩ, mA, V, pW. Written in one session for each corner, from
+       the functional constraints without driving cells, so that the top
+       adds its own. ``scan_en`` is left free, so the scan arcs are in the
+       view.
+   * - Netlist
+     - ``LEVEL.v``
+     - 
+     - Verilog, without fill and tap cells.
+   * - Parasitics
+     - ``LEVEL.spef``
+     - SS rules
+     - ns, pF, Ω. The kit's extraction rules hold one model, so the one SPEF
+       serves every corner.
+   * - Constraints
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift``
+     - SS, TT, FF
+     - ps and fF, with no ``set_units`` line. Standalone, with the port
+       budgets resolved (below).
+
+The standalone constraints give every port delay against the clock pin of
+one register of the block, the one nearest the mean clock arrival at that
+corner (``-reference_pin``). A top that times the block by its netlist and
+SPEF reads the file of the corner that it times. A top that times the block
+by its Liberty view needs no block constraints, since the view's arcs already
+count from ``core_clk``. ``make handoff-check`` holds the port slacks of each
+file to those of the sign-off run within 1 ps (Gibli-CPR verification,
+Hand-off constraints).
 
 Stacking
 --------
 
-The configuration stream and the frame sync enter on the south edge and leave
-on the north edge at the same x offsets, so stacked instances connect by
-abutment. Each instance adds two cycles of latency to the stream and to the
-sync, so a broadcast packet followed by a sync takes effect in every instance,
-each two cycles after the one below it. The
-instances are told apart by the ``cfg_id`` strap on the west edge, which must
-differ between them and must be static. A packet with the broadcast bit set
-reaches every instance.
+The block is 205.2 µm wide and 410.4 µm tall, and instances stack at a pitch
+of 410.4 µm with no gap and no flip. The configuration stream and the frame
+sync enter on the south edge and leave on the north edge at the same x, on
+the same layer and with the same width, so each north pin meets the south pin
+of the instance above. The floorplan check holds the block's LEF to this
+(Gibli-CPR verification, Abutment).
+
+.. list-table::
+   :header-rows: 1
+
+   * - South pin
+     - North pin
+     - Layer
+     - x of the left edge (µm)
+   * - ``cfg_in_valid``
+     - ``cfg_out_valid``
+     - M5
+     - 97.200
+   * - ``cfg_in_data[0]`` to ``[7]``
+     - ``cfg_out_data[0]`` to ``[7]``
+     - M5
+     - 98.256, 99.360, 100.416, 101.520, 102.576, 103.680, 104.736, 105.840
+   * - ``sync_in``
+     - ``sync_out``
+     - M5
+     - 106.896
+
+Each pin is 0.024 µm wide and 0.192 µm deep. Each instance adds two cycles of
+latency to the stream and to the sync, so a broadcast packet followed by a
+sync takes effect in every instance, each two cycles after the one below it.
+The instances are told apart by the ``cfg_id`` strap on the west edge, which
+must differ between them and must be static. A packet with the broadcast bit
+set reaches every instance.
 
 The west edge carries the equalizer's symbols and the returned errors, slot s
 within the span of tile s, and the east edge the corrected symbols. Every
-other control port sits on the west edge beside the band.
+other control port sits on the west edge beside the band, ``core_clk`` at
+y = 205.224 µm. The stack testbench checks four instances connected in this
+way (Gibli-CPR verification, Stack testbench).
 
-Clock and reset
----------------
+Clock
+-----
 
-``core_clk`` enters on the west edge beside the band. The block's own tree
-reaches every register, the tiles' included, and the top must balance its
-neighbours against the insertion delay that the block's Liberty gives at each
-corner. ``rst_n`` is synchronous and must be held low for at least four
-cycles. Resetting one instance alone is allowed. Its configuration outputs are
-zero while it is in reset, so a reset of an instance stops the stream to the
-instances above it for that time. A packet that is cut by the end of that
-reset is lost for the instances above too, because they receive it without
-its first bytes and drop it as a fragment.
+``core_clk`` enters on the west edge in the middle of the band. The block's
+own tree reaches every register, the tiles' included. Its insertion delay,
+from the pin to the registers' clock pins, as the block's Liberty gives it
+for a rising edge at an input slew of 20 ps:
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
 
-The budgets count from the mean clock arrival at the block's port registers.
+   * - Corner
+     - Shortest (ps)
+     - Longest (ps)
+   * - SS
+     - 420.3
+     - 464.2
+   * - TT
+     - 313.7
+     - 348.4
+   * - FF
+     - 250.5
+     - 279.4
+
+The top balances its neighbours to the block: the equalizer's and the
+demapper's registers that face the block should take the clock at the
+arrival on the block's clock pin plus the block's insertion delay of that
+corner. The port budgets below count from the mean clock arrival at the
+block's registers, which lies inside that range: 442.1 ps at SS, 327.3 ps at
+TT and 261.5 ps at FF in run r13.
+
+Port timing
+-----------
+
+The budgets hold at every corner and count from the mean clock arrival at the
+block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -79,19 +157,131 @@ The budgets count from the mean clock arrival at the block's port registers.
    * - Configuration, sync, reset, ``cfg_id``, scan
      - input and output delay 530 ps
 
-In the scan shift mode every port has 3 ns.
+In the scan shift mode every port has 3 ns, at a shift clock of 10 ns.
+
+For hold, every input and output is timed with a minimum external delay of
+0 ps from the same mean arrival. The top must therefore launch each input no
+earlier than a register clocked at that mean arrival would with no delay at
+all, and must not capture an output later than such a register. The block's
+hold margins at its ports are a few picoseconds at FF, so the top should
+keep the skew between its neighbours' registers and the block's mean arrival
+small, or add delay on the inputs. The worst hold slack of each port group at
+FF in the functional mode, from run r13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Hold slack at FF (ps)
+   * - ``eq_valid``
+     - 5.1
+   * - ``eq_*`` data
+     - 7.3
+   * - ``scan_in``
+     - 11.4
+   * - ``rst_n``
+     - 15.8
+   * - ``cfg_id``
+     - 45.0
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``sync_in``
+     - 55.6, 82.4, 90.9
+   * - ``err_*``, ``err_valid``
+     - 68.3, 90.7
+   * - ``dm_*``, ``dm_valid``
+     - 70.6, 107.1
+   * - ``cfg_out_*``, ``sync_out``, ``scan_out``
+     - 127.5, 126.3, 59.3
+
+Reset
+-----
+
+``rst_n`` is synchronous and must be held low for at least four cycles.
+Resetting one instance alone is allowed, and returns only that instance to
+its reset configuration, so the top must send its packets again and follow
+them with a sync.
+
+Let r be the first edge at which the instance samples ``rst_n`` low and R
+the first at which it samples it high again. Its north ports
+(``cfg_out_valid``, ``cfg_out_data`` and ``sync_out``) are zero from edge
+r+2 to edge R+1. Bytes and syncs that it samples at edge r or earlier still
+reach the instances above, and those that it samples from r+1 to R are lost
+to them. For a broadcast packet, which instances of a stack take it when
+instance 1 is reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where the packet meets the reset of instance 1
+     - Instances that take it
+   * - Fourth byte sampled at edge r
+     - 0, 2 and 3
+   * - Fourth byte sampled at edge r+1
+     - 0
+   * - First byte sampled at edge R-2, R-1 or R
+     - 0
+   * - First byte sampled at edge R+1
+     - 0, 1, 2 and 3
+
+The instances above drop a cut packet because they receive it as a fragment.
 
 Power
 -----
 
-VDD and VSS are on M9 across the block, and the tiles' own pins are on M5.
-The 2% static drop of the specification is shared: the tile holds 0.5% and
-the block 1.5%, so the chip's grid must keep its own drop to the block's M9
-pins within what the chip's budget leaves.
+VDD and VSS are M9 straps 1.6 µm wide that run the full height of the block,
+at a pitch of 21.6 µm for each net, VDD from x = 3.854 µm and VSS from
+x = 14.654 µm (10 VDD and 9 VSS straps). The straps of stacked instances meet
+at the same x. The tiles' own supply pins are on M5 and are joined inside the
+block.
+
+The specification allows a static drop of 2% on each rail, shared between
+the tile (0.5%), the block's grid (1.5%) and the chip. Sign-off measures, in run r13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile, fed at its M5 pins
+     - Block's grid, fed at its M9 pins
+     - Sum
+     - Left to the chip's grid
+   * - VDD
+     - 0.33%
+     - 0.64%
+     - 0.97%
+     - 1.03%
+   * - VSS
+     - 0.25%
+     - 0.64%
+     - 0.89%
+     - 1.11%
+
+Each figure is the worst point of its own run, so the sum is taken as the
+drop from the block's pins to a tile's cells. The chip's grid must hold its own drop to the block's M9 pins within the last
+column.
 
 Test
 ----
 
 Every flip-flop is a scan flop, and every clock gate takes ``scan_en`` on its
-test input. The block has 52 chains: tile t's chain c is chain 3t+c, and
-chains 48 to 51 belong to the top. No chain holds more than 1,000 flops.
+test input. ``scan_en`` and the 52 ``scan_in`` and ``scan_out`` ports are on
+the west edge. Shift runs at up to 100 MHz (the shift mode's 10 ns clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops a chain
+     - Output polarity
+   * - 3t to 3t+2, for tile t from 0 to 15
+     - Tile t
+     - 659
+     - Inverted
+   * - 48 to 51
+     - Top
+     - 776
+     - As shifted in
+
+Every scan flop of the kit drives the next one from its inverting output, so
+a chain of odd length puts its bits out inverted. The 34,736 flops of the
+block lie on these chains.

@@ -62,6 +62,63 @@ Tile cases (``cpr_tile``, names starting with ``tile_``):
 The check bit is 0 in rows whose outputs the reset has not yet defined; those
 rows are not compared. Scan inputs are held at 0.
 
+Every idle input carries data. In every block case, each row whose
+``eq_valid`` is low, reset rows included, drives random symbols on ``eq_*``,
+and each row whose ``cfg_in_valid`` is low drives a random non-zero byte on
+``cfg_in_data``, both from a generator seeded with the case's name. The tile
+cases drive random ``sym_*`` in every row. The generator also asserts in
+every block case that ``err_*``, ``dm_*`` and ``cfg_out_data`` are zero
+whenever their valid is low.
+
+The block, tile, power and four-state benches take their row types, the case
+loader and the enable packet from one package, ``tb/cpr_bench_pkg.sv``.
+
+Idle inputs
+~~~~~~~~~~~
+
+A zero symbol gives zero phase error and the same distance at every test
+angle, so a design that let an idle slot into a sum would pass a case whose
+idle symbols are zero. Each fault below was planted in a scratch copy of the
+RTL and played with the case files before the change (idle symbols zero in
+the reset rows, ``search`` and ``sweep``) and after it. Every fault that
+changes the design's behaviour fails at least one case with the new files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cases that fail, earlier files
+     - Cases that fail, current files
+   * - Phase detector cleared by reset only, not by an idle slot
+     - ``tile_random``, ``tile_gating``, ``tile_reset``, ``config``,
+       ``sync_edge``, ``enable``, ``reenable``, ``drain_enable``, ``gaps``
+     - The same
+   * - Distance cleared by reset only (the search adds the tiles'
+       distances and relies on that clear)
+     - The three tile cases, ``config``, ``enable``, ``reenable``, ``gaps``
+     - The same
+   * - Error rotator cleared by reset only
+     - The three tile cases, ``config``, ``sync_edge``, ``enable``,
+       ``reenable``, ``drain_enable``, ``gaps``, ``search``
+     - The same
+   * - Final rotator cleared by reset only
+     - The three tile cases, ``config``, ``sync_edge``, ``enable``,
+       ``reenable``, ``drain_enable``, ``gaps``
+     - The same and ``search``
+   * - Hold line clocked without its stage gates
+     - None
+     - None
+
+The earlier files already caught the first four, because the tile cases, the
+``gaps`` case and the disabled windows of the enable cases carried real data
+in idle slots. Only the final rotator's fault hid behind the zero symbols of
+``search``. The hold line carries no valid of its own, and every stage that
+reads it takes it only when that stage is valid, so clocking it on idle
+cycles changes no output. It is the same kind of fault as the datapath gate
+mutant under Surviving mutants. Workload, reset, reset_edge, spacing, sweep,
+locked, extremes and step have idle rows only in or next to reset, and pass
+under every fault.
+
 Surviving mutants
 -----------------
 
@@ -92,6 +149,11 @@ can catch them:
      - The values from -129 to -136 then wrap to 120 to 127. Both the wrapped
        and the saturated value have a clamped error of 31, so the distance is
        961 either way.
+   * - Block, all
+     - The same bound moved to -120 (bit 3 of the constant inverted)
+     - The values from -121 to -128 then saturate to -128. Each lies at
+       least 51 from the nearest level, -70, so its clamped error is 31 and
+       the distance is 961 either way.
    * - Block, control
      - A tile's reset term inverted in a datapath gate enable
      - The gate is then open outside reset, and during reset the stage's
@@ -104,22 +166,23 @@ can catch them:
      - A stage gate enable stuck at 1, or its reset term inverted
      - As for the tile's datapath gate and the block's reset term.
 
-The figures of the last runs: the tile caught 29 of 30 (all) and 18 of 20
-(control) in r10, and 20 of 20 (control) in r12, where the tool proved more
-draws equivalent or set them aside and drew others in their place. The block caught 27 of 30 (all, one more
-proved equivalent by the tool) and 18 of 20 (control) in r11 and r12, whose
-draw hit the same places as that of r09.
+The figures of the last runs: the tile caught 29 of 30 (all) in r10, r12 and
+r13, and 18, 20 and 17 of 20 (control) in r10, r12 and r13, where the tool
+proved different numbers of draws equivalent or set them aside and drew
+others in their place. Every survivor was of a kind listed above. The block
+caught 27 of 30 (all, one more proved equivalent by the tool) and 18 of 20
+(control) in r11, r12 and r13, whose draw hit the same places as that of r09.
 
 Project checks
 --------------
 
-Four checks of the netlists and layouts are made by the project beside
-sign-off. Each is a make target that runs on the flow's outputs under
+Seven checks of the RTL, netlists and layouts are made by the project beside
+sign-off, and the flat timing, Liberty and floorplan checks below. Each is a make target that runs on the flow's outputs under
 ``build/``, prints its figures as ``FIGURE name value`` lines and ends with a
 line that starts with ``PASS`` or ``FAIL``. It exits non-zero on a miss, and
 also when an input is missing or cannot be parsed, or when a simulation does
-not reach its end within 30 minutes. ``make -k own-checks`` runs all four,
-also past a failure.
+not reach its end within 30 minutes. ``make -k own-checks`` runs the first
+four, also past a failure, and ``make signoff`` runs every one.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +204,16 @@ also past a failure.
    * - ``slvt-check``
      - SLVT cells against all logic cells, per level and overall
      - 25%
+   * - ``stack-check``
+     - Four instances in a column, each against its own model
+     - No difference
+   * - ``control-checks``
+     - The block testbench on the RTL with assertions bound into the top's
+       control
+     - No failed assertion
+   * - ``handoff-check``
+     - Port slack of the standalone hand-off constraints against sign-off
+     - 1 ps
 
 The checks read the placed layouts by default, and the routed ones with
 ``LAYOUT_STAGE=final``, which ``make signoff`` gives them. The make variables
@@ -251,8 +324,8 @@ most 25% (``scripts/slvt_check.py``).
 Results
 ~~~~~~~
 
-On the routed layouts of commit f347e06 (run r11, ``make -k
-LAYOUT_STAGE=final own-checks``), every check passes:
+On the routed layouts of commit a939d43 (run r13, ``make signoff`` on a
+fresh clone), every check passes:
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +339,22 @@ LAYOUT_STAGE=final own-checks``), every check passes:
      - 204 cycles judged in the RTL and in the netlist, none with an unknown
        output; 34 cycles of nonzero errors after the reset while disabled
    * - ``idle-power``
-     - 182.3 mW at full load (top 16.1, tiles 166.2), 2.70 mW idle, 1.5%
+     - 182.39 mW at full load (top 16.21, tiles 166.18), 2.80 mW idle, 1.5%
    * - ``slvt-check``
      - no SLVT cell among 16,449 tile, 24,292 top and 287,476 cells in all
+   * - ``stack-check``
+     - 4 cases, 1,790 cycles, no difference at any instance
+   * - ``control-checks``
+     - 11 runs, no failed assertion, the checker bound once in each
+   * - ``handoff-check``
+     - 12 standalone files; 20 comparisons, 292 tile and 1,665 block ports
+       each, worst difference 0.001 ps
+
+The idle figure was 2.70 mW in r11 and r12. With the workload case files of
+those runs on the same netlists it was 2.70 mW (top 0.80) again, against
+2.80 mW (top 0.89) with the current files, so the change comes from the
+random symbols that the case's reset rows now carry. Where in the top the
+extra 0.1 mW switches was not traced.
 
 The figures below come from ``make -k own-checks`` on the tile and the block
 as placed by the flow, with the block's four top chains, and on the
@@ -414,3 +500,118 @@ to 127 ps, and when a report lacks a line.
 The figures come from the routed block of commit f347e06 (run r11's
 layout). Hold at FF is 3.1 ps flat against 5.1 ps in the block's own
 sign-off run, so little margin is left for the top's integration.
+
+Stack testbench
+~~~~~~~~~~~~~~~
+
+``make stack-check`` simulates four ``gibli_cpr`` instances connected as the
+chip connects them (Gibli-CPR integration notes, Stacking). They share
+``core_clk``, the north configuration and sync ports of each drive the south
+ports of the next, and ``cfg_id`` is strapped 0 to 3. Each instance has its
+own ``rst_n`` and symbols, and its own model, fed from the north ports of the
+model below. Every output of every instance is compared in every cycle.
+``tests/stack/gen_stack_cases.py`` writes the cases into ``tests/stack/cases``
+from the models and fails when an outcome that a case is built on does not
+hold. Each stimulus row holds the south ports of instance 0 and a lane of
+``rst_n``, ``eq_valid`` and ``eq_*`` for each instance, and each expected
+row the 1,037-bit output row of every instance. Idle symbols and bytes are
+random, as in the block cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+     - What it holds
+   * - ``packets``
+     - 420
+     - Gain and spacing packets to each ID, each followed by a sync, a sync
+       sampled with a packet's fourth byte, and broadcast packets. The active
+       registers of instance k change at the sync edge plus 2 + 2k. A
+       broadcast disable drops ``err_valid`` at edges 210, 212, 214 and 216,
+       and the broadcast enable brings ``dm_valid`` back at 271, 273, 275
+       and 277.
+   * - ``disable``
+     - 330
+     - Instance 2 disabled and enabled again under traffic, with writes to
+       it while disabled. Instances 0, 1 and 3 equal a run without those
+       packets in every row.
+   * - ``rate``
+     - 560
+     - Subcarriers on: three, two, one, none, then all four, each setting
+       sent as four packets and one sync. Every accepted symbol leaves its
+       instance, and an instance that is off is quiet.
+   * - ``reset``
+     - 480
+     - Instance 2 reset alone under traffic, with the others unchanged.
+       Instance 1 reset while a sync and packets pass, with packets whose
+       fourth byte falls at each edge around the start of the reset, whose
+       first byte falls at each edge around its end, and one that starts in
+       the first cycle after it.
+
+The bench fails on a changed expected row, a short or malformed file and a
+missing case. In scratch copies of the RTL, a north pass-through one cycle
+late failed all four cases, an ID compare on bit 0 alone failed all but
+``reset``, north registers or ``sync_out`` not cleared in reset failed
+``reset`` through the packets and syncs that reach the instances above, and
+north data not zeroed when idle failed all four. The run takes about 5 s
+(1,790 cycles).
+
+The bench is outside sign-off, which requires the design to stand once in
+its testbench, so mutants, coverage and netlist runs do not cover it.
+
+Control assertion
+~~~~~~~~~~~~~~~~~
+
+While an enable waits for the end of a drain, the tiles' clocks must keep
+running, but no port shows whether they do. ``make control-checks`` runs the
+block testbench on the RTL, once for each sign-off run of it, with
+``GIBLI_CPR_CONTROL_CHECKS`` defined. The bench then binds a checker into
+``cpr_control`` that asserts that the tiles' clock enable register is set on
+every edge where an enable is held (requested but not yet active) and on the
+edge after it. A failed assertion counts toward ``BENCH FAIL``, and the bench
+also fails unless the checker was bound exactly once. The ``drain_enable``
+case holds 24 enables over 322 cycles, and ``enable`` one over 10.
+
+Sign-off builds the testbench without the define, because it refuses a bench
+that binds into the design. With the clock enable dropped for the last three
+drain cycles while an enable is held, in a scratch copy of
+``rtl/cpr_control.sv``, the bench's port checks passed and the assertion
+failed 72 times.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints under ``constraints/`` take their port budgets from the
+sign-off command's helper, which measures the routed tree. ``make handoff``
+writes them as standalone SDC, one file for each level, mode and corner
+(``build/handoff/LEVEL_MODE_CORNER.sdc``), in an OpenROAD session for each
+that reads the routed DEF, extracts it as sign-off does and writes the
+constraints after reading them (``flow/common/handoff_sdc.tcl``). Each file
+names the register nearest the mean clock arrival at its corner as the
+reference pin of the port delays. That register differs between corners, so
+one file cannot serve every corner.
+
+``make handoff-check`` reads each file back in a session that refuses every
+``source`` command, on sign-off's own database and parasitics, and lists the
+worst slack of every timing end with its start (``scripts/port_slack.tcl``).
+``scripts/handoff_slack_check.py`` fails if a file holds ``source``, a path
+of the sign-off command or a call of its helper, or no port delay, and
+otherwise compares the slack of every port with sign-off's list, setup at SS
+and hold at FF, in both modes of both levels. An output counts by its own end, an input by the worst end
+whose worst path it starts. A port that has a slack on one side only, or a
+difference above 1 ps, fails it. With one output budget of the tile raised by
+5 ps in a copy, the check failed at ``err_xi[7]`` by -5.00 ps.
+
+Abutment
+~~~~~~~~
+
+The floorplan check (Gibli-CPR floorplan, Floorplan check) stacks the
+block's LEF on itself at its height. Every south configuration and sync pin
+must meet its north pin on the same layer with the same x span, and every
+M9 strap of VDD and VSS on the north edge must meet one of the same net on
+the south edge, with no strap of the other net across the seam. A missing
+LEF, pin or edge shape fails it. With ``cfg_out_data[3]`` moved one M5 track,
+with one VSS strap's north end moved 0.08 µm, and with ``sync_out`` deleted,
+it failed.
+
