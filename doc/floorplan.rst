@@ -461,10 +461,15 @@ floorplan script. It fails on any of the following.
      - At most 1,000 flops each, counted along the netlist from each
        ``scan_in`` port through buffers, scan flops and tiles, ending at the
        ``scan_out`` port of the same number
+   * - Block abutment
+     - With the block's LEF stacked on itself at its height, every south
+       configuration and sync pin meets its north pin on the same layer with
+       the same x span, and every VDD and VSS strap on M9 meets one of its
+       own net and none of the other
 
 Usage::
 
-    python3 scripts/check_floorplan.py --tile TILE.def --block BLOCK.def
+    python3 scripts/check_floorplan.py --tile TILE.def --block BLOCK.def --block-lef BLOCK.lef
 
 It prints one line for each item and ends with a count of passed and failed
 items, and exits with 1 on any failure or when an input cannot be read.
