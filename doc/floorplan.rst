@@ -432,9 +432,10 @@ The flat figures of the routed block are:
 Floorplan check
 ---------------
 
-The floorplan check reads the placed tile and block DEFs, the kit's LEFs, the
-routing limits of the sign-off configuration and the band height of the
-floorplan script. It fails on any of the following.
+The floorplan check reads the placed tile and block DEFs, the block's LEF
+abstract, the kit's LEFs, the routing limits of the sign-off configuration
+and the band height of the floorplan script. It fails on any of the
+following.
 
 .. list-table::
    :header-rows: 1
