@@ -166,7 +166,7 @@ landed work against its tests and its hand-off, with runs named in
        inputs)
    * - R16
      - The hand-off constraints were copies of the flow's, which source the
-       sign-off command's port budget helper by its absolute path, so the
+       port budget script of the sign-off command by its absolute path, so the
        chip's top could not read them.
      - medium
      - ``make handoff`` writes standalone constraints for each level, mode

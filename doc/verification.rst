@@ -583,7 +583,7 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The constraints under ``constraints/`` take their port budgets from the
-sign-off command's helper, which measures the routed tree. ``make handoff``
+port budget script of the sign-off command, which measures the routed tree. ``make handoff``
 writes them as standalone SDC, one file for each level, mode and corner
 (``build/handoff/LEVEL_MODE_CORNER.sdc``), in an OpenROAD session for each
 that reads the routed DEF, extracts it as sign-off does and writes the
@@ -596,7 +596,7 @@ one file cannot serve every corner.
 ``source`` command, on sign-off's own database and parasitics, and lists the
 worst slack of every timing end with its start (``scripts/port_slack.tcl``).
 ``scripts/handoff_slack_check.py`` fails if a file holds ``source``, a path
-of the sign-off command or a call of its helper, or no port delay, and
+of the sign-off command or a call of its budget procedures, or no port delay, and
 otherwise compares the slack of every port with sign-off's list, setup at SS
 and hold at FF, in both modes of both levels. An output counts by its own end, an input by the worst end
 whose worst path it starts. A port that has a slack on one side only, or a
