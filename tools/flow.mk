@@ -67,9 +67,9 @@ $(BUILD)/gibli_cpr/floorplan.odb $(BUILD)/gibli_cpr/floorplan.def: $(BUILD)/gibl
 $(BUILD)/gibli_cpr/final.v $(BUILD)/gibli_cpr/final.spef: $(BUILD)/gibli_cpr/final.odb ;
 
 # the block's clock seen flat, with the routed tiles' netlist and parasitics under each instance
-$(BUILD)/gibli_cpr/reports/flat_%.rpt: $(BUILD)/gibli_cpr/final.odb $(TILE_VIEWS).v $(TILE_VIEWS).spef flow/gibli_cpr/flat.tcl
-	$(call run_layout,gibli_cpr,$(BUILD)/gibli_cpr/flat_$*.log,flow/gibli_cpr/flat.tcl,\
-	  FLAT_CORNER=$* FLAT_TILE_NETLIST=$(TILE_VIEWS).v FLAT_TILE_SPEF=$(TILE_VIEWS).spef)
+$(LAYOUT_gibli_cpr)/reports/flat_%.rpt: $(LAYOUT_gibli_cpr)/final.odb $(TILE_VIEWS).v $(TILE_VIEWS).spef flow/gibli_cpr/flat.tcl
+	$(call run_layout,gibli_cpr,$(LAYOUT_gibli_cpr)/flat_$*.log,flow/gibli_cpr/flat.tcl,\
+	  BUILD_DIR=$(LAYOUT_gibli_cpr) FLAT_CORNER=$* FLAT_TILE_NETLIST=$(TILE_VIEWS).v FLAT_TILE_SPEF=$(TILE_VIEWS).spef)
 
 # views of the routed tile, a session for each corner, from its constraints without drivers
 $(TILE_VIEWS).sum: $(BUILD)/cpr_tile/$(TILE_VIEW_STAGE).odb FORCE
