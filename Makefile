@@ -65,6 +65,10 @@ POWER_CYCLES := 256
 CELL_MODELS := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
+# folders of each level's finished layout, for its flat timing and hand-off
+LAYOUT_cpr_tile ?= $(BUILD)/cpr_tile
+LAYOUT_gibli_cpr ?= $(BUILD)/gibli_cpr
+
 # views of the routed block, and the hand-off of both levels; the block's views follow the tile's
 # stage, so that the landing checks, which take the tile's placed views, need no routed block
 BLOCK_VIEW_STAGE := $(TILE_VIEW_STAGE)
@@ -174,7 +178,7 @@ gibli_cpr-grt: $(BUILD)/gibli_cpr/grt.def
 gibli_cpr-route: $(BUILD)/gibli_cpr/route.def $(BUILD)/gibli_cpr/route.png $(BUILD)/gibli_cpr/route_small.png
 gibli_cpr-final: $(BUILD)/gibli_cpr/final.def
 gibli_cpr-gds: $(BUILD)/gibli_cpr/final.gds
-gibli_cpr-flat: $(BUILD)/gibli_cpr/reports/flat_SS.rpt $(BUILD)/gibli_cpr/reports/flat_FF.rpt
+gibli_cpr-flat: $(LAYOUT_gibli_cpr)/reports/flat_SS.rpt $(LAYOUT_gibli_cpr)/reports/flat_FF.rpt
 
 $(BUILD)/gibli_cpr/route_small.png: $(BUILD)/gibli_cpr/route.png
 	convert $< -resize 300x $@
@@ -194,8 +198,8 @@ $(BUILD)/gibli_cpr/final.gds: $(BUILD)/gibli_cpr/gds.sum
 
 # clock insertion, skew and slack of the block timed flat, with the tiles' routed netlists and SPEF
 .PHONY: flat-check
-flat-check: $(BUILD)/gibli_cpr/reports/flat_SS.rpt $(BUILD)/gibli_cpr/reports/flat_FF.rpt
-	python3 scripts/flat_check.py $(foreach corner,SS FF,$(corner)=$(BUILD)/gibli_cpr/reports/flat_$(corner).rpt)
+flat-check: $(LAYOUT_gibli_cpr)/reports/flat_SS.rpt $(LAYOUT_gibli_cpr)/reports/flat_FF.rpt
+	python3 scripts/flat_check.py $(foreach corner,SS FF,$(corner)=$(LAYOUT_gibli_cpr)/reports/flat_$(corner).rpt)
 
 floorplan-check: $(TILE_DEF) $(BLOCK_DEF) $(BLOCK_VIEWS).lef
 	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF) --block-lef $(BLOCK_VIEWS).lef
@@ -226,9 +230,7 @@ $(addprefix $(HANDOFF)/gibli_cpr,$(VIEW_FILES)): $(HANDOFF)/gibli_cpr%: $(BLOCK_
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach level,$(LEVELS),$(HANDOFF)/$(level).gds): $(HANDOFF)/%.gds: $(BUILD)/%/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level).gds: $(LAYOUT_$(level))/final.gds ; @mkdir -p $$(@D) && cp $$< $$@))
 
 # the tree is recorded as it stands, with a note where it holds uncommitted changes
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
@@ -249,11 +251,11 @@ $(BUILD)/liberty/%.lib: $(KIT)/lib/NLDM/%.lib
 # standalone constraints of each level, mode and corner, with the port budgets resolved on the routed
 # layout; OpenROAD writes them, timing the layout as sign-off does (tools/README.rst, Steps)
 define handoff_sdc
-$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.def constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl \
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(LAYOUT_$(1))/final.def constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl \
   flow/common/kit.tcl $(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))
 	@mkdir -p $$(@D)
 	KIT=$(KIT) LEVEL=$(1) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) MACRO_VIEWS="$($(1)_MACROS)" \
-	  HANDOFF_LIBERTY="$(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))" HANDOFF_DEF=$(BUILD)/$(1)/final.def \
+	  HANDOFF_LIBERTY="$(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))" HANDOFF_DEF=$(LAYOUT_$(1))/final.def \
 	  HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ openroad -no_splash -exit flow/common/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
 	  || { tail -20 $$(@:.sdc=.log); rm -f $$@; exit 1; }
 endef
@@ -303,3 +305,86 @@ signoff: cpr_tile-gds gibli_cpr-gds handoff
 	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
 	  control-checks stack-check
+
+# Release 1.1: the frequency hold, an ECO on the routed 1.0 block. Its RTL and test change is the
+# patch in eco/, applied to a copy of the sources; the 1.0 sources and their build stay as they are.
+ECO := $(BUILD)/eco
+ECO_TREE := $(ECO)/tree
+ECO_PATCH := eco/freq_hold.patch
+ECO_SOURCES = $(shell git ls-files --cached --others --exclude-standard rtl tb tests model designs constraints flow scripts tools signoff Makefile)
+
+.PHONY: eco-tree
+eco-tree: $(ECO_TREE)/.patched
+
+$(ECO)/tree.sum: FORCE
+	$(call inputs_sum,$(ECO_SOURCES) $(ECO_PATCH),)
+
+$(ECO_TREE)/.patched: $(ECO)/tree.sum scripts/eco_design.py
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_TREE)
+	patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_design.py --tree $(ECO_TREE) --out $(ECO)/gibli_cpr.json
+	touch $@
+
+# registers whose next state the patch changes, and the kept registers whose clock leaf, scan
+# enable and chain place the new ones take
+ECO_CHANGED := u_loop.frequency[*] u_config.freq_hold u_config.shadow_freq_hold
+ECO_PARTNERS := u_config.freq_hold=u_config.enable u_config.shadow_freq_hold=u_config.shadow_enable
+
+include tools/eco.mk
+
+.PHONY: eco-synth eco-route eco-final eco-gds eco-views eco-equivalence
+eco-synth: $(ECO_BLOCK)/synth.v
+eco-route: $(ECO_BLOCK)/route.odb
+eco-final: $(ECO_BLOCK)/final.odb
+eco-gds: $(ECO_BLOCK)/final.gds
+eco-views: $(ECO_VIEWS)_SS.lib
+eco-equivalence: $(ECO_BLOCK)/equivalence/pass
+
+$(ECO_BLOCK)/cone.tcl: $(ECO_BLOCK)/synth.v $(BUILD)/gibli_cpr/synth.v scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $< --registers $(ECO_BLOCK)/synth_registers.tsv \
+	  --start-registers $(BUILD)/gibli_cpr/synth_registers.tsv --changed $(ECO_CHANGED) \
+	  $(addprefix --partner ,$(ECO_PARTNERS)) --out $@
+
+# the ECO'd block's GDS, merged as the block's is, with the unchanged tile
+$(ECO_BLOCK)/gds.sum: $(ECO_BLOCK)/final.def $(BUILD)/cpr_tile/final.gds FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^) $(TILE_VIEWS).lef $(KIT)/KLayout/asap7.lyt flow/common/merge_gds.py,$(shell klayout -v) vt=$(LAYOUT_VT))
+
+$(ECO_BLOCK)/final.gds: $(ECO_BLOCK)/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TILE_VIEWS).lef --reference-dir $(@D)
+	klayout -zz -rd design_name=gibli_cpr -rd in_def=$(@D)/final.def -rd tech_file=$(@D)/klayout.lyt \
+	  -rd cell_files="$(foreach vt,$(LAYOUT_VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd macro_files=$(BUILD)/cpr_tile/final.gds -rd out_file=$@ -r flow/common/merge_gds.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+
+# The project's checks of the ECO'd block. The RTL checks run in the patched copy on its own
+# benches; the layout checks run here on the ECO's layout with the tile's, every built layout
+# file taken as it stands, so that no rule of the 1.0 flow remakes one from the 1.0 inputs.
+ECO_CHECKS := $(ECO)/checks
+ECO_SIGNOFF_RUNS := $(ECO)/signoff-runs
+ECO_HANDOFF := $(ECO)/handoff
+ECO_LAYOUT_FILES = $(addprefix $(ECO_BLOCK)/,final.odb final.def final.v final.spef final.gds synth.v route.log) \
+  $(addprefix $(ECO_VIEWS),.sum .lef .v .spef _SS.lib _TT.lib _FF.lib) \
+  $(addprefix $(BUILD)/cpr_tile/,final.odb final.def final.v final.spef final.gds place.log synth.v) \
+  $(addprefix $(TILE_VIEWS),.sum .lef .v .spef _SS.lib _TT.lib _FF.lib)
+eco_make = $(MAKE) -k $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_CHECKS)/xprop_rtl.log) LAYOUT_STAGE=final \
+  CHECKS=$(ECO_CHECKS) HANDOFF=$(ECO_HANDOFF) SIGNOFF_RUNS=$(ECO_SIGNOFF_RUNS) LAYOUT_gibli_cpr=$(ECO_BLOCK) \
+  BLOCK_NETLIST=$(ECO_BLOCK)/final.v BLOCK_DEF=$(ECO_BLOCK)/final.def BLOCK_SPEF=$(ECO_BLOCK)/final.spef \
+  BLOCK_CHAIN_LOG=$(ECO_BLOCK)/route.log XPROP_BLOCK_NETLIST=$(ECO_BLOCK)/synth.v BLOCK_VIEWS=$(ECO_VIEWS)
+
+.PHONY: eco-handoff eco-rtl-checks eco-checks
+
+eco-handoff: $(ECO_BLOCK)/final.gds $(ECO_VIEWS)_SS.lib
+	$(eco_make) handoff
+
+eco-rtl-checks: $(ECO_TREE)/.patched
+	$(MAKE) -C $(ECO_TREE) -k CHECKS=$(CURDIR)/$(ECO_CHECKS) stack-check control-checks $(CURDIR)/$(ECO_CHECKS)/xprop_rtl.log
+
+eco-checks: eco-rtl-checks eco-handoff
+	@mkdir -p $(ECO_SIGNOFF_RUNS)
+	ln -sfn ../../signoff/cpr_tile $(ECO_SIGNOFF_RUNS)/cpr_tile
+	ln -sfn ../../signoff/gibli_cpr_eco $(ECO_SIGNOFF_RUNS)/gibli_cpr
+	$(eco_make) own-checks liberty-check flat-check floorplan-check handoff-check
