@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Checks of every landing. Each step runs even if an earlier one failed, and the
-# last line counts them. The two function checks of the sign-off command run
-# beside the flow, on 4 cores each, since mutants take most of the time.
+# last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,30 +42,67 @@ step() {
   report_step "$1"
 }
 
-# a verdict line that is no pass fails the step
+# With --only the verdict is PARTIAL, and a check on the pending list still
+# exits 0, so each check asked for is read back from the report.
 signoff_function() {
   local config=$1
-  local level=$2
-  signoff run "$config" -j 4 --only lock,design,bench,coverage,mutants --out "$out/signoff/$level" || return 1
+  local name=$2
+  local threads=$3
+  local checks=$4
+  signoff run "$config" -j "$threads" --only "$checks" --out "$out/signoff/$name" || return 1
+  python3 - "$out/signoff/$name/report.json" "$checks" << 'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+status = {name: report["checks"].get(name, {}).get("status", "not run") for name in sys.argv[2].split(",")}
+failing = [f"{name}: {value}" for name, value in status.items() if value != "pass"]
+if report["verdict"] not in ("PASS", "PARTIAL") or failing:
+    print(f"verdict {report['verdict']}", *failing, sep="\n")
+    sys.exit(1)
+EOF
+}
+
+eco_function() {
+  make eco-tree || return 1
+  signoff_function signoff/gibli_cpr_eco.toml gibli_cpr_eco "$@"
 }
 
 rm -f "$out"/*.status
-run_step tile-function signoff_function signoff/cpr_tile.toml cpr_tile &
-tile_job=$!
-run_step block-function signoff_function signoff/gibli_cpr.toml gibli_cpr &
-block_job=$!
 
+# function checks in the background
+# The block's mutants set the length of the run. Only their middle part spreads
+# over -j, when the other steps are done, and the start and the chain of proofs
+# at the end run one tool at a time. The rest of the script is niced so that it
+# never holds up those serial stages.
+function_checks=lock,design,bench,coverage,mutants
+run_step block-function signoff_function signoff/gibli_cpr.toml gibli_cpr 14 "$function_checks" &
+block_job=$!
+renice -n 10 -p $$ > /dev/null
+run_step tile-function signoff_function signoff/cpr_tile.toml cpr_tile 2 "$function_checks" &
+tile_job=$!
+run_step eco-function eco_function 2 lock,design,bench &
+eco_job=$!
+
+# model and cases
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current python3 tests/gen_cases.py --check
 step stack-cases-current python3 tests/stack/gen_stack_cases.py --check
+
+# simulations of the RTL
 step stack make stack-check
 step control-checks make control-checks
+
+# synthesis and layout
+# These steps share synthesis and the tile's placement, so they run one after
+# another and make never builds the same file twice at once.
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early make early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
-wait "$tile_job" "$block_job"
+wait "$eco_job" "$tile_job" "$block_job"
+report_step eco-function
 report_step tile-function
 report_step block-function
 
