@@ -210,7 +210,7 @@ ci:
 	bash scripts/ci.sh
 
 # both levels' views under their final names, and their Liberty against the netlists and SPEF
-.PHONY: handoff liberty-check handoff-check
+.PHONY: handoff handoff-views liberty-check handoff-check
 
 VIEW_FILES := .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)
 MODES := func shift
@@ -220,7 +220,10 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIE
 # the Liberty views under test, the hand-off's unless another folder is named
 LIBERTY_VIEWS ?= $(HANDOFF)
 
-handoff: $(HANDOFF)/MANIFEST.csv
+# the hand-off of Release 1.0 here, and that of Release 1.1, with the ECO'd block, under $(ECO)/handoff
+handoff: handoff-views eco-handoff
+
+handoff-views: $(HANDOFF)/MANIFEST.csv
 
 $(addprefix $(HANDOFF)/cpr_tile,$(VIEW_FILES)): $(HANDOFF)/cpr_tile%: $(TILE_VIEWS)%
 	@mkdir -p $(@D)
@@ -295,16 +298,18 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 	python3 scripts/liberty_check.py $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 	  --view $(level) $(corner) $(LIBERTY_VIEWS)/$(level)_$(corner).lib $(CHECKS)/liberty/$(level)_$(corner).tsv))
 
-# every level to GDS, the sign-off command on each, then the project's own checks on the routed layouts;
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+# every level to GDS, the ECO'd block too, the sign-off command on each, then the project's own checks
+# on the routed layouts; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: cpr_tile-gds gibli_cpr-gds handoff
+signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
+	signoff run signoff/gibli_cpr_eco.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr_eco
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
 	  control-checks stack-check
+	$(MAKE) -k eco-checks eco-equivalence
 
 # Release 1.1: the frequency hold, an ECO on the routed 1.0 block. Its RTL and test change is the
 # patch in eco/, applied to a copy of the sources; the 1.0 sources and their build stay as they are.
@@ -378,13 +383,17 @@ eco_make = $(MAKE) -k $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_CHECKS)/xprop_rt
 .PHONY: eco-handoff eco-rtl-checks eco-checks
 
 eco-handoff: $(ECO_BLOCK)/final.gds $(ECO_VIEWS)_SS.lib
-	$(eco_make) handoff
+	$(eco_make) handoff-views
 
 eco-rtl-checks: $(ECO_TREE)/.patched
+	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	cd $(ECO_TREE) && python3 tests/gen_cases.py --check
+	cd $(ECO_TREE) && python3 tests/stack/gen_stack_cases.py --check
 	$(MAKE) -C $(ECO_TREE) -k CHECKS=$(CURDIR)/$(ECO_CHECKS) stack-check control-checks $(CURDIR)/$(ECO_CHECKS)/xprop_rtl.log
 
 eco-checks: eco-rtl-checks eco-handoff
 	@mkdir -p $(ECO_SIGNOFF_RUNS)
 	ln -sfn ../../signoff/cpr_tile $(ECO_SIGNOFF_RUNS)/cpr_tile
 	ln -sfn ../../signoff/gibli_cpr_eco $(ECO_SIGNOFF_RUNS)/gibli_cpr
-	$(eco_make) own-checks liberty-check flat-check floorplan-check handoff-check
+	$(eco_make) $(addprefix -o $(ECO_HANDOFF)/,$(foreach level,$(LEVELS),$(addprefix $(level),$(HANDOFF_SDC_FILES)))) \
+	  own-checks liberty-check flat-check floorplan-check handoff-check
