@@ -382,8 +382,15 @@ eco_make = $(MAKE) -k $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_CHECKS)/xprop_rt
 
 .PHONY: eco-handoff eco-rtl-checks eco-checks
 
-eco-handoff: $(ECO_BLOCK)/final.gds $(ECO_VIEWS)_SS.lib
-	$(eco_make) handoff-views
+# The sub-make remakes a standalone constraint file whose inputs are all older, since it passes
+# through the 1.0 flow's stage hashes, so files newer than their inputs are passed to it as old.
+ECO_SDC_INPUTS = $(ECO_BLOCK)/final.def $(BUILD)/cpr_tile/final.def $(TILE_VIEWS)_SS.lib \
+  $(wildcard constraints/*.sdc) flow/common/handoff_sdc.tcl flow/common/kit.tcl
+
+eco-handoff: $(ECO_BLOCK)/final.gds $(ECO_VIEWS)_SS.lib $(foreach corner,$(VIEW_CORNERS),$(call kit_liberty,$(corner)))
+	@mkdir -p $(ECO_HANDOFF)
+	for input in $(ECO_SDC_INPUTS); do find $(ECO_HANDOFF) -name '*.sdc' ! -newer $$input -delete; done
+	current=$$(find $(ECO_HANDOFF) -name '*.sdc' -printf ' -o %p'); $(eco_make) $$current handoff-views
 
 eco-rtl-checks: $(ECO_TREE)/.patched
 	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -395,5 +402,5 @@ eco-checks: eco-rtl-checks eco-handoff
 	@mkdir -p $(ECO_SIGNOFF_RUNS)
 	ln -sfn ../../signoff/cpr_tile $(ECO_SIGNOFF_RUNS)/cpr_tile
 	ln -sfn ../../signoff/gibli_cpr_eco $(ECO_SIGNOFF_RUNS)/gibli_cpr
-	$(eco_make) $(addprefix -o $(ECO_HANDOFF)/,$(foreach level,$(LEVELS),$(addprefix $(level),$(HANDOFF_SDC_FILES)))) \
-	  own-checks liberty-check flat-check floorplan-check handoff-check
+	current=$$(find $(ECO_HANDOFF) -name '*.sdc' -printf ' -o %p'); \
+	  $(eco_make) $$current own-checks liberty-check flat-check floorplan-check handoff-check
