@@ -1,7 +1,6 @@
 # the ECO of Release 1.1: synthesis of the patched top, its stage on the routed 1.0 block, and the
 # stages of the block's flow that follow it, run on the ECO's folder
 
-ECO_BLOCK := $(ECO)/gibli_cpr
 ECO_VIEWS := $(ECO_BLOCK)/views/gibli_cpr
 ECO_RTL = $(addprefix $(ECO_TREE)/,$(gibli_cpr_RTL))
 
@@ -46,8 +45,12 @@ $(ECO_VIEWS)_SS.lib: $(ECO_VIEWS).sum
 
 $(ECO_VIEWS).lef $(ECO_VIEWS).v $(ECO_VIEWS).spef $(ECO_VIEWS)_TT.lib $(ECO_VIEWS)_FF.lib: $(ECO_VIEWS)_SS.lib ;
 
-# the ECO'd block's routed netlist against the patched RTL, with scan held off and its outputs
-# left out, as the synthesized netlists are proved
+# the ECO'd block's routed netlist against the patched RTL, with scan held off and its outputs left
+# out, as the synthesized netlists are proved; the layout's repair rebuilt some cones of the 1.0
+# block (u_config.spacing) into forms that are equal only in states that a reset reaches, so
+# this proof starts both designs from the reset, held over the two reset registers' delay
+ECO_RESET_CYCLES := 4
+
 $(ECO_BLOCK)/equivalence/pass: $(ECO_BLOCK)/final.v $(ECO_BLOCK)/synth.v tools/eqcheck/job.yaml.in tools/eqcheck/drop_outputs.py
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
@@ -57,6 +60,7 @@ $(ECO_BLOCK)/equivalence/pass: $(ECO_BLOCK)/final.v $(ECO_BLOCK)/synth.v tools/e
 	cp -r $(ECO_BLOCK)/stages $(@D)/in/stages
 	sed -e 's/@TOP@/gibli_cpr/g' -e 's/@THREADS@/$(EQUIV_THREADS)/' \
 	  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(slow_liberty),'$(lib)'))|" tools/eqcheck/job.yaml.in > $(@D)/job.yaml
+	printf 'reset: {rst_n: 0}\nreset_cycles: $(ECO_RESET_CYCLES)\n' >> $(@D)/job.yaml
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	grep Verdict $(@D)/run.log
 	touch $@
