@@ -77,6 +77,10 @@ VIEW_CORNERS := SS TT FF
 HANDOFF := $(BUILD)/handoff
 LEVELS := cpr_tile gibli_cpr
 
+# the Release 1.1 ECO's sources and layout, below
+ECO := $(BUILD)/eco
+ECO_BLOCK := $(ECO)/gibli_cpr
+
 include tools/flow.mk
 
 cpr_tile-synth gibli_cpr-synth: %-synth: $(BUILD)/%/synth.v
@@ -183,11 +187,14 @@ gibli_cpr-flat: $(LAYOUT_gibli_cpr)/reports/flat_SS.rpt $(LAYOUT_gibli_cpr)/repo
 $(BUILD)/gibli_cpr/route_small.png: $(BUILD)/gibli_cpr/route.png
 	convert $< -resize 300x $@
 
-# the kit's cells and the tile's own GDS, each read once by name, so that the tile stays a cell of its own
-$(BUILD)/gibli_cpr/gds.sum: $(BUILD)/gibli_cpr/final.def $(BUILD)/cpr_tile/final.gds FORCE
+# the kit's cells and the tile's own GDS, each read once by name, so that the tile stays a cell of its own;
+# the ECO'd block of Release 1.1 is merged alike
+BLOCK_LAYOUTS := $(BUILD)/gibli_cpr $(ECO_BLOCK)
+
+$(addsuffix /gds.sum,$(BLOCK_LAYOUTS)): %/gds.sum: %/final.def $(BUILD)/cpr_tile/final.gds FORCE
 	$(call inputs_sum,$(filter-out FORCE,$^) $(TILE_VIEWS).lef $(KIT)/KLayout/asap7.lyt flow/common/merge_gds.py,$(shell klayout -v) vt=$(LAYOUT_VT))
 
-$(BUILD)/gibli_cpr/final.gds: $(BUILD)/gibli_cpr/gds.sum
+$(addsuffix /final.gds,$(BLOCK_LAYOUTS)): %/final.gds: %/gds.sum
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
 	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(TILE_VIEWS).lef --reference-dir $(@D)
@@ -313,7 +320,6 @@ signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 
 # Release 1.1: the frequency hold, an ECO on the routed 1.0 block. Its RTL and test change is the
 # patch in eco/, applied to a copy of the sources; the 1.0 sources and their build stay as they are.
-ECO := $(BUILD)/eco
 ECO_TREE := $(ECO)/tree
 ECO_PATCH := eco/freq_hold.patch
 ECO_SOURCES = $(shell git ls-files --cached --others --exclude-standard rtl tb tests model designs constraints flow scripts tools signoff Makefile)
@@ -324,13 +330,18 @@ eco-tree: $(ECO_TREE)/.patched
 $(ECO)/tree.sum: FORCE
 	$(call inputs_sum,$(ECO_SOURCES) $(ECO_PATCH),)
 
+# the copy is made beside the old one and swapped in, so that a run reading the old one never
+# finds it half written
 $(ECO_TREE)/.patched: $(ECO)/tree.sum scripts/eco_design.py
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_TREE)
-	patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH)
+	rm -rf $(ECO_TREE).next $(ECO_TREE).old
+	mkdir -p $(ECO_TREE).next
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_TREE).next
+	patch -p1 -s -d $(ECO_TREE).next --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $(ECO_TREE).next/.patched
+	if [ -d $(ECO_TREE) ]; then mv $(ECO_TREE) $(ECO_TREE).old; fi
+	mv $(ECO_TREE).next $(ECO_TREE)
+	rm -rf $(ECO_TREE).old
 	python3 scripts/eco_design.py --tree $(ECO_TREE) --out $(ECO)/gibli_cpr.json
-	touch $@
 
 # registers whose next state the patch changes, and the kept registers whose clock leaf, scan
 # enable and chain place the new ones take
@@ -351,19 +362,6 @@ $(ECO_BLOCK)/cone.tcl: $(ECO_BLOCK)/synth.v $(BUILD)/gibli_cpr/synth.v scripts/e
 	python3 scripts/eco_cone.py --netlist $< --registers $(ECO_BLOCK)/synth_registers.tsv \
 	  --start-registers $(BUILD)/gibli_cpr/synth_registers.tsv --changed $(ECO_CHANGED) \
 	  $(addprefix --partner ,$(ECO_PARTNERS)) --out $@
-
-# the ECO'd block's GDS, merged as the block's is, with the unchanged tile
-$(ECO_BLOCK)/gds.sum: $(ECO_BLOCK)/final.def $(BUILD)/cpr_tile/final.gds FORCE
-	$(call inputs_sum,$(filter-out FORCE,$^) $(TILE_VIEWS).lef $(KIT)/KLayout/asap7.lyt flow/common/merge_gds.py,$(shell klayout -v) vt=$(LAYOUT_VT))
-
-$(ECO_BLOCK)/final.gds: $(ECO_BLOCK)/gds.sum
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
-	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(TILE_VIEWS).lef --reference-dir $(@D)
-	klayout -zz -rd design_name=gibli_cpr -rd in_def=$(@D)/final.def -rd tech_file=$(@D)/klayout.lyt \
-	  -rd cell_files="$(foreach vt,$(LAYOUT_VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd macro_files=$(BUILD)/cpr_tile/final.gds -rd out_file=$@ -r flow/common/merge_gds.py > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
 
 # The project's checks of the ECO'd block. The RTL checks run in the patched copy on its own
 # benches; the layout checks run here on the ECO's layout with the tile's, every built layout
