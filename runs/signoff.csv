@@ -26,3 +26,18 @@ gibli_cpr,setup_slack_ns,0.072577
 gibli_cpr,synth_cells,13159
 gibli_cpr,timed_endpoints,18662
 gibli_cpr,wire_length_um,461795
+gibli_cpr_eco,bench_error_return_cycles,6
+gibli_cpr_eco,bench_loop_delay_cycles,11
+gibli_cpr_eco,bench_symbols_per_cycle,16
+gibli_cpr_eco,cell_area_um2,3368.77
+gibli_cpr_eco,core_area_um2,84059
+gibli_cpr_eco,die_area_um2,84214.1
+gibli_cpr_eco,excepted_endpoints,0
+gibli_cpr_eco,exceptions,2
+gibli_cpr_eco,hold_slack_ns,0.005463
+gibli_cpr_eco,period_ns,1.0667
+gibli_cpr_eco,power_mw,198.137
+gibli_cpr_eco,setup_slack_ns,0.066777
+gibli_cpr_eco,synth_cells,13101
+gibli_cpr_eco,timed_endpoints,18670
+gibli_cpr_eco,wire_length_um,464673
