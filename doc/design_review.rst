@@ -9,7 +9,12 @@ Findings R11 to R14 come from a second review of the plan, made after both
 levels had been signed off, on transfers at the end of reset, the enable
 sequence and the frame sync. Findings R15 to R19 come from a review of the
 landed work against its tests and its hand-off, with runs named in
-``runs/``.
+``runs/``. Findings R20 to R23 are the hazards of the Release 1.1 change,
+the frequency hold in ``CTRL`` bit 1, which is made as an ECO on the routed
+block. Findings R24 and R25 come from a separate review of that change, made
+from the requirements, the specification with the change and the patch
+alone, which worked the commonest cases and every mode change through the
+patched RTL and model.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +205,69 @@ landed work against its tests and its hand-off, with runs named in
        (Gibli-CPR floorplan, Power grid). Only the router's grid check reads
        them, and sign-off's drop figures use the kit's own resistances.
      - Run r13's IR drop, from sign-off
-
+   * - R20
+     - A hold that the loop took from the shadow register or from the sync
+       strobe would act at the commit edge itself, one update before a gain
+       change committed by the same sync. The integral of the commit edge
+       would then be lost from the held F.
+     - medium
+     - The loop reads only the active hold register, so a hold committed at
+       edge c first keeps F at the update of edge c+1 (interface, Frequency
+       hold).
+     - ``bench/hold``, whose generator asserts a nonzero integral at every
+       commit edge and a gain change in the same sync as a hold, the model's
+       unit tests, and all three hold cases with the fault planted
+   * - R21
+     - A hold kept through an enable could keep the F of the loop from
+       before the disable if the hold took priority over the enable's clear.
+       The restart would then depend on the history before the disable,
+       against finding R12.
+     - medium
+     - Reset and the enable's clear take priority over the hold, so F is
+       zero after an enable and stays zero while the hold is set
+       (specification, Loop).
+     - ``bench/hold_enable`` (a hold through a disable and an enable, a
+       hold written while disabled, a hold committed during a drain)
+   * - R22
+     - Without a reset on the shadow hold, a sync in the first accepted
+       cycle after a reset would commit the hold from before the reset.
+       Without a reset on the active hold, F would stay at zero after a
+       reset until the next sync.
+     - medium
+     - Reset clears both the shadow and the active hold, with Φ and F
+       (interface, Frequency hold).
+     - ``bench/hold_reset``, in four states and in two states from a start
+       of zeros, with each reset removed in turn
+   * - R23
+     - Release 1.0 ignores ``CTRL`` bit 1, and the ``config`` case writes
+       ``CTRL`` with 0xFFFE. Under Release 1.1 that write sets the hold, so
+       the case could change meaning.
+     - low
+     - None needed. The hold committed with the disable acts only on updates
+       that no accepted symbol uses, and the ``CTRL`` write that enables the
+       subcarrier again clears the bit, so the case files are those of
+       Release 1.0. Firmware must carry the hold bit
+       in every write of ``CTRL``, because a write of the enable alone clears
+       it (interface, Frequency hold).
+     - ``bench/config`` on both releases, and ``tests/gen_cases.py
+       --check``
+   * - R24
+     - Firmware written for Release 1.0 may set ``CTRL`` bit 1, which
+       Release 1.0 ignored. With a disable, then ``CTRL`` = 0x0003 at the
+       next sync, the enable clears F and the hold keeps it at zero, so a
+       loop 150 kHz off settles about 86 degrees off and most symbols slice
+       wrong, where Release 1.0 relocks.
+     - medium
+     - The interface now requires unlisted data bits to be written as zero
+       and states that Release 1.0 firmware which sets bit 1 must clear it
+       (interface, Configuration and Frequency hold). The bit stays in
+       ``CTRL`` as the change asks. The integration notes repeat it for the
+       chip's firmware.
+     - ``bench/hold_enable`` shows the held F of zero after an enable
+   * - R25
+     - The concurrent-events row for a hold written while disabled said that
+       the following enable "clears it", which reads as clearing the hold,
+       where the RTL and the model clear F and keep the hold.
+     - low
+     - The row now says that the enable clears F and leaves the hold set.
+     - ``bench/hold_enable`` (a hold written while disabled)

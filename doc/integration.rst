@@ -7,6 +7,120 @@ must know to place, connect, time, power and test them. The ports and their
 behaviour are given in Gibli-CPR interface. Figures named with a run come
 from that run, recorded in ``runs/``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the frequency hold, ``CTRL`` bit 1 (Gibli-CPR interface,
+Frequency hold). Firmware written for Release 1.0 must write the bit as zero,
+because a set bit now holds the loop's integrator, and written together with
+an enable it keeps the frequency at zero so that an offset is never pulled
+in. Nothing else changes for the chip: ports, pins, outline, latencies,
+supply pins, scan ports and the tile are those of Release 1.0. The two new
+registers are scan flops on chain 49, which grows from 776 to 778 flops.
+
+The change was made as an ECO on the routed 1.0 block, so ``make handoff``
+writes the Release 1.1 views to ``build/eco/handoff``, with their own
+``MANIFEST.csv``, beside those of Release 1.0 in ``build/handoff``. By
+SHA-256 (the hand-off of r14), every view of the tile is identical, and so
+is the block's LEF abstract. The block's GDS, netlist, SPEF, Liberty views and standalone
+constraints changed. The standalone constraints changed because the block's
+register nearest the mean clock arrival is another one at each corner, and
+the delays are given against it.
+
+The port timing of the block moved by less than 3 ps, except for the static
+strap ``cfg_id``, whose new compare logic in the copied cone of the hold's
+shadow register is longer. The worst slack of each port group, from the
+sign-off runs' own tables (r13 and r14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS, 1.0 (ps)
+     - Setup at SS, 1.1 (ps)
+     - Hold at FF, 1.0 (ps)
+     - Hold at FF, 1.1 (ps)
+   * - ``cfg_id``
+     - +146.6
+     - +94.0
+     - +45.0
+     - +43.7
+   * - ``cfg_in_data``
+     - +151.2
+     - +151.6
+     - +55.6
+     - +55.6
+   * - ``cfg_in_valid``
+     - +158.0
+     - +158.4
+     - +82.4
+     - +82.4
+   * - ``cfg_out_data``
+     - +156.2
+     - +155.8
+     - +127.5
+     - +127.5
+   * - ``cfg_out_valid``
+     - +183.0
+     - +182.6
+     - +135.9
+     - +135.9
+   * - ``dm_*``
+     - +257.1
+     - +256.8
+     - +70.6
+     - +70.5
+   * - ``dm_valid``
+     - +324.7
+     - +324.2
+     - +107.1
+     - +107.1
+   * - ``eq_*``
+     - +324.1
+     - +324.4
+     - +7.3
+     - +7.3
+   * - ``eq_valid``
+     - +408.1
+     - +407.9
+     - +5.1
+     - +5.5
+   * - ``err_*``
+     - +335.9
+     - +335.6
+     - +68.3
+     - +68.3
+   * - ``err_valid``
+     - +320.2
+     - +317.7
+     - +90.7
+     - +91.9
+   * - ``rst_n``
+     - +285.0
+     - +285.4
+     - +15.8
+     - +15.7
+   * - ``scan_in``
+     - +137.4
+     - +137.8
+     - +11.4
+     - +11.5
+   * - ``scan_out``
+     - +172.6
+     - +172.2
+     - +59.3
+     - +59.3
+   * - ``sync_in``
+     - +127.7
+     - +128.1
+     - +90.9
+     - +90.9
+   * - ``sync_out``
+     - +210.0
+     - +209.6
+     - +126.3
+     - +126.3
+
 Hand-off views
 --------------
 
@@ -279,9 +393,9 @@ the west edge. Shift runs at up to 100 MHz (the shift mode's 10 ns clock).
      - Inverted
    * - 48 to 51
      - Top
-     - 776
+     - 776 (778 on chain 49 from Release 1.1)
      - As shifted in
 
 Every scan flop of the kit drives the next one from its inverting output, so
 a chain of odd length puts its bits out inverted. The 34,736 flops of the
-block lie on these chains.
+block lie on these chains, and 34,738 from Release 1.1.

@@ -211,8 +211,9 @@ commits the values from before the packet.
      - Reset
    * - 0x00
      - ``CTRL``
-     - bit 0: subcarrier enable
-     - 1
+     - bit 0: subcarrier enable; bit 1: ``freq_hold``, frequency hold (from
+       Release 1.1)
+     - bit 0: 1, bit 1: 0
    * - 0x01
      - ``LOOP_GAIN``
      - bits 1 to 0: ``kp_sel``; bits 10 to 8: ``ki_sel``
@@ -222,11 +223,38 @@ commits the values from before the packet.
      - bits 11 to 0: Δ in units of 2^-16 turn
      - 128
 
-Unlisted bits and the header's bits 6 to 2 are ignored. At every frame sync
+Unlisted bits and the header's bits 6 to 2 are ignored, and firmware must
+write unlisted data bits as zero, because a later release can give them a
+meaning. At every frame sync
 the shadow registers are copied to the active ones, whether or not they
 changed. The proportional shift is ``kp = 4 + kp_sel`` (4 to 7) and the
 integral shift ``ki = 15 + ki_sel`` (15 to 22), so the reset values give
 kp = 6 and ki = 16.
+
+Frequency hold
+~~~~~~~~~~~~~~
+
+From Release 1.1, ``CTRL`` bit 1 (``freq_hold``) holds the loop's integrator.
+Release 1.0 ignores the bit. Like the enable it is written into a shadow
+register and copied to the active one at a frame sync. A hold committed at
+edge c acts on the loop update from edge c+1, exactly as a gain change does,
+and a release committed at edge c lets the integrator run again from edge
+c+1, starting from the held F. The update of edge c itself uses the value
+that was active before it. While the hold is active the loop frequency F
+keeps its value and the loop phase advances by 16·F + P in every cycle
+(Gibli-CPR specification, Loop).
+
+An enable commit clears Φ and F whether or not the hold is set, so a hold
+that is kept through an enable keeps F at zero until it is released. A reset
+clears the hold in both its shadow and its active register, together with
+Φ and F. Because ``CTRL`` holds both bits, every write of ``CTRL`` sets the
+enable and the hold together, so a packet that only changes one of them must
+carry the present value of the other.
+
+Firmware written for Release 1.0 that sets ``CTRL`` bit 1, which Release 1.0
+ignored, holds the integrator from Release 1.1. Written with an enable, it
+keeps F at zero, so a loop that must pull in a frequency offset never locks.
+Such firmware must clear the bit.
 
 Concurrent events
 -----------------
@@ -267,6 +295,58 @@ Concurrent events
    * - Reset in mid-traffic
      - Every symbol in flight is lost, and outputs are zero from the second
        edge after ``rst_n`` is sampled low.
+
+From Release 1.1 the frequency hold meets the same events as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events that meet a hold
+     - Outcome
+   * - A frame sync is sampled in the idle cycle that completes a packet to
+       ``CTRL``
+     - The sync commits the packet's hold, which acts from the edge after
+       the commit.
+   * - A frame sync is sampled with the fourth byte of a packet to ``CTRL``
+     - The sync commits the hold from before the write, and the new one
+       acts from the edge after the next commit.
+   * - Frame syncs in consecutive cycles
+     - Each commits the shadow hold as it stands at its commit edge, and each
+       value acts on the update of the edge after its commit.
+   * - A packet to ``CTRL`` arrives during reset, or reset is released in the
+       middle of one
+     - Nothing is written, and the hold keeps its reset value 0.
+   * - A hold is written while the subcarrier is disabled
+     - It is committed at the next sync as usual. F cannot change while the
+       tiles' and the loop's clocks are stopped. The enable that follows
+       clears F and leaves the hold set, so F stays at zero until the hold
+       is released.
+   * - Two packets write ``CTRL`` before one sync
+     - The later write stands, for the enable and the hold alike.
+   * - A spacing change commits while symbols are in flight
+     - The hold does not touch the search, so the outcome is as without it.
+   * - A gain change commits in the same sync as a hold
+     - Both act from the edge after the commit. The update of the commit edge
+       integrates with the old ``ki``, and the new ``kp`` sets P while F is
+       held.
+   * - A disable commits while symbols are in flight
+     - The loop runs until the drain ends, so a hold committed with the
+       disable, or during the drain, keeps F from the edge after its commit.
+   * - An enable commits while a disable drains
+     - A hold committed by the same sync acts from the edge after the commit
+       and does not wait for the enable. The enable clears Φ and F when the
+       drain ends (edge d+25), and F then stays at zero while the hold is
+       set.
+   * - An enable commits with a hold active
+     - Φ and F are cleared at the commit edge, and F stays at zero until the
+       hold is released.
+   * - A frame sync is sampled at the edge that first sees ``rst_n`` high,
+       or at the next one
+     - The first is dropped, and the second commits the shadow's reset
+       value, so the hold stays clear.
+   * - Reset in mid-traffic or with a hold active
+     - The shadow and active holds are cleared at the second edge after
+       ``rst_n`` is sampled low, with Φ and F.
 
 Tile ports
 ----------

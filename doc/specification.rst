@@ -285,7 +285,18 @@ edge 8:
 * I = rnd(S·2^16, ki), in units of 2^-32 turn;
 * Φ' = Φ + 16·F + P, F' = F + I, both modulo 2^32.
 
-Φ and F are cleared in reset and by an enable commit. Slot s receives
+From Release 1.1 the update also reads the active frequency hold
+(``freq_hold``, ``CTRL`` bit 1). While it is set, F' = F and Φ' is formed as
+above, so the phase goes on turning at the held frequency and the
+proportional path keeps tracking. The hold is committed at a frame sync like
+the other configuration fields, into an active register on the ungated
+branch, and the update reads that register. A hold committed at edge c
+therefore first keeps F at the update of edge c+1, the edge from which a
+gain change committed at c acts.
+
+Φ and F are cleared in reset and by an enable commit, which take priority
+over the hold, so F stays at zero after an enable for as long as the hold
+stays set. A reset also clears the shadow and the active hold. Slot s receives
 ``theta_s = ((Φ + s·F + 2^15) >> 16) mod 2^16`` from the top's output register,
 which follows Φ by one edge. The loop counts 11 registers from Φ back to Φ:
 Φ, top output, tile input, sine and cosine, two derotator stages, slicer,

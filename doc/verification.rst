@@ -9,7 +9,7 @@ port in every cycle with the expected values, valid or not, and print
 ``BENCH PASS`` as their last line when nothing differed. A run of the block
 testbench plays the cases named in its ``+case`` argument one after another
 (``+case=enable,reenable,drain_enable``), each from its own reset, so that the
-19 block cases fit the sign-off command's limit of twelve runs. A name that
+18 block cases fit the sign-off command's limit of twelve runs. A name that
 has no case files fails the run.
 
 Case files
@@ -119,6 +119,112 @@ mutant under Surviving mutants. Workload, reset, reset_edge, spacing, sweep,
 locked, extremes and step have idle rows only in or next to reset, and pass
 under every fault.
 
+Frequency hold cases
+~~~~~~~~~~~~~~~~~~~~
+
+From Release 1.1 three block cases cover the frequency hold (``CTRL`` bit 1,
+Gibli-CPR interface, Frequency hold). They play in one run of the block
+testbench, ``+case=hold,hold_enable,hold_reset``, the twelfth. In each the
+carrier is 300 kHz off, with no linewidth and an SNR of 30 dB, so the loop
+integrates to F of about 85,900 (units of 2^-32 turn a slot) and every
+derotated symbol shows whether F was held. Beside the outputs of every cycle,
+the generator asserts the model's loop registers edge by edge. Below, c is
+the commit edge of a hold and r that of its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Case
+     - Cycles
+     - Asserted
+   * - ``hold``
+     - 1,100
+     - Holds committed at edges 402 and 702 and released at 562 and 902,
+       the second pair in the same syncs as gain changes (``kp_sel`` 1 and
+       ``ki_sel`` 3, then the reset gains). The update of edge c still adds
+       a nonzero integral. F keeps its value from c+1 to r while more than
+       half of those updates have a nonzero integral, and Φ advances by
+       16·F + P at every edge from c+1 to r+1. The held F lies within 10%
+       of the offset's (85,898 against 85,899 in the second hold), and the
+       loop error stays within 10 degrees while held. The integrator runs
+       again from edge r+1, starting at the held F. No corrected symbol
+       slices wrong after lock.
+   * - ``hold_enable``
+     - 1,300
+     - A hold committed under traffic at edge 302 is kept through a disable
+       (362) and an enable (442). A hold written and committed while
+       disabled (702) is kept through the enable at 762. A hold committed at
+       944, while the disable committed at 942 drains, keeps F from edge 945,
+       and the enable committed with it waits until 967. At each enable Φ
+       and F are zero, F stays zero up to the release (562, 842 and 1,102)
+       and integrates from the edge after it, and the symbol sampled three
+       edges after the enable is accepted. F in the drain shows at no port,
+       so only the generator sees that part.
+   * - ``hold_reset``
+     - 1,100
+     - A reset of a held loop (``rst_n`` low from row 200) clears the active
+       and the shadow hold at edge 202, and F integrates again although no
+       sync follows for a hundred cycles. A sync in the first accepted cycle
+       after the reset of a held loop (row 405) commits the shadow's reset
+       value. A hold packet taken whole before a reset is lost. Of hold
+       packets around the release of a reset, only the one whose header is
+       the first accepted byte is taken, and a packet whose third byte meets
+       the start of a reset is not. After each of these the hold stays clear
+       and F moves at more than half of the edges.
+
+Each case fails on the Release 1.0 RTL with the same testbench and case
+files. The first difference of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First difference
+     - Differences
+   * - ``hold``
+     - ``cycle 449 err_xq[3]: got 0xff, expected 0x0``
+     - 2,769
+   * - ``hold_enable``
+     - ``cycle 320 err_yi[4]: got 0x4, expected 0x3``
+     - 50,547
+   * - ``hold_reset``
+     - ``cycle 113 err_yi[13]: got 0x3, expected 0x4``
+     - 7,562
+
+Faults planted in scratch copies of the Release 1.1 RTL fail these cases as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cases that fail
+   * - The loop reads the shadow hold at a commit edge, so the hold acts
+       one update early
+     - ``hold``, ``hold_enable``, ``hold_reset``
+   * - The hold keeps F over the enable's clear
+     - ``hold_enable``
+   * - The shadow hold has no reset
+     - ``hold_reset``
+   * - The active hold has no reset
+     - All three in four states, where the register starts unknown, and
+       ``hold_reset`` in two states from a start of zeros (first difference
+       at cycle 240)
+   * - The active hold moved onto the gated clock of the loop
+     - None
+
+The last fault changes no output. The gated register misses only commits
+made while the clocks are stopped, and an enable always commits ``CTRL``
+again at its own commit edge, where the gate is already open.
+
+The ``config`` case writes ``CTRL`` with 0xFFFE at row 340, which sets bit 1
+together with the disable. The hold committed at edge 362 keeps F only in
+updates that no accepted symbol's derotation uses, and the ``CTRL`` write
+that enables again at edge 462 clears the bit, so the case's files are the
+same as in Release 1.0. No other
+case of Release 1.0 writes bit 1.
+
 Surviving mutants
 -----------------
 
@@ -172,6 +278,12 @@ proved different numbers of draws equivalent or set them aside and drew
 others in their place. Every survivor was of a kind listed above. The block
 caught 27 of 30 (all, one more proved equivalent by the tool) and 18 of 20
 (control) in r11, r12 and r13, whose draw hit the same places as that of r09.
+
+On the Release 1.1 RTL, with the twelve runs of its design file, the ECO's
+sign-off (r14) caught 27 of 30 (all) and 18 of 20 (control). Two control draws fell on the active hold
+register, its reset value and its value after a commit, and both were
+caught. Every survivor was of a kind listed above. Coverage of the same
+runs was 100% of the lines and of the branches.
 
 Project checks
 --------------
