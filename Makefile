@@ -23,6 +23,7 @@ TILE_VIEWS := $(BUILD)/cpr_tile/views/cpr_tile
 gibli_cpr_RTL := $(call design_files,gibli_cpr)
 gibli_cpr_BLACKBOX := cpr_tile
 gibli_cpr_MACROS := $(TILE_VIEWS)
+eco_MACROS := $(TILE_VIEWS)
 gibli_cpr_STAGE_INPUTS := constraints/gibli_cpr_func.sdc flow/gibli_cpr/settings.tcl $(TILE_VIEWS)_SS.lib
 
 FLOW_COMMON := flow/common/kit.tcl flow/common/reports.tcl flow/common/scan.tcl flow/common/stage.tcl
@@ -402,3 +403,8 @@ eco-checks: eco-rtl-checks eco-handoff
 	ln -sfn ../../signoff/gibli_cpr_eco $(ECO_SIGNOFF_RUNS)/gibli_cpr
 	current=$$(find $(ECO_HANDOFF) -name '*.sdc' -printf ' -o %p'); \
 	  $(eco_make) $$current own-checks liberty-check flat-check floorplan-check handoff-check
+
+# the cells that the ECO added, red over the control band's placement
+$(ECO_BLOCK)/eco_cells.png: $(ECO_BLOCK)/final.def $(ECO_BLOCK)/reports/eco_cells.txt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TILE_VIEWS).lef --record $(ECO_BLOCK)/reports/eco_cells.txt --out $@
