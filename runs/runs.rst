@@ -212,13 +212,25 @@ setting was changed after it, the commit that records it.
      - 0
      - 16,841, 31,168
      - 2,384.9, 3,562.2
+   * - r14
+     - d32a05a
+     - ``gibli_cpr`` of Release 1.1, ECO on the routed r13 block
+     - sign-off, SIGNOFF PASS with ``--record``
+     - +66.8
+     - 0
+     - +5.5
+     - 0 (incremental)
+     - 0
+     - 31,245
+     - 3,569.3
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
 tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
 Repair at the block's global route (r08), Sign-off of the block (r09), Tile
 core inside its west and east edges (r10), Block after the second review
-(r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13).
+(r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13),
+Frequency hold as an ECO on the routed block (r14).
 
 The verdict and a line for each check of the two whole sign-off runs stand in
 Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
