@@ -21,8 +21,8 @@ registers are scan flops on chain 49, which grows from 776 to 778 flops.
 The change was made as an ECO on the routed 1.0 block, so ``make handoff``
 writes the Release 1.1 views to ``build/eco/handoff``, with their own
 ``MANIFEST.csv``, beside those of Release 1.0 in ``build/handoff``. By
-SHA-256 (the hand-off of r14), every view of the tile is identical, and so
-is the block's LEF abstract. The block's GDS, netlist, SPEF, Liberty views and standalone
+SHA-256 (the hand-offs of r15), every view of the tile is identical, and
+so is the block's LEF abstract. The block's GDS, netlist, SPEF, Liberty views and standalone
 constraints changed. The standalone constraints changed because the block's
 register nearest the mean clock arrival is another one at each corner, and
 the delays are given against it.
@@ -30,7 +30,7 @@ the delays are given against it.
 The port timing of the block moved by less than 3 ps, except for the static
 strap ``cfg_id``, whose new compare logic in the copied cone of the hold's
 shadow register is longer. The worst slack of each port group, from the
-sign-off runs' own tables (r13 and r14):
+sign-off runs' own tables (r15, whose figures equal those of r13 and r14):
 
 .. list-table::
    :header-rows: 1

@@ -296,6 +296,14 @@ also when an input is missing or cannot be parsed, or when a simulation does
 not reach its end within 30 minutes. ``make -k own-checks`` runs the first
 four, also past a failure, and ``make signoff`` runs every one.
 
+From Release 1.1, ``make eco-checks`` runs the same checks on the ECO'd
+block, with the unchanged tile, and runs the model's tests, the currency of
+the cases, the stack testbench and the control assertions in the patched
+copy of the sources. Its scan check takes the chain lengths from the ECO
+stage's log, where one chain of the top holds 778 flops. ``make
+eco-equivalence`` proves the ECO'd block's routed netlist against the
+patched RTL. ``make signoff`` runs both after the three sign-off runs.
+
 .. list-table::
    :header-rows: 1
 

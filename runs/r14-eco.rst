@@ -46,8 +46,12 @@ net marked do-not-touch, and legalizes the new cells again. Repair resized
 the new cells, inserted 26 buffers and rebuilt some cones, which left 357
 added cells and +32 ps on the global route's estimate. The touched nets lose
 their wires, the incremental global route and a detailed route wire them
-again, and the detailed route reached no violation in its fifth pass. The
+again, and the detailed route reached no violation in its sixth pass. The
 block's own final stage then fills, extracts and writes the views.
+
+.. image:: ../doc/images/gibli_cpr_eco_cells.png
+   :width: 600
+   :alt: the 357 added cells, red over the control band's placement
 
 .. list-table::
    :header-rows: 1

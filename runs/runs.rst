@@ -219,10 +219,22 @@ setting was changed after it, the commit that records it.
      - +66.8
      - 0
      - +5.5
-     - 0 (incremental)
+     - not reported by the incremental route
      - 0
      - 31,245
      - 3,569.3
+   * - r15
+     - 4996c35
+     - both levels and the ECO'd block, Release 1.1 by ``make signoff``
+       with ``--release``
+     - sign-off, SIGNOFF PASS at all three
+     - +37.8, +72.6, +66.8
+     - 0
+     - +6.5, +5.1, +5.5
+     - 1 edge, 2 edges, not reported
+     - 0
+     - 16,841, 31,168, 31,245
+     - 2,384.9, 3,562.2, 3,569.3
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -230,7 +242,7 @@ tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
 Repair at the block's global route (r08), Sign-off of the block (r09), Tile
 core inside its west and east edges (r10), Block after the second review
 (r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13),
-Frequency hold as an ECO on the routed block (r14).
+Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15).
 
-The verdict and a line for each check of the two whole sign-off runs stand in
-Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
+The verdict and a line for each check of the two whole sign-off runs of Release
+1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
