@@ -91,3 +91,55 @@ Block, r13
     faults       n/a   no [[fault]] is listed for this run
     record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
 
+ECO'd block of Release 1.1, r15
+-------------------------------
+
+The ECO's whole sign-off run of Release 1.1, run r15 (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit 4996c35), generated
+alike. The tile's and the 1.0 block's runs of r15 gave the same lines as
+r13's above.
+
+::
+
+    ::
+
+        SIGNOFF PASS gibli_cpr_eco  (--release)
+        lock         pass  files: 0 of 2 locked files are missing or changed
+        design       pass  keys: 0 keys missing from the design's JSON
+        bench        pass  run/case_dir=cases,case=workload: BENCH PASS
+        coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+        mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see build/signoff/gibli_cpr_eco/mutants/mutants.csv
+        gatesim      pass  synth/case_dir=cases,case=workload: passes from seed1, seed2, seed3, ones
+        size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+        equiv        pass  ports: the same port bits as the synthesised netlist
+        rtl          pass  ports: the same port bits as the RTL
+        structure    pass  latch: 0 unlisted latches
+        crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+        frozen       pass  ports: 0 changes
+        placement    pass  placed: 0 instances are not placed
+        macros       pass  inside: 0 macros are not placed inside the die
+        grid         pass  nets: 0 kinds of supply net are missing
+        routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+        antenna      n/a   the kit has no antenna rules
+        power        pass  annotated: 100 % (at least 95), of 80404 pins
+        ir           pass  drop/VDD: 0.64029 % (at most 1.5), 4.48 mV at output13165 (204.849, 407.16)
+        drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+        lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+        corners      pass  typical: a typical corner is needed for power and clock slew
+        parasitics   pass  SS: 0 of 29054 loaded nets have no or partial parasitics (unrouted or open?)
+        slack        pass  setup/func/SS: 0.066777 ns (at least 0), u_config.ki_sel[2]$_SDFF_PP0_/QN to u_loop.frequency[28]$_SDFF_PP0_/D
+        clocks       pass  tree/func: 3122 clock pins
+        electrical   pass  slew/func/SS: 0 pins over; worst eco__18187_/B1 0.1557 ns (at most 0.32)
+        sdc          pass  read/func: holds at 3 corners
+        constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+        exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+        rebuilt      n/a   no [[rebuilt]] view is listed
+        levels       pass  cpr_tile: build/signoff/cpr_tile/report.json says PASS
+        goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+                     pass  die_area_um2: 84214 (at most 84215)
+                     pass  cells_added: 357 (at most 395)
+                     pass  cells_removed: 280 (at most 393)
+                     pass  cells_moved: 0 (at most 0)
+                     pass  nets_rerouted: 812 (at most 1064)
+        faults       n/a   no [[fault]] is listed for this run
+        record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
