@@ -486,3 +486,137 @@ routed DEF files and scaled down.
 
 .. image:: images/gibli_cpr_route.png
    :alt: routed block, 205.2 by 410.4 µm
+
+16.0 GBd grade: timing budget
+-----------------------------
+
+The 16.0 GBd grade runs ``core_clk`` at 1.0 GHz, 6.7% faster than the 15.0 GBd
+grade's 937.5 MHz, with the Release 1.1 design in the same outlines and with the
+same pins. This section is its plan, written before its first layout. Its
+figures are those of run r16, which times nothing anew: it reads the setup ends
+of r15's sign-off runs of the routed 15.0 GBd tile and ECO'd block and re-bases
+them to 1.0 ns with ``scripts/grade_budget.py``. A setup slack moves by exactly the
+change of the period there, because the port budgets are fixed times, the
+uncertainty (30 ps) and the derates (5%) do not scale with the period, and no path
+has a multicycle. Hold does not move with the period.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block's budgets stay in ps (eq_* in 430, err_* out 480, dm_* out 430, the
+rest 530), because the equalizer's and demapper's logic does not shrink with the
+clock. The tile's are derived from them as for the 15.0 GBd grade: a slot port
+reaches its tile pin through the block's port buffer and one wire across the
+band, some 50 ps at SS, so the tile gets the block's budget plus 50 ps (sym_* in
+480, err_* out 530, dm_* out 480), and its control pins keep 530, fed from the
+top's own registers. At 1.0 ns every port group keeps at least 89 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and group
+     - Ends
+     - Worst at 1.0667 ns (ps)
+     - Worst at 1.0 ns (ps)
+     - Ends that miss at 1.0 ns
+   * - Tile, register to register (u_derotator_x worst)
+     - 3,837
+     - +37.8
+     - -28.9
+     - 138
+   * - Tile, input to register
+     - 129
+     - +296.7
+     - +230.0
+     - 0
+   * - Tile, register to output
+     - 163
+     - +300.4
+     - +233.7
+     - 0
+   * - Block, register to register (u_loop worst)
+     - 7,652
+     - +66.8
+     - +0.1
+     - 0
+   * - Block, input to register (u_config worst)
+     - 595
+     - +94.0
+     - +27.3
+     - 0
+   * - Block, register to output
+     - 1,088
+     - +155.8
+     - +89.1
+     - 0
+   * - Flat, worst (a tile's own path)
+     - 
+     - +29.3
+     - -37.4
+     - 
+
+Where each critical group stands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Tile, about -29 ps: 138 ends miss, all register to register in the rotators
+  and their neighbours: u_derotator_x -28.9 (13 ends), u_candidates_x -25.8 (17),
+  u_error_rotator_y -25.4 (16), u_candidates_y -19.7 (50), u_phase_detector_y and
+  u_error_rotator_x -18.3, the tile's own top -16.5, u_derotator_y -15.4 and the
+  final rotators to -14.1. The worst path runs from the symbol register through
+  the derotator's multipliers to ``u_derotator_x.q_sin[16]``.
+- Flat, about -37 ps: the worst flat path is the tile's worst path, 8.5 ps worse
+  than in the tile alone, because the tile's clock pin sees the block's tree and
+  not the tile's driving cell. Every tile therefore needs at least 10 ps of its
+  own setup slack at SS for flat timing to pass.
+- Block, near zero: its worst end keeps +0.1 ps, the frequency register of the
+  Release 1.1 loop fed from ``u_config.ki_sel``, then the loop's phase
+  accumulators from ``u_loop.frequency[0]`` (+2.1 ps). The configuration inputs
+  keep +27 ps and the outputs +89 ps.
+
+What closes each group
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis at 1.0 ns. Both levels are synthesized again against the grade's
+  constraints, so that the mapping sees the new period. Synthesis keeps RVT and
+  LVT cells, as for the 15.0 GBd grade.
+- SLVT by slack. The grade's layouts offer each cell's SLVT twin, which has the
+  same footprint, to the timing repair of placement, clock tree and global route,
+  which swaps a cell only on an end that misses its setup target (10 ps). The
+  budget is 25% of the cells at each level and over the whole block; the stages
+  stop a layout past it. The tile's failing ends have fan-in cones of a few
+  thousand of its 16,800 cells, and the worst needs some 40 ps, about a sixth of
+  an SLVT swap's gain over a path of 15 to 20 LVT cells, so the tile is expected
+  to end between 5% and 15% SLVT. The block's own cells need few swaps.
+- Sizing. The same repair sizes cells up where a swap is not enough.
+- Placement of the critical logic. The tile's outline, core, density (0.70) and
+  pins are those of the 15.0 GBd tile. Timing-driven placement and the repair's
+  moves place the rotators' cones; no region or fence is planned, because the
+  15.0 GBd tile met its clock with the same placement settings.
+- Clock tree. The trees are built as in the 15.0 GBd grade: LVT buffers, a skew
+  bound of 30 ps, the tile's root gate under its clock pin, and the block's trunk,
+  planned tile tree and delay buffers. The flat insertion delay was 489 ps at SS
+  and the skew 34 ps, against caps of 600 and 100 ps, so the trees need no change;
+  latency does not buy setup inside a level, since launch and capture share the
+  tree down to the last buffers.
+
+What SLVT does
+~~~~~~~~~~~~~~
+
+- Leakage. In the kit's TT Liberty an SLVT cell leaks ten times its LVT twin
+  and a hundred times its RVT twin (INVx1 2.55 nW, 0.25 nW and 0.026 nW). The
+  15.0 GBd tile leaks 6.8 uW at TT (r15), most of it in its 38% LVT cells. At 15%
+  SLVT taken from LVT cells, the tile's leakage rises about fourfold, to some
+  30 uW, still 0.3% of its 11.4 mW at full load.
+- Idle power. The disabled block keeps its clock gates shut, so idle power is
+  leakage and the ungated clock. Idle was 1.5% of full load at 15.0 GBd; four
+  times the leakage adds about 0.3 points, against the cap of 15%.
+- IR drop. Static drop follows the average current. The clock adds 6.7% to the
+  dynamic power and SLVT a fraction of a percent, so the tile's 0.33% and the
+  block's 0.64% rise to about 0.35% and 0.69%, against caps of 0.5% and 1.5%.
+- Hold at FF. An SLVT cell is faster at every corner, so a swapped cell that
+  also lies on a short path takes hold slack. The 15.0 GBd layouts kept +6.5 ps
+  (tile) and +5.5 ps (block) at FF after 8 ps of uncertainty. Hold repair runs
+  after the swaps, in the clock tree's repair stage and again at global route,
+  with the 15.0 GBd margins (5 ps), so that a swap's loss is padded before
+  routing. Flat hold was 1.1 ps worse than the block's own (+4.4 ps): the grade
+  is accepted only if flat hold stays non-negative.
