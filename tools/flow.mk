@@ -11,10 +11,11 @@ slow_liberty = $(foreach vt,$(SYNTH_VT),$(foreach part,SEQ_$(vt)VT_SS_nldm_22012
   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz,\
   $(KIT)/lib/NLDM/asap7sc7p5t_$(part)))
 
-LAYOUT_HOOKS := tools/layout.tcl
+LAYOUT_HOOKS ?= tools/layout.tcl
 
 layout_env = KIT=$(KIT) PLATFORM_DIR=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(PLACE_THREADS) \
-  BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) MACRO_VIEWS="$($(1)_MACROS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) MACRO_VIEWS="$($(1)_MACROS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  FUNC_SDC=$($(1)_FUNC_SDC)
 
 # $(call run_layout,LEVEL,LOG,SCRIPT,MORE ENVIRONMENT)
 run_layout = $(call layout_env,$(1)) $(4) $(LAYPNR) -exit -no_splash -threads $(PLACE_THREADS) -log $(2) $(3) > /dev/null \
@@ -23,12 +24,12 @@ run_layout = $(call layout_env,$(1)) $(4) $(LAYPNR) -exit -no_splash -threads $(
 # synthesis
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call inputs_sum,$($*_RTL) constraints/$*_func.sdc tools/synth.tcl,$(gatesyn_version) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) blackbox=$($*_BLACKBOX))
+	$(call inputs_sum,$($*_RTL) $($*_FUNC_SDC) tools/synth.tcl,$(gatesyn_version) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) blackbox=$($*_BLACKBOX))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	rm -rf $(@D)/stages
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_FILES="$($*_RTL)" SYNTH_BLACKBOX="$($*_BLACKBOX)" \
-	SYNTH_SDC=constraints/$*_func.sdc SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SDC=$($*_FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_THREADS=$(SYNTH_THREADS) KIT=$(KIT) \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
@@ -44,16 +45,16 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
 endef
 
-$(eval $(call layout_stage,cpr_tile,floorplan,flow/cpr_tile/floorplan.tcl,$(BUILD)/cpr_tile/synth.v constraints/cpr_tile_func.sdc))
-$(eval $(call layout_stage,cpr_tile,pdn,flow/cpr_tile/pdn.tcl,$(BUILD)/cpr_tile/floorplan.odb))
-$(eval $(call layout_stage,cpr_tile,place,flow/cpr_tile/place.tcl,$(BUILD)/cpr_tile/pdn.odb constraints/cpr_tile_func.sdc))
-$(eval $(call layout_stage,cpr_tile,cts,flow/cpr_tile/cts.tcl,$(BUILD)/cpr_tile/place.odb constraints/cpr_tile_func.sdc))
-$(eval $(call layout_stage,cpr_tile,eco,flow/cpr_tile/eco.tcl,$(BUILD)/cpr_tile/cts.odb constraints/cpr_tile_func.sdc))
-$(eval $(call layout_stage,cpr_tile,grt,flow/cpr_tile/grt.tcl,$(BUILD)/cpr_tile/eco.odb constraints/cpr_tile_func.sdc))
-$(eval $(call layout_stage,cpr_tile,route,flow/cpr_tile/route.tcl,$(BUILD)/cpr_tile/grt.odb constraints/cpr_tile_func.sdc))
-$(eval $(call layout_stage,cpr_tile,final,flow/cpr_tile/final.tcl,$(BUILD)/cpr_tile/route.odb constraints/cpr_tile_func.sdc))
+$(eval $(call layout_stage,cpr_tile,floorplan,flow/cpr_tile/floorplan.tcl,$(BUILD)/cpr_tile/synth.v $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,pdn,$(cpr_tile_PDN_SCRIPT),$(BUILD)/cpr_tile/floorplan.odb $(cpr_tile_PDN_INPUTS)))
+$(eval $(call layout_stage,cpr_tile,place,flow/cpr_tile/place.tcl,$(BUILD)/cpr_tile/pdn.odb $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,cts,flow/cpr_tile/cts.tcl,$(BUILD)/cpr_tile/place.odb $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,eco,flow/cpr_tile/eco.tcl,$(BUILD)/cpr_tile/cts.odb $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,grt,flow/cpr_tile/grt.tcl,$(BUILD)/cpr_tile/eco.odb $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,route,flow/cpr_tile/route.tcl,$(BUILD)/cpr_tile/grt.odb $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,final,flow/cpr_tile/final.tcl,$(BUILD)/cpr_tile/route.odb $(cpr_tile_FUNC_SDC)))
 
-$(eval $(call layout_stage,gibli_cpr,pdn,flow/gibli_cpr/setup.tcl,$(BUILD)/gibli_cpr/synth.v constraints/gibli_cpr_func.sdc \
+$(eval $(call layout_stage,gibli_cpr,pdn,flow/gibli_cpr/setup.tcl,$(BUILD)/gibli_cpr/synth.v $(gibli_cpr_FUNC_SDC) \
   $(TILE_VIEWS).lef $(TILE_VIEWS)_SS.lib flow/gibli_cpr/floorplan.tcl flow/gibli_cpr/pdn.tcl))
 $(eval $(call layout_stage,gibli_cpr,place,flow/gibli_cpr/place.tcl,$(BUILD)/gibli_cpr/pdn.odb $(gibli_cpr_STAGE_INPUTS)))
 $(eval $(call layout_stage,gibli_cpr,cts,flow/gibli_cpr/cts.tcl,$(BUILD)/gibli_cpr/place.odb $(gibli_cpr_STAGE_INPUTS) \
@@ -73,20 +74,20 @@ $(LAYOUT_gibli_cpr)/reports/flat_%.rpt: $(LAYOUT_gibli_cpr)/final.odb $(TILE_VIE
 
 # views of the routed tile, a session for each corner, from its constraints without drivers
 $(TILE_VIEWS).sum: $(BUILD)/cpr_tile/$(TILE_VIEW_STAGE).odb FORCE
-	$(call inputs_sum,$< constraints/cpr_tile_func.sdc flow/common/views.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS),$(laypnr_version) vt=$(LAYOUT_VT))
+	$(call inputs_sum,$< $(cpr_tile_FUNC_SDC) flow/common/views.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS),$(laypnr_version) vt=$(LAYOUT_VT))
 
 $(TILE_VIEWS)_SS.lib: $(TILE_VIEWS).sum
-	sed -e '/^set_driving_cell/d' constraints/cpr_tile_func.sdc > $(@D)/views.sdc
+	sed -e '/^set_driving_cell/d' $(cpr_tile_FUNC_SDC) > $(@D)/views.sdc
 	$(foreach corner,SS TT FF,$(call run_layout,cpr_tile,$(@D)/views_$(corner).log,flow/common/views.tcl,\
 	  CORNER=$(corner) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_SDC=$(@D)/views.sdc);)
 
 $(TILE_VIEWS).lef $(TILE_VIEWS).v $(TILE_VIEWS).spef $(TILE_VIEWS)_TT.lib $(TILE_VIEWS)_FF.lib: $(TILE_VIEWS)_SS.lib ;
 
 # constraints that match nothing, unconstrained ends and open supply pins, in every mode
-$(BUILD)/%/checks.ok: $(BUILD)/%/place.odb constraints/%_func.sdc constraints/%_shift.sdc flow/common/checks.tcl
+$(BUILD)/%/checks.ok: $(BUILD)/%/place.odb constraints/%$(GRADE_SUFFIX)_func.sdc constraints/%_shift.sdc flow/common/checks.tcl
 	rm -f $@
 	$(foreach mode,func shift,$(call run_layout,$*,$(@D)/checks_$(mode).log,flow/common/checks.tcl,\
-	  CHECK_MODE=$(mode) CHECK_STAGE=place CHECK_SDC=constraints/$*_$(mode).sdc);)
+	  CHECK_MODE=$(mode) CHECK_STAGE=place CHECK_SDC=$(call mode_sdc,$*,$(mode)));)
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(@D)/checks_func.log $(@D)/checks_shift.log
 	touch $@
 
@@ -158,11 +159,11 @@ control-checks: $(gibli_cpr_RTL) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
 $(CHECKS)/power/sim.sum: $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v FORCE
 	$(call inputs_sum,$(filter-out FORCE,$^) rtl/cpr_pkg.sv tb/cpr_bench_pkg.sv tests/power/gibli_cpr_power_tb.sv \
 	  tests/cases/workload.stim tests/cases/workload.exp \
-	  $(CELL_MODELS),$(poppy_version) first=$(POWER_FIRST) cycles=$(POWER_CYCLES))
+	  $(CELL_MODELS),$(poppy_version) first=$(POWER_FIRST) cycles=$(POWER_CYCLES) $(POWER_PLUSARGS))
 
 $(CHECKS)/power/%.vcd: $(CHECKS)/power/sim.sum
 	$(simulate) $(CHECKS)/sim/cpr_tile_layout.v $(CHECKS)/sim/gibli_cpr_layout.v rtl/cpr_pkg.sv tb/cpr_bench_pkg.sv \
-	  tests/power/gibli_cpr_power_tb.sv --top gibli_cpr_power_tb +mode=$* +first=$(POWER_FIRST) +length=$(POWER_CYCLES) +dump=$@ > $(@D)/$*.sim.log 2>&1 \
+	  tests/power/gibli_cpr_power_tb.sv --top gibli_cpr_power_tb +mode=$* +first=$(POWER_FIRST) +length=$(POWER_CYCLES) $(POWER_PLUSARGS) +dump=$@ > $(@D)/$*.sim.log 2>&1 \
 	  || { tail -20 $(@D)/$*.sim.log; rm -f $@; exit 1; }
 
 $(CHECKS)/power/%.sim.log: $(CHECKS)/power/%.vcd ;
@@ -171,8 +172,8 @@ $(CHECKS)/power/%.sim.log: $(CHECKS)/power/%.vcd ;
 POWER_VCD_OPTIONS := -nets
 
 $(CHECKS)/power/layout.sum: $(TILE_DEF) $(BLOCK_DEF) $(TILE_SPEF) $(BLOCK_SPEF) $(TILE_VIEWS).lef $(TILE_VIEWS)_TT.lib FORCE
-	$(call inputs_sum,$(filter-out FORCE,$^) scripts/power.tcl flow/common/kit.tcl constraints/cpr_tile_func.sdc \
-	  constraints/gibli_cpr_func.sdc,$(laypnr_version) vt=$(LAYOUT_VT) vcd=$(POWER_VCD_OPTIONS))
+	$(call inputs_sum,$(filter-out FORCE,$^) scripts/power.tcl flow/common/kit.tcl $(cpr_tile_FUNC_SDC) \
+	  $(gibli_cpr_FUNC_SDC),$(laypnr_version) vt=$(LAYOUT_VT) vcd=$(POWER_VCD_OPTIONS))
 
 power_run = KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) POWER_VCD=$< POWER_REPORT=$@ \
   POWER_VCD_OPTIONS="$(POWER_VCD_OPTIONS)" \
@@ -180,20 +181,20 @@ power_run = KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) POWER_V
   || { tail -20 $(@:.rpt=.log); rm -f $@; exit 1; }
 
 $(CHECKS)/power/%_tiles.rpt: $(CHECKS)/power/%.vcd $(CHECKS)/power/layout.sum
-	LEVEL=cpr_tile POWER_DEF=$(TILE_DEF) POWER_SPEF=$(TILE_SPEF) MACRO_VIEWS= \
+	LEVEL=cpr_tile POWER_SDC=$(cpr_tile_FUNC_SDC) POWER_DEF=$(TILE_DEF) POWER_SPEF=$(TILE_SPEF) MACRO_VIEWS= \
 	POWER_SCOPES="$(foreach tile,$(shell seq 0 $$(($(TILES) - 1))),gibli_cpr_power_tb/dut/u_tile[$(tile)])" $(power_run)
 
 $(CHECKS)/power/%_top.rpt: $(CHECKS)/power/%.vcd $(CHECKS)/power/layout.sum
-	LEVEL=gibli_cpr POWER_DEF=$(BLOCK_DEF) POWER_SPEF=$(BLOCK_SPEF) MACRO_VIEWS=$(TILE_VIEWS) POWER_SCOPES=gibli_cpr_power_tb/dut \
+	LEVEL=gibli_cpr POWER_SDC=$(gibli_cpr_FUNC_SDC) POWER_DEF=$(BLOCK_DEF) POWER_SPEF=$(BLOCK_SPEF) MACRO_VIEWS=$(TILE_VIEWS) POWER_SCOPES=gibli_cpr_power_tb/dut \
 	  $(power_run)
 
 # views of the routed block, made as the tile's
 $(BLOCK_VIEWS).sum: $(BUILD)/gibli_cpr/$(BLOCK_VIEW_STAGE).odb FORCE
-	$(call inputs_sum,$< constraints/gibli_cpr_func.sdc flow/common/views.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) \
+	$(call inputs_sum,$< $(gibli_cpr_FUNC_SDC) flow/common/views.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) \
 	  $(TILE_VIEWS).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)_$(corner).lib),$(laypnr_version) vt=$(LAYOUT_VT))
 
 $(BLOCK_VIEWS)_SS.lib: $(BLOCK_VIEWS).sum
-	sed -e '/^set_driving_cell/d' constraints/gibli_cpr_func.sdc > $(@D)/views.sdc
+	sed -e '/^set_driving_cell/d' $(gibli_cpr_FUNC_SDC) > $(@D)/views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call run_layout,gibli_cpr,$(@D)/views_$(corner).log,flow/common/views.tcl,\
 	  CORNER=$(corner) VIEW_STAGE=$(BLOCK_VIEW_STAGE) VIEW_SDC=$(@D)/views.sdc);)
 
@@ -204,14 +205,14 @@ liberty_check_run = KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS)
   $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) -log $(@:.tsv=.log) scripts/liberty_check.tcl > /dev/null \
   || { tail -20 $(@:.tsv=.log); rm -f $@; exit 1; }
 
-$(CHECKS)/liberty/cpr_tile_%.tsv: $(HANDOFF)/cpr_tile.v $(HANDOFF)/cpr_tile.spef constraints/cpr_tile_func.sdc \
+$(CHECKS)/liberty/cpr_tile_%.tsv: $(HANDOFF)/cpr_tile.v $(HANDOFF)/cpr_tile.spef $(cpr_tile_FUNC_SDC) \
   scripts/liberty_check.tcl flow/common/kit.tcl
 	@mkdir -p $(@D)
 	LEVEL=cpr_tile MACRO_VIEWS= CHECK_NETLIST=$(HANDOFF)/cpr_tile.v CHECK_SPEF=$(HANDOFF)/cpr_tile.spef \
-	  CHECK_SDC=constraints/cpr_tile_func.sdc $(liberty_check_run)
+	  CHECK_SDC=$(cpr_tile_FUNC_SDC) $(liberty_check_run)
 
 $(CHECKS)/liberty/gibli_cpr_%.tsv: $(HANDOFF)/gibli_cpr.v $(HANDOFF)/gibli_cpr.spef $(HANDOFF)/cpr_tile.lef $(HANDOFF)/cpr_tile_%.lib \
-  constraints/gibli_cpr_func.sdc scripts/liberty_check.tcl flow/common/kit.tcl
+  $(gibli_cpr_FUNC_SDC) scripts/liberty_check.tcl flow/common/kit.tcl
 	@mkdir -p $(@D)
 	LEVEL=gibli_cpr MACRO_VIEWS=$(HANDOFF)/cpr_tile CHECK_NETLIST=$(HANDOFF)/gibli_cpr.v CHECK_SPEF=$(HANDOFF)/gibli_cpr.spef \
-	  CHECK_SDC=constraints/gibli_cpr_func.sdc $(liberty_check_run)
+	  CHECK_SDC=$(gibli_cpr_FUNC_SDC) $(liberty_check_run)
