@@ -1,4 +1,14 @@
-BUILD := build
+# The speed grade is chosen here. Empty is the 15.0 GBd grade of Releases 1.0 and 1.1, built in
+# build/; 16gbd is the 16.0 GBd grade of Release 1.2, the same flow built in build/16gbd/, with the
+# differences listed under GRADE_SETTINGS below.
+GRADE ?=
+GRADES := 16gbd
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE=$(GRADE): the grades are $(GRADES), or none for 15.0 GBd)
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BASE_BUILD := build
+BUILD := $(BASE_BUILD)$(if $(GRADE),/$(GRADE))
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -24,9 +34,27 @@ gibli_cpr_RTL := $(call design_files,gibli_cpr)
 gibli_cpr_BLACKBOX := cpr_tile
 gibli_cpr_MACROS := $(TILE_VIEWS)
 eco_MACROS := $(TILE_VIEWS)
-gibli_cpr_STAGE_INPUTS := constraints/gibli_cpr_func.sdc flow/gibli_cpr/settings.tcl $(TILE_VIEWS)_SS.lib
 
-FLOW_COMMON := flow/common/kit.tcl flow/common/reports.tcl flow/common/scan.tcl flow/common/stage.tcl
+# each level's functional constraints, and the tile's supply grid stage; a grade changes them below
+cpr_tile_FUNC_SDC := constraints/cpr_tile$(GRADE_SUFFIX)_func.sdc
+gibli_cpr_FUNC_SDC := constraints/gibli_cpr$(GRADE_SUFFIX)_func.sdc
+mode_sdc = $(if $(filter func,$(2)),$($(1)_FUNC_SDC),constraints/$(1)_$(2).sdc)
+cpr_tile_PDN_SCRIPT := flow/cpr_tile/pdn.tcl
+cpr_tile_PDN_INPUTS :=
+
+# the Release 1.1 ECO's sources and layout, below
+ECO := $(BASE_BUILD)/eco
+ECO_BLOCK := $(ECO)/gibli_cpr
+ECO_TREE := $(ECO)/tree
+
+GRADE_SETTINGS := flow/grade_$(GRADE)/settings.mk
+ifneq ($(GRADE),)
+include $(GRADE_SETTINGS)
+endif
+
+gibli_cpr_STAGE_INPUTS := $(gibli_cpr_FUNC_SDC) flow/gibli_cpr/settings.tcl $(TILE_VIEWS)_SS.lib
+
+FLOW_COMMON := flow/common/kit.tcl flow/common/reports.tcl flow/common/scan.tcl flow/common/stage.tcl $(GRADE_FLOW_COMMON)
 
 # $(call inputs_sum,FILES,WORDS) renews $@ only when the files' content or the words change,
 # so that a stage redoes on new inputs and not on new timestamps
@@ -78,10 +106,6 @@ VIEW_CORNERS := SS TT FF
 HANDOFF := $(BUILD)/handoff
 LEVELS := cpr_tile gibli_cpr
 
-# the Release 1.1 ECO's sources and layout, below
-ECO := $(BUILD)/eco
-ECO_BLOCK := $(ECO)/gibli_cpr
-
 include tools/flow.mk
 
 cpr_tile-synth gibli_cpr-synth: %-synth: $(BUILD)/%/synth.v
@@ -127,8 +151,8 @@ $(BUILD)/cpr_tile/final.gds: $(BUILD)/cpr_tile/gds.sum
 
 # constraints and taps of each level before routing
 early: $(BUILD)/cpr_tile/place.def $(BUILD)/gibli_cpr/synth.v
-	signoff run -j $(PLACE_THREADS) signoff/cpr_tile.toml --early $(BUILD)/cpr_tile/place.def --out $(BUILD)/signoff/cpr_tile.early
-	signoff run -j $(PLACE_THREADS) signoff/gibli_cpr.toml --early $(BUILD)/gibli_cpr/synth.v --out $(BUILD)/signoff/gibli_cpr.early
+	signoff run -j $(PLACE_THREADS) signoff/cpr_tile$(GRADE_SUFFIX).toml --early $(BUILD)/cpr_tile/place.def --out $(BUILD)/signoff/cpr_tile.early
+	signoff run -j $(PLACE_THREADS) signoff/gibli_cpr$(GRADE_SUFFIX).toml --early $(BUILD)/gibli_cpr/synth.v --out $(BUILD)/signoff/gibli_cpr.early
 
 ci-flow: $(BUILD)/gibli_cpr/synth.v $(BUILD)/cpr_tile/checks.ok
 
@@ -229,7 +253,7 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIE
 LIBERTY_VIEWS ?= $(HANDOFF)
 
 # the hand-off of Release 1.0 here, and that of Release 1.1, with the ECO'd block, under $(ECO)/handoff
-handoff: handoff-views eco-handoff
+handoff: handoff-views $(if $(GRADE),,eco-handoff grade-handoff)
 
 handoff-views: $(HANDOFF)/MANIFEST.csv
 
@@ -262,12 +286,12 @@ $(BUILD)/liberty/%.lib: $(KIT)/lib/NLDM/%.lib
 # standalone constraints of each level, mode and corner, with the port budgets resolved on the routed
 # layout; OpenROAD writes them, timing the layout as sign-off does (tools/README.rst, Steps)
 define handoff_sdc
-$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(LAYOUT_$(1))/final.def constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl \
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(LAYOUT_$(1))/final.def $(call mode_sdc,$(1),$(2)) flow/common/handoff_sdc.tcl \
   flow/common/kit.tcl $(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))
 	@mkdir -p $$(@D)
 	KIT=$(KIT) LEVEL=$(1) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) MACRO_VIEWS="$($(1)_MACROS)" \
 	  HANDOFF_LIBERTY="$(call kit_liberty,$(3)) $(addsuffix _$(3).lib,$($(1)_MACROS))" HANDOFF_DEF=$(LAYOUT_$(1))/final.def \
-	  HANDOFF_MODE=$(2) HANDOFF_SDC=$$@ openroad -no_splash -exit flow/common/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  HANDOFF_MODE=$(2) HANDOFF_SOURCE_SDC=$(call mode_sdc,$(1),$(2)) HANDOFF_SDC=$$@ openroad -no_splash -exit flow/common/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
 	  || { tail -20 $$(@:.sdc=.log); rm -f $$@; exit 1; }
 endef
 
@@ -310,7 +334,7 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 # on the routed layouts; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff grade-signoff grade-handoff grade-checks
 signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
@@ -318,10 +342,25 @@ signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
 	  control-checks stack-check
 	$(MAKE) -k eco-checks eco-equivalence
+	$(GRADE_MAKE) grade-signoff
+
+# Release 1.2: the 16.0 GBd grade, the same flow in $(BASE_BUILD)/16gbd with the settings of
+# flow/grade_16gbd/settings.mk. Its block is the Release 1.1 design, so its RTL checks are the ECO's.
+GRADE_MAKE := $(MAKE) GRADE=16gbd
+
+grade-handoff: eco-tree
+	$(GRADE_MAKE) handoff-views
+
+grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views eco-tree
+	signoff run signoff/cpr_tile$(GRADE_SUFFIX).toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
+	signoff run signoff/gibli_cpr$(GRADE_SUFFIX).toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
+	$(MAKE) grade-checks
+
+grade-checks: eco-rtl-checks
+	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check
 
 # Release 1.1: the frequency hold, an ECO on the routed 1.0 block. Its RTL and test change is the
 # patch in eco/, applied to a copy of the sources; the 1.0 sources and their build stay as they are.
-ECO_TREE := $(ECO)/tree
 ECO_PATCH := eco/freq_hold.patch
 ECO_SOURCES = $(shell git ls-files --cached --others --exclude-standard rtl tb tests model designs constraints flow scripts tools signoff Makefile)
 
@@ -395,7 +434,7 @@ eco-rtl-checks: $(ECO_TREE)/.patched
 	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	cd $(ECO_TREE) && python3 tests/gen_cases.py --check
 	cd $(ECO_TREE) && python3 tests/stack/gen_stack_cases.py --check
-	$(MAKE) -C $(ECO_TREE) -k CHECKS=$(CURDIR)/$(ECO_CHECKS) stack-check control-checks $(CURDIR)/$(ECO_CHECKS)/xprop_rtl.log
+	$(MAKE) -C $(ECO_TREE) -k GRADE= CHECKS=$(CURDIR)/$(ECO_CHECKS) stack-check control-checks $(CURDIR)/$(ECO_CHECKS)/xprop_rtl.log
 
 eco-checks: eco-rtl-checks eco-handoff
 	@mkdir -p $(ECO_SIGNOFF_RUNS)

@@ -12,7 +12,7 @@ foreach view $views { read_lef $view.lef }
 read_kit_liberty TT $vts
 foreach view $views { read_liberty ${view}_TT.lib }
 read_def $::env(POWER_DEF)
-read_sdc constraints/${level}_func.sdc
+read_sdc $::env(POWER_SDC)
 set_kit_rc
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)

@@ -31,7 +31,7 @@ read_spef $spef
 file delete $spef
 
 set ::clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+read_sdc $::env(HANDOFF_SOURCE_SDC)
 write_sdc $handoff_sdc
 
 # the writer dates its header, which would make every build of the file differ

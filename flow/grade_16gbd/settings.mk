@@ -1,0 +1,31 @@
+# 16.0 GBd grade: core_clk at 1.0 GHz, the Release 1.1 design in the 15.0 GBd outlines and pins
+
+# constraints
+# The stage scripts stay those of the 15.0 GBd grade; the hook hands them the grade's functional
+# constraints, which differ in the period alone.
+LAYOUT_HOOKS := flow/grade_16gbd/hooks.tcl
+GRADE_FLOW_COMMON := tools/layout.tcl
+
+# threshold flavours
+# At 1.0 ns the 15.0 GBd tile misses setup by 29 ps. Synthesis keeps RVT and LVT, and the layout's
+# timing repair may swap a cell on a failing path for its SLVT twin, which has the same footprint.
+# The stage reports stop a layout past a quarter of its cells in SLVT.
+LAYOUT_VT := R L SL
+
+# block sources
+gibli_cpr_RTL := $(addprefix $(ECO_TREE)/,$(gibli_cpr_RTL))
+$(BUILD)/gibli_cpr/synth.sum: $(ECO_TREE)/.patched
+
+# tile pins
+# The tile's pin placer follows the first placement, so a new netlist would move the pins. The
+# grade's supply grid stage places and fixes each one where the 15.0 GBd tile's placement has it.
+PIN_SOURCE := $(BASE_BUILD)/cpr_tile/place.def
+cpr_tile_PDN_SCRIPT := flow/grade_16gbd/pins.tcl
+cpr_tile_PDN_INPUTS := flow/cpr_tile/pdn.tcl $(BUILD)/cpr_tile/pins.tcl
+
+$(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $< --out $@
+
+# power simulation
+POWER_PLUSARGS := +period_ns=1.0
