@@ -14,7 +14,11 @@ the frequency hold in ``CTRL`` bit 1, which is made as an ECO on the routed
 block. Findings R24 and R25 come from a separate review of that change, made
 from the requirements, the specification with the change and the patch
 alone, which worked the commonest cases and every mode change through the
-patched RTL and model.
+patched RTL and model. Findings R26 to R29 come from a review of the 16.0 GBd
+grade's timing plan (Floorplan, 16.0 GBd grade), made from the requirements
+and that plan alone, which worked the worst tile path, a path between the
+levels, the SLVT budget against idle power and IR drop, and hold at FF
+through it with the kit's Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +275,41 @@ patched RTL and model.
      - low
      - The row now says that the enable clears F and leaves the hold set.
      - ``bench/hold_enable`` (a hold written while disabled)
+   * - R26
+     - The tile's control inputs get 530 ps and the top's launch 530 ps of a
+       1,000 ps period less 30 ps of uncertainty. Counted from the tile's clock
+       pin, a top-to-tile path would also carry the tile's own tree (some
+       210 ps) and the skew, and miss by about 280 ps.
+     - medium
+     - No fault in the layouts, because both levels count their budgets from
+       the mean clock arrival at their own registers and the block's tree
+       puts the top's registers at the tiles' leaf arrival. The plan did not
+       say so and now does, and holds the paths between the levels to the
+       flat bar.
+     - Flat timing of the grade (r17): top to tile +199.2 ps setup at SS and
+       +45.2 ps hold at FF, tile to top +266.0 ps and +22.0 ps
+   * - R27
+     - The plan gave every port group at least 89 ps at 1.0 ns, but its own
+       table left the block's configuration inputs 27.3 ps.
+     - low
+     - The plan names 27 ps and the configuration inputs as the tightest
+       group.
+     - The grade's block sign-off timing (r18)
+   * - R28
+     - The plan put the worst tile end's need at a sixth of an SLVT swap's
+       gain over its path. The kit's SS Liberty gives 16% to 22% a cell, some
+       190 ps over the path, so the need is a fifth, and the repair acts on
+       every end under 77 ps at 15.0 GBd, not only the 138 that miss.
+     - low
+     - The plan's SLVT estimate is 6% to 19% of the tile's cells.
+     - The SLVT check and the stage reports (r17, r18)
+   * - R29
+     - The plan gave INVx1 leakage as 2.55, 0.25 and 0.026 nW, half the sum
+       of the Liberty's two state values.
+     - low
+     - No change of figure. The plan's values are the mean over the input
+       states, which is the cell's leakage with its input equally often high
+       and low, and it now says so. The ratios and the tile totals were not in
+       question.
+     - Leakage from the grade's sign-off power (r18)
+

@@ -509,7 +509,13 @@ clock. The tile's are derived from them as for the 15.0 GBd grade: a slot port
 reaches its tile pin through the block's port buffer and one wire across the
 band, some 50 ps at SS, so the tile gets the block's budget plus 50 ps (sym_* in
 480, err_* out 530, dm_* out 480), and its control pins keep 530, fed from the
-top's own registers. At 1.0 ns every port group keeps at least 89 ps:
+top's own registers. Both levels count a budget from the mean clock arrival at
+their own registers, not from the clock pin, so the tile's insertion delay lies
+in neither share. The block's delay buffers put the top's registers at the
+tiles' leaf arrival (Clock tree), so a path between the levels sees the two
+shares plus the skew between the leaves, which the 30 ps uncertainty covers.
+At 1.0 ns every port group keeps at least 27 ps, the block's configuration
+inputs being the tightest:
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +573,8 @@ Where each critical group stands
 - Flat, about -37 ps: the worst flat path is the tile's worst path, 8.5 ps worse
   than in the tile alone, because the tile's clock pin sees the block's tree and
   not the tile's driving cell. Every tile therefore needs at least 10 ps of its
-  own setup slack at SS for flat timing to pass.
+  own setup slack at SS for flat timing to pass. The paths between the levels
+  are held to the same bar in flat timing, in both directions.
 - Block, near zero: its worst end keeps +0.1 ps, the frequency register of the
   Release 1.1 loop fed from ``u_config.ki_sel``, then the loop's phase
   accumulators from ``u_loop.frequency[0]`` (+2.1 ps). The configuration inputs
@@ -582,11 +589,13 @@ What closes each group
 - SLVT by slack. The grade's layouts offer each cell's SLVT twin, which has the
   same footprint, to the timing repair of placement, clock tree and global route,
   which swaps a cell only on an end that misses its setup target (10 ps). The
-  budget is 25% of the cells at each level and over the whole block; the stages
-  stop a layout past it. The tile's failing ends have fan-in cones of a few
-  thousand of its 16,800 cells, and the worst needs some 40 ps, about a sixth of
-  an SLVT swap's gain over a path of 15 to 20 LVT cells, so the tile is expected
-  to end between 5% and 15% SLVT. The block's own cells need few swaps.
+  budget is 25% of the cells at each level and over the whole block. The stages
+  stop a layout past it. In the kit's SS Liberty an SLVT cell is 16% to 22%
+  faster than its LVT twin, so a full swap of the worst tile path gains some
+  190 ps and the 39 ps that its end needs is about a fifth of that. The repair
+  acts on every end under its target, that is, on every end that kept less than
+  77 ps at 15.0 GBd. The tile is therefore expected to end between 6% and 19%
+  SLVT, and the block's own cells need few swaps.
 - Sizing. The same repair sizes cells up where a swap is not enough.
 - Placement of the critical logic. The tile's outline, core, density (0.70) and
   pins are those of the 15.0 GBd tile. Timing-driven placement and the repair's
@@ -603,7 +612,8 @@ What SLVT does
 ~~~~~~~~~~~~~~
 
 - Leakage. In the kit's TT Liberty an SLVT cell leaks ten times its LVT twin
-  and a hundred times its RVT twin (INVx1 2.55 nW, 0.25 nW and 0.026 nW). The
+  and a hundred times its RVT twin (INVx1 2.55 nW, 0.25 nW and 0.026 nW, the
+  mean over its two input states). The
   15.0 GBd tile leaks 6.8 uW at TT (r15), most of it in its 38% LVT cells. At 15%
   SLVT taken from LVT cells, the tile's leakage rises about fourfold, to some
   30 uW, still 0.3% of its 11.4 mW at full load.
