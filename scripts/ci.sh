@@ -64,8 +64,14 @@ EOF
 }
 
 eco_function() {
-  make eco-tree || return 1
   signoff_function signoff/gibli_cpr_eco.toml gibli_cpr_eco "$@"
+}
+
+# The 16.0 GBd grade's benches are those of the 15.0 GBd tile and of the ECO'd block, which run
+# above on the same design files, so here the grade's configurations get their lock and design.
+grade_function() {
+  signoff_function signoff/cpr_tile_16gbd.toml cpr_tile_16gbd 1 lock,design || return 1
+  signoff_function signoff/gibli_cpr_16gbd.toml gibli_cpr_16gbd 1 lock,design
 }
 
 rm -f "$out"/*.status
@@ -81,8 +87,11 @@ block_job=$!
 renice -n 10 -p $$ > /dev/null
 run_step tile-function signoff_function signoff/cpr_tile.toml cpr_tile 2 "$function_checks" &
 tile_job=$!
+step eco-tree make eco-tree
 run_step eco-function eco_function 2 lock,design,bench &
 eco_job=$!
+run_step grade-function grade_function &
+grade_job=$!
 
 # model and cases
 step model-tests python3 -m pytest -q model/test_model.py
@@ -99,10 +108,12 @@ step control-checks make control-checks
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early make early
+step grade-early make GRADE=16gbd early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
-wait "$eco_job" "$tile_job" "$block_job"
+wait "$eco_job" "$grade_job" "$tile_job" "$block_job"
 report_step eco-function
+report_step grade-function
 report_step tile-function
 report_step block-function
 
