@@ -150,7 +150,7 @@ $(BUILD)/cpr_tile/final.gds: $(BUILD)/cpr_tile/gds.sum
 	! grep -F '[ERROR]' $(@D)/gds.log
 
 # constraints and taps of each level before routing
-early: $(BUILD)/cpr_tile/place.def $(BUILD)/gibli_cpr/synth.v
+early: $(BUILD)/cpr_tile/place.def $(BUILD)/gibli_cpr/synth.v $(GRADE_DESIGNS)
 	signoff run -j $(PLACE_THREADS) signoff/cpr_tile$(GRADE_SUFFIX).toml --early $(BUILD)/cpr_tile/place.def --out $(BUILD)/signoff/cpr_tile.early
 	signoff run -j $(PLACE_THREADS) signoff/gibli_cpr$(GRADE_SUFFIX).toml --early $(BUILD)/gibli_cpr/synth.v --out $(BUILD)/signoff/gibli_cpr.early
 
@@ -334,7 +334,7 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 # on the routed layouts; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff grade-signoff grade-handoff grade-checks
+.PHONY: signoff grade-signoff grade-handoff grade-checks grade-designs
 signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
@@ -351,7 +351,9 @@ GRADE_MAKE := $(MAKE) GRADE=16gbd
 grade-handoff: eco-tree
 	$(GRADE_MAKE) handoff-views
 
-grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views eco-tree
+grade-designs: $(GRADE_DESIGNS)
+
+grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views grade-designs
 	signoff run signoff/cpr_tile$(GRADE_SUFFIX).toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr$(GRADE_SUFFIX).toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
 	$(MAKE) grade-checks

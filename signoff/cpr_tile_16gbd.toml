@@ -1,5 +1,5 @@
 include = "signoff/cpr_tile_16gbd.limits.toml"
-design = "designs/cpr_tile.json"
+design = "build/16gbd/cpr_tile.json"
 
 [files]
 synth = "build/16gbd/cpr_tile/synth.v"

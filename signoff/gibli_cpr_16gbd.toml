@@ -1,5 +1,5 @@
 include = "signoff/gibli_cpr_16gbd.limits.toml"
-design = "build/eco/gibli_cpr.json"
+design = "build/16gbd/gibli_cpr.json"
 
 [files]
 synth = "build/16gbd/gibli_cpr/synth.v"

@@ -27,5 +27,21 @@ $(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@
 
+# design files
+# Sign-off runs the benches and the power workload at the design file's clock, so the grade's
+# design files are the 15.0 GBd ones with the period of 1.0 ns.
+GRADE_PERIOD_NS := 1.0
+GRADE_DESIGNS := $(BUILD)/cpr_tile.json $(BUILD)/gibli_cpr.json
+
+$(BUILD)/cpr_tile.json: designs/cpr_tile.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $< --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(cpr_tile_FUNC_SDC) constraints/cpr_tile_shift.sdc --out $@
+
+$(BUILD)/gibli_cpr.json: $(ECO_TREE)/.patched scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(ECO)/gibli_cpr.json --period-ns $(GRADE_PERIOD_NS) \
+	  --sdc $(gibli_cpr_FUNC_SDC) constraints/gibli_cpr_shift.sdc --out $@
+
 # power simulation
-POWER_PLUSARGS := +period_ns=1.0
+POWER_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS)
