@@ -348,7 +348,7 @@ signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 # flow/grade_16gbd/settings.mk. Its block is the Release 1.1 design, so its RTL checks are the ECO's.
 GRADE_MAKE := $(MAKE) GRADE=16gbd
 
-grade-handoff: eco-tree
+grade-handoff: eco-tree $(BUILD)/cpr_tile/place.def
 	$(GRADE_MAKE) handoff-views
 
 grade-designs: $(GRADE_DESIGNS)

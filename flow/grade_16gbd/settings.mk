@@ -27,6 +27,9 @@ $(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@
 
+$(PIN_SOURCE): FORCE
+	$(MAKE) GRADE= $@
+
 # design files
 # Sign-off runs the benches and the power workload at the design file's clock, so the grade's
 # design files are the 15.0 GBd ones with the period of 1.0 ns.
