@@ -70,6 +70,7 @@ eco_function() {
 # The 16.0 GBd grade's benches are those of the 15.0 GBd tile and of the ECO'd block, which run
 # above on the same design files, so here the grade's configurations get their lock and design.
 grade_function() {
+  make GRADE=16gbd grade-designs || return 1
   signoff_function signoff/cpr_tile_16gbd.toml cpr_tile_16gbd 1 lock,design || return 1
   signoff_function signoff/gibli_cpr_16gbd.toml gibli_cpr_16gbd 1 lock,design
 }
