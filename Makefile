@@ -236,6 +236,25 @@ flat-check: $(LAYOUT_gibli_cpr)/reports/flat_SS.rpt $(LAYOUT_gibli_cpr)/reports/
 floorplan-check: $(TILE_DEF) $(BLOCK_DEF) $(BLOCK_VIEWS).lef
 	python3 scripts/check_floorplan.py --tile $(TILE_DEF) --block $(BLOCK_DEF) --block-lef $(BLOCK_VIEWS).lef
 
+# leakage of each level at TT and SS from its layout, for the integration notes; a tile's view
+# carries no leakage, so the block's figure is that of its own cells
+.PHONY: leakage
+LEAKAGE_CORNERS := TT SS
+leakage: $(foreach corner,$(LEAKAGE_CORNERS),$(CHECKS)/leakage/cpr_tile_$(corner).txt $(CHECKS)/leakage/gibli_cpr_$(corner).txt)
+	cat $^
+
+$(CHECKS)/leakage/cpr_tile_%.txt: $(TILE_DEF) scripts/leakage.tcl
+	@mkdir -p $(@D)
+	KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" MACRO_VIEWS= CORNER=$* LEAKAGE_DEF=$< \
+	  openroad -exit -no_splash scripts/leakage.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	tail -1 $(@:.txt=.log) | grep '^leakage ' > $@
+
+$(CHECKS)/leakage/gibli_cpr_%.txt: $(BLOCK_DEF) $(TILE_VIEWS).lef scripts/leakage.tcl
+	@mkdir -p $(@D)
+	KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" MACRO_VIEWS=$(TILE_VIEWS) CORNER=$* LEAKAGE_DEF=$< \
+	  openroad -exit -no_splash scripts/leakage.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	tail -1 $(@:.txt=.log) | grep '^leakage ' > $@
+
 # the checks of every landing, with a line for each and their count at the end
 .PHONY: ci
 ci:
@@ -333,12 +352,13 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 # every level to GDS, the ECO'd block too, the sign-off command on each, then the project's own checks
 # on the routed layouts; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(PLACE_THREADS)
 
 .PHONY: signoff grade-signoff grade-handoff grade-checks grade-designs
 signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
-	signoff run signoff/cpr_tile.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
-	signoff run signoff/gibli_cpr.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
-	signoff run signoff/gibli_cpr_eco.toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr_eco
+	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
+	signoff run signoff/gibli_cpr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
+	signoff run signoff/gibli_cpr_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr_eco
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
 	  control-checks stack-check
 	$(MAKE) -k eco-checks eco-equivalence
@@ -354,8 +374,8 @@ grade-handoff: eco-tree $(BUILD)/cpr_tile/place.def
 grade-designs: $(GRADE_DESIGNS)
 
 grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views grade-designs
-	signoff run signoff/cpr_tile$(GRADE_SUFFIX).toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
-	signoff run signoff/gibli_cpr$(GRADE_SUFFIX).toml -j $(PLACE_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
+	signoff run signoff/cpr_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
+	signoff run signoff/gibli_cpr$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
 	$(MAKE) grade-checks
 
 grade-checks: eco-rtl-checks
