@@ -25,6 +25,7 @@ name = "cpr_tile"
 lef = "build/16gbd/cpr_tile/views/cpr_tile.lef"
 gds = "build/16gbd/cpr_tile/final.gds"
 lib = { slow = "build/16gbd/cpr_tile/views/cpr_tile_SS.lib", typical = "build/16gbd/cpr_tile/views/cpr_tile_TT.lib", fast = "build/16gbd/cpr_tile/views/cpr_tile_FF.lib" }
+report = "build/16gbd/signoff/cpr_tile/report.json"
 
 # drop-in: the outline, pins and pin order of the Release 1.1 block
 [frozen]
