@@ -235,6 +235,28 @@ setting was changed after it, the commit that records it.
      - 0
      - 16,841, 31,168, 31,245
      - 2,384.9, 3,562.2, 3,569.3
+   * - r16
+     - c92b71c
+     - r15's sign-off timing re-based to 1.0 ns, for the 16.0 GBd plan
+     - analysis, no layout
+     - -28.9 tile, +0.1 block, -37.4 flat
+     - not read
+     - unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r17
+     - 5aed569
+     - both levels of the 16.0 GBd grade, ``make GRADE=16gbd``
+     - routed, extracted (the flow's figures)
+     - +32.5, +39.4, +32.5 flat
+     - 0
+     - +9.5, +4.3, +4.3 flat
+     - 0, 2 edges
+     - 0
+     - 17,188, 31,078
+     - 2,406.1, 3,461.6
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -242,7 +264,9 @@ tile (r05), Wire estimate of the block (r06), Clock tree of the block (r07),
 Repair at the block's global route (r08), Sign-off of the block (r09), Tile
 core inside its west and east edges (r10), Block after the second review
 (r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13),
-Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15).
+Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15),
+Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
+grade (r17).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
