@@ -304,6 +304,19 @@ stage's log, where one chain of the top holds 778 flops. ``make
 eco-equivalence`` proves the ECO'd block's routed netlist against the
 patched RTL. ``make signoff`` runs both after the three sign-off runs.
 
+From Release 1.2, ``make GRADE=16gbd grade-checks`` runs the same layout
+checks on the 16.0 GBd grade's routed tile and block in ``build/16gbd``, and
+the ECO's RTL checks, since the grade's block is the Release 1.1 RTL. The
+power simulation runs the block testbench at 1.0 ns, and the flat timing,
+Liberty and hand-off checks read the grade's constraints. ``make signoff``
+runs them last, after the grade's two sign-off runs. The grade's
+configurations take design files that ``make GRADE=16gbd grade-designs``
+writes from the 15.0 GBd ones with the clock at 1.0 ns
+(``scripts/grade_design.py``), because sign-off runs the benches and the power
+workload at the design file's period. Their benches are otherwise those of
+the tile and of the ECO'd block, so CI runs only their lock and design checks
+and the early checks of both grade levels.
+
 .. list-table::
    :header-rows: 1
 
