@@ -11,6 +11,18 @@ cpr_tile,setup_slack_ns,0.037773
 cpr_tile,synth_cells,14735
 cpr_tile,timed_endpoints,8258
 cpr_tile,wire_length_um,66854.5
+cpr_tile_16gbd,cell_area_um2,2394.63
+cpr_tile_16gbd,core_area_um2,3729.27
+cpr_tile_16gbd,die_area_um2,3837.92
+cpr_tile_16gbd,excepted_endpoints,0
+cpr_tile_16gbd,exceptions,2
+cpr_tile_16gbd,hold_slack_ns,0.008887
+cpr_tile_16gbd,period_ns,1
+cpr_tile_16gbd,power_mw,12.2746
+cpr_tile_16gbd,setup_slack_ns,0.041072
+cpr_tile_16gbd,synth_cells,15062
+cpr_tile_16gbd,timed_endpoints,8258
+cpr_tile_16gbd,wire_length_um,68667.8
 gibli_cpr,bench_error_return_cycles,6
 gibli_cpr,bench_loop_delay_cycles,11
 gibli_cpr,bench_symbols_per_cycle,16
@@ -26,6 +38,21 @@ gibli_cpr,setup_slack_ns,0.072577
 gibli_cpr,synth_cells,13159
 gibli_cpr,timed_endpoints,18662
 gibli_cpr,wire_length_um,461795
+gibli_cpr_16gbd,bench_error_return_cycles,6
+gibli_cpr_16gbd,bench_loop_delay_cycles,11
+gibli_cpr_16gbd,bench_symbols_per_cycle,16
+gibli_cpr_16gbd,cell_area_um2,3261.11
+gibli_cpr_16gbd,core_area_um2,84059
+gibli_cpr_16gbd,die_area_um2,84214.1
+gibli_cpr_16gbd,excepted_endpoints,0
+gibli_cpr_16gbd,exceptions,2
+gibli_cpr_16gbd,hold_slack_ns,0.004266
+gibli_cpr_16gbd,period_ns,1
+gibli_cpr_16gbd,power_mw,212.879
+gibli_cpr_16gbd,setup_slack_ns,0.054713
+gibli_cpr_16gbd,synth_cells,13308
+gibli_cpr_16gbd,timed_endpoints,18670
+gibli_cpr_16gbd,wire_length_um,473989
 gibli_cpr_eco,bench_error_return_cycles,6
 gibli_cpr_eco,bench_loop_delay_cycles,11
 gibli_cpr_eco,bench_symbols_per_cycle,16
