@@ -121,6 +121,156 @@ sign-off runs' own tables (r15, whose figures equal those of r13 and r14):
      - +126.3
      - +126.3
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 16.0 GBd grade, in which ``core_clk`` runs at 1.0 GHz
+(16.0 GBd over 16 slots). It is a second implementation of the Release 1.1
+RTL, cycle for cycle the same design at its ports, so the chip's firmware and
+test programs serve both grades. The grade's tile and block have the outline,
+ports, pin shapes and pin order of the 15.0 GBd tile and of the Release 1.1
+block, so the chip's floorplan takes either grade unchanged. Sign-off's
+``[frozen]`` check holds this against the routed 15.0 GBd layouts, and in
+the grade's LEF abstracts the size and every ``PIN`` entry, supply pins
+included, equal those of Release 1.1 to the text. Only the obstructions
+differ. The latencies in cycles, the scan chains (52, the top's longest of
+778 flops) and the supply pins are those of Release 1.1.
+
+``make handoff`` writes the grade's views to ``build/16gbd/handoff`` with
+their own ``MANIFEST.csv``, beside those of Release 1.0 in ``build/handoff``
+and Release 1.1 in ``build/eco/handoff``. Every view of the grade differs
+from Release 1.1's by SHA-256, since both levels are placed and routed anew:
+GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and the standalone
+constraints of each mode and corner.
+
+The clock keeps its name and pin. The port budgets are those of the 15.0 GBd
+grade in ps, and count from the mean clock arrival at the block's registers,
+442.2 ps at SS in run r18 (442.5 ps in Release 1.1). In flat timing with every
+tile inside, the latest register takes the clock 494.8 ps after the pin at SS
+(489.1 ps in Release 1.1), and the skew over all registers is 39.8 ps
+(33.6 ps). The worst slack of each port group, from the sign-off runs' own
+tables (r15 for Release 1.1, r18 for the grade), with the grade's slack at its
+shorter period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS, 1.1, 1.0667 ns (ps)
+     - Setup at SS, 1.2, 1.0 ns (ps)
+     - Hold at FF, 1.1, 1.0667 ns (ps)
+     - Hold at FF, 1.2, 1.0 ns (ps)
+   * - ``cfg_id``
+     - +94.0
+     - +108.0
+     - +43.7
+     - +36.7
+   * - ``cfg_in_data``
+     - +151.6
+     - +114.4
+     - +55.6
+     - +49.4
+   * - ``cfg_in_valid``
+     - +158.4
+     - +116.3
+     - +82.4
+     - +87.6
+   * - ``cfg_out_data``
+     - +155.8
+     - +91.5
+     - +127.5
+     - +135.3
+   * - ``cfg_out_valid``
+     - +182.6
+     - +135.7
+     - +135.9
+     - +138.0
+   * - ``dm_*``
+     - +256.8
+     - +282.1
+     - +70.5
+     - +67.7
+   * - ``dm_valid``
+     - +324.2
+     - +261.6
+     - +107.1
+     - +104.0
+   * - ``eq_*``
+     - +324.4
+     - +241.3
+     - +7.3
+     - +10.4
+   * - ``eq_valid``
+     - +407.9
+     - +317.0
+     - +5.5
+     - +12.3
+   * - ``err_*``
+     - +335.6
+     - +251.4
+     - +68.3
+     - +71.0
+   * - ``err_valid``
+     - +317.7
+     - +210.0
+     - +91.9
+     - +113.6
+   * - ``rst_n``
+     - +285.4
+     - +200.8
+     - +15.7
+     - +17.9
+   * - ``scan_in``
+     - +137.8
+     - +64.9
+     - +11.5
+     - +14.0
+   * - ``scan_out``
+     - +172.2
+     - +132.2
+     - +59.3
+     - +70.5
+   * - ``sync_in``
+     - +128.1
+     - +132.7
+     - +90.9
+     - +66.0
+   * - ``sync_out``
+     - +209.6
+     - +115.7
+     - +126.3
+     - +156.4
+
+Power at full load is sign-off's workload at TT with each tile counted by
+its own run, and idle power is the project's check, both at the grade's
+clock. Leakage is that of the routed cells (``make leakage``), the block's
+with its 16 tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, 937.5 MHz
+     - Release 1.2, 1.0 GHz
+   * - Tile at full load
+     - 11.41 mW
+     - 12.27 mW
+   * - Block at full load
+     - 198.1 mW
+     - 212.9 mW
+   * - Block idle, against full load in the same simulation
+     - 2.80 mW of 182.41 mW (1.5%)
+     - 3.74 mW of 196.13 mW (1.9%)
+   * - Tile leakage at TT and SS
+     - 6.9 µW, 71.4 µW
+     - 15.7 µW, 119.2 µW
+   * - Block leakage at TT and SS
+     - 0.12 mW, 1.25 mW
+     - 0.28 mW, 2.12 mW
+   * - SLVT share, tile, top and whole block
+     - 0%
+     - 7.1%, 7.8%, 7.2%
+
 Hand-off views
 --------------
 

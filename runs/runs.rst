@@ -257,6 +257,17 @@ setting was changed after it, the commit that records it.
      - 0
      - 17,188, 31,078
      - 2,406.1, 3,461.6
+   * - r18
+     - c52f96d
+     - both levels of the 16.0 GBd grade, sign-off with ``--record``
+     - sign-off, tile PASS, block all but levels (then passed alone)
+     - +41.1, +54.7
+     - 0
+     - +8.9, +4.3
+     - 0, 2 edges
+     - 0
+     - 16,796, 24,202 placed
+     - 2,394.6, 3,261.1
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -266,7 +277,7 @@ core inside its west and east edges (r10), Block after the second review
 (r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13),
 Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15),
 Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
-grade (r17).
+grade (r17), Sign-off of the 16.0 GBd grade (r18).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
