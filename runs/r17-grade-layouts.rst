@@ -60,6 +60,29 @@ placement. Repair at global route left it at
      - +4.3
      - 6.1%
 
+Against the 15.0 GBd layouts timed at 1.0 ns (r16), at sign-off's SS
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before, 15.0 GBd layout at 1.0 ns
+     - After, sign-off of the grade (r18)
+     - SLVT after
+   * - Tile, worst setup
+     - -28.9 ps, 138 ends miss
+     - +41.1 ps
+     - 7.1%
+   * - Block, worst setup
+     - +0.1 ps
+     - +54.7 ps
+     - 7.8% of the top's cells
+   * - Flat, worst setup
+     - -37.4 ps
+     - +32.5 ps
+     - 7.2% of all cells
+
 The figures are the flow's own, with the slow and fast corners loaded; the
 sign-off figures are in r18. The tile's last global route had no overflow, and the
 block's left 2 edges short of a track, as in 1.0. Detailed routing ended
