@@ -27,7 +27,10 @@ $(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@
 
-$(PIN_SOURCE): FORCE
+# the routed 15.0 GBd levels that the grade's [frozen] tables start from
+GRADE_FROZEN_STARTS := $(BASE_BUILD)/cpr_tile/final.def $(ECO_BLOCK)/final.def
+
+$(PIN_SOURCE) $(GRADE_FROZEN_STARTS): FORCE
 	$(MAKE) GRADE= $@
 
 # design files
