@@ -373,7 +373,7 @@ grade-handoff: eco-tree $(BUILD)/cpr_tile/place.def
 
 grade-designs: $(GRADE_DESIGNS)
 
-grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views grade-designs $(GRADE_FROZEN_STARTS)
+grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views grade-designs grade-frozen-starts
 	signoff run signoff/cpr_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
 	signoff run signoff/gibli_cpr$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
 	$(MAKE) grade-checks

@@ -27,11 +27,14 @@ $(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@
 
-# the routed 15.0 GBd levels that the grade's [frozen] tables start from
-GRADE_FROZEN_STARTS := $(BASE_BUILD)/cpr_tile/final.def $(ECO_BLOCK)/final.def
-
-$(PIN_SOURCE) $(GRADE_FROZEN_STARTS): FORCE
+$(PIN_SOURCE): FORCE
 	$(MAKE) GRADE= $@
+
+# The grade's [frozen] tables start from the routed 15.0 GBd levels. They are made by make
+# without the grade, since in this make the ECO's rules would read the grade's settings.
+.PHONY: grade-frozen-starts
+grade-frozen-starts:
+	$(MAKE) GRADE= $(BASE_BUILD)/cpr_tile/final.def $(ECO_BLOCK)/final.def
 
 # design files
 # Sign-off runs the benches and the power workload at the design file's clock, so the grade's
