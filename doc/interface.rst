@@ -23,7 +23,7 @@ Block ports
      - in
      - 1
      - west
-     - Clock, 937.5 MHz
+     - Clock, 937.5 MHz (1.0 GHz in the 16.0 GBd grade)
    * - ``rst_n``
      - in
      - 1

@@ -10,6 +10,9 @@ symbols to the demapper. Four instances are stacked in a column on the chip,
 one per subcarrier. The design is hardened in the ASAP7 kit as one arrayable
 macro, ``gibli_cpr``, that holds 16 copies of one hardened tile, ``cpr_tile``
 (``u_tile[0]`` to ``u_tile[15]``), and the top control. There are no memories.
+From Release 1.2 the same design is also built for 16.0 GBd, with the clock at
+1.0 GHz in the same outlines and with the same pins (Gibli-CPR floorplan,
+16.0 GBd grade).
 
 The bit-exact reference is the Python model in ``model/``. Where this text and
 the model disagree, the disagreement is a defect of one of them and is
