@@ -268,6 +268,18 @@ setting was changed after it, the commit that records it.
      - 0
      - 16,796, 24,202 placed
      - 2,394.6, 3,261.1
+   * - r19
+     - c52f96d
+     - all five configurations, Release 1.2 by ``make signoff`` with
+       ``--release``
+     - sign-off, SIGNOFF PASS at all five
+     - +37.8, +72.6, +66.8, +41.1, +54.7
+     - 0
+     - +6.5, +5.1, +5.5, +8.9, +4.3
+     - as in r15 and r18
+     - 0
+     - as in r15 and r18
+     - as in r15 and r18
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -277,7 +289,7 @@ core inside its west and east edges (r10), Block after the second review
 (r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13),
 Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15),
 Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
-grade (r17), Sign-off of the 16.0 GBd grade (r18).
+grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.

@@ -143,3 +143,87 @@ r13's above.
                      pass  nets_rerouted: 812 (at most 1064)
         faults       n/a   no [[fault]] is listed for this run
         record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
+16.0 GBd grade, r19
+-------------------
+
+The whole sign-off runs of the 16.0 GBd tile and block in run r19 (``make
+signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit c52f96d),
+generated from their ``report.json`` by ``scripts/signoff_excerpts.py``.
+
+::
+
+    SIGNOFF PASS cpr_tile_16gbd  (--release)
+    lock         pass  files: 0 of 7 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case=tile_random: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); see /var/cache/gibli/r19_build/16gbd/signoff/cpr_tile/mutants/mutants.csv
+    gatesim      pass  synth/case=tile_random: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       n/a   the layout holds no macro
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 68929 pins
+    ir           pass  drop/VDD: 0.25086 % (at most 0.5), 1.76 mV at output974 (151.308, 18.9)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 19137 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.041072 ns (at least 0), u_final_rotator_y.i_sin[1]$_DFF_P_/QN to u_final_rotator_y.out_q[5]$_DFF_P_/D
+    clocks       pass  tree/func: 1977 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst level[0][1]$_DFF_P_/D 0.2078 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       n/a   no macro is a hardened block with a gds and no netlist
+    goals        pass  die_area_um2: 3837.9 (at most 3838)
+    faults       n/a   no [[fault]] is listed for this run
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
+::
+
+    SIGNOFF PASS gibli_cpr_16gbd  (--release)
+    lock         pass  files: 0 of 7 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case_dir=cases,case=workload: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see /var/cache/gibli/r19_build/16gbd/signoff/gibli_cpr/mutants/mutants.csv
+    gatesim      pass  synth/case_dir=cases,case=workload: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       pass  inside: 0 macros are not placed inside the die
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 79732 pins
+    ir           pass  drop/VDD: 0.64186 % (at most 1.5), 4.49 mV at output13036 (204.876, 407.16)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 28982 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.054713 ns (at least 0), u_config.ki_sel[1]$_SDFF_PP0_/QN to u_loop.frequency[30]$_SDFFE_PP0P_/D
+    clocks       pass  tree/func: 3122 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst max_length14215/A 0.1725 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       pass  cpr_tile: build/16gbd/signoff/cpr_tile/report.json says PASS
+    goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+                 pass  die_area_um2: 84214 (at most 84215)
+    faults       n/a   no [[fault]] is listed for this run
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
