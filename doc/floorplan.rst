@@ -630,3 +630,199 @@ What SLVT does
   with the 15.0 GBd margins (5 ps), so that a swap's loss is padded before
   routing. Flat hold was 1.1 ps worse than the block's own (+4.4 ps): the grade
   is accepted only if flat hold stays non-negative.
+
+Spare cells
+-----------
+
+Release 1.3 is a new base of the 15.0 GBd block: the Release 1.1 function with
+spare cells in the tile and in the top, in the same outlines and with the same
+pins, so that a later change of the function can be made in the metal layers
+alone. This section is its plan. The spares are inserted into the fill of the
+signed-off layouts, the routed Release 1.0 tile and the routed Release 1.1
+block, so that every signed-off cell keeps its place, its connections and its
+wires, and timing moves only by the tie wires and by whatever the router moves
+beside them. A new layout is the fallback for a level whose fill cannot take a
+module within 5 µm of its anchor. Each module is a row of spare gates and a
+flop beside one tie cell, and the modules stand on a grid over the level's
+logic.
+
+Reach
+~~~~~
+
+A fix reconnects a logic cell's output to a spare and the spare's output to
+the old load, so it adds two wires about as long as the distance from the
+logic cell to the module. The wires of a fix may take 15% of the period at SS,
+160.0 ps. Each wire is timed by Elmore's formula with the kit's wire resistance
+and capacitance of the level's fix layers (M2 and M3 in the tile, M4 and M5 in
+the top) and a pin load of 0.6 fF. The first wire is driven by the logic cell's
+own output and the second by the module's weakest spare, the SDFHx1 (6.85 kΩ
+at SS, the slope of its delay table between 2.88 and 11.52 fF). The output's
+resistance sets the reach, so the reach is given for every logic master of a
+level. ``scripts/spare_plan.py`` derives it from the kit's SS Liberty of every
+flavour that the level uses (``make BASE=spare spare-plan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drivers
+     - Output at SS
+     - Reach, tile
+     - Reach, top
+     - Logic cells, tile and top
+   * - FAx1, RVT
+     - 30.25 kΩ
+     - 21.3 µm
+     - 20.3 µm
+     - 1,029 and 840
+   * - FAx1, LVT
+     - 21.89 kΩ
+     - 27 µm
+     - 26 µm
+     - 1,358 and 798
+   * - AOI211x1, RVT
+     - 9.50 kΩ
+     - 47 µm
+     - 47 µm
+     - 9 and 7
+   * - every other cell
+     - 7.2 kΩ or less
+     - 55 µm or more
+     - 55 µm or more
+     - 14,049 and 22,694
+
+The full adder's outputs are the kit's weakest by far, and one logic cell in
+seven is a full adder, so the adders set the grid. The two spare gates of a
+two-gate fix (a NAND2x1 and an XOR2x2) add 108.0 ps at SS, so a fix at the
+full reach costs about 270 ps. Three in four of the tile's setup ends and nine
+in ten of the top's have that much (25th percentile 327.5 ps and 10th
+percentile 309.8 ps in the sign-off runs of r19). The reach counts the wire
+from the logic cell to the module and back the same length. Where the old load
+lies farther from the module than the driver, the second wire is longer, and
+the load's own reach then bounds it, because every load is a logic cell
+within its reach of a module as well.
+
+Grid
+~~~~
+
+Every logic cell must have a spare of each kind within its reach. A module's
+cells stand up to 5 µm from its anchor after legalisation, so the grid places
+every logic cell within its reach less 5 µm of an anchor.
+``scripts/spare_grid.py`` lays the regular grid and then puts a module beside
+each group of weak drivers that the grid leaves beyond their reach, the weakest
+first, until none is left.
+
+The tile's modules stand in one row along its length at mid-height, 16 of them
+at a pitch of 12.34 µm. That covers every cell with 1.8 µm to spare against
+the anchors, so the tile needs no further module, and its count is set by the
+share of its cells below.
+
+The top's logic is not confined to the control band. Of its 24,339 logic cells,
+6,959 lie outside the band and its two channels, in the channels between the
+tiles and in the port strips (the tiles' port registers, repeaters and the
+configuration registers), so the top's grid covers every band of top rows that
+the tiles leave free: the two port strips, the 14 channels between tiles and
+the control band with its two channels. Each of the 17 bands takes two anchors,
+20 µm from the rows' ends, and the control band, 30 µm tall with its channels,
+takes two rows of them. That is 36 modules, which cover every cell but the
+full adders. Twenty-nine more modules stand beside the adders, most of them in
+the control band, to 65 in all.
+
+Mix and count
+~~~~~~~~~~~~~
+
+The mix follows the cells that synthesis and the layout used. Inverters and
+buffers lead in both levels, the tile has twice as many NOR2 and NAND2 as
+AOI21 and OAI21, and XOR2x2 is the common XOR. The kit's 7.5-track library
+has no two-input multiplexer, and synthesis builds one from an AO22 and an
+inverter, so the spare multiplexer is an AO22x1 and the module's inverter. The
+spare flop is an SDFHx1, the scan flop of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Modules
+     - Spares
+     - Share of logic cells
+   * - Tile
+     - 2 INVx1, 2 BUFx2, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, XOR2x2,
+       AO22x1, SDFHx1 and a TIELOx1
+     - 16
+     - 208 and 16 ties
+     - 1.26%
+   * - Top
+     - INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1,
+       SDFHx1 and a TIELOx1
+     - 65
+     - 585 and 65 ties
+     - 2.40%
+
+All spares are RVT. The top holds one of each kind a module, the least that the
+reach allows, and still exceeds 2% of its cells, because its logic spreads over
+17 bands and its full adders need modules of their own. The whole block holds
+16 × 224 + 650 = 4,234 new cells.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Each module's TIELOx1 drives every input of the module's spares, the flop's
+clock, data, scan input and scan enable included. Every spare output is left
+unconnected. Spares and ties are set dont_touch in the database. A module's
+cells are named ``spare_NN_KIND_I`` and its tie ``spare_NN_tie``, driving
+``spare_NN_tie_lo``. A fix disconnects a spare's inputs from that net, and the
+tie stays for the rest.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are tied off the clock rather than placed on the tree. Adding
+sinks would change the signed-off clock tree's leaf loads and skew, which the
+insertion keeps, and would clock 16 × 16 + 65 = 321 idle flops in the whole
+block. Timing reports them as unclocked registers, which is their intent, and
+they stand off the scan chains, since their outputs reach nothing and no fault
+on them can be observed. The chains, their lengths and the shift constraints
+stay those of Release 1.1. A fix that needs a flop must:
+
+- connect its CLK to a leaf net of the tree that clocks the logic being
+  fixed. Most of the tile's leaves lie behind a stage's clock gate, so the
+  nearest leaf is not always right: the leaf must be under the gate whose
+  enable covers the fixed logic. Then check hold at FF and the skew on that
+  leaf;
+- connect SE to the scan enable net of a neighbouring flop and splice SI and
+  QN into that flop's chain behind it, as the Release 1.1 ECO did for its two
+  new flops, or leave the flop off the chains and list it as unscanned;
+- take the flop's data from QN, since SDFHx1 has no Q.
+
+The spare check reports the largest distance from a spare flop to the nearest
+logic flop, whose leaf, scan enable and chain the fix takes.
+
+Cost
+~~~~
+
+The spares and ties are held at constant inputs, so they add leakage only: no
+switching and no clock. Their leakage is a few percent of the levels' own
+at TT, measured with ``make BASE=spare LAYOUT_STAGE=final leakage`` on the first
+layouts. Idle power gains the same leakage, a small part of the idle figure,
+and static IR drop follows the average current, which moves by less than 0.1%.
+
+Frozen items
+~~~~~~~~~~~~
+
+The spare configurations keep, against their starts, the ports, pins, pin
+order and outline, the placement of every start cell, the clock tree and the
+netlist. Their ``except`` list names ``spare_*``. Sign-off does not count the
+fill, which is removed and placed again around the spares.
+
+Flow
+~~~~
+
+``make BASE=spare`` builds the base in ``build/spare`` with the settings of
+``flow/spare/settings.mk``. The route stage of each level is the insertion
+(``flow/spare/insert.tcl``), which reads the start's routed database, removes
+the fill, holds every placed cell, places each module at its anchor and lets
+detailed placement move its cells into the nearest free sites, routes the tie
+nets incrementally, and writes the route stage. The level's final stage then
+fills, extracts and writes the views as in the released flow. The starts are
+read from the grade's own build, so ``make GRADE=16gbd BASE=spare`` inserts the
+same modules into the 16.0 GBd layouts; that base is not signed off.
