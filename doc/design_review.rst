@@ -18,7 +18,11 @@ patched RTL and model. Findings R26 to R29 come from a review of the 16.0 GBd
 grade's timing plan (Floorplan, 16.0 GBd grade), made from the requirements
 and that plan alone, which worked the worst tile path, a path between the
 levels, the SLVT budget against idle power and IR drop, and hold at FF
-through it with the kit's Liberty.
+through it with the kit's Liberty. Findings R30 to R37 come from a review of
+the spare cells' plan (Floorplan, Spare cells), made from the requirements
+and that plan alone, which worked a two-gate fix at the far end of a grid
+cell, a fix that needs a flop, the scan chains and the tile's frozen items
+through the first inserted layouts with the kit's Liberty and wire values.
 
 .. list-table::
    :header-rows: 1
@@ -312,4 +316,74 @@ through it with the kit's Liberty.
        and low, and it now says so. The ratios and the tile totals were not in
        question.
      - Leakage from the grade's sign-off power (r18)
+   * - R30
+     - The reach assumed an INVx1 as the weakest driver (6.38 kΩ). The full
+       adder's outputs are far weaker (FAx1 RVT 30.25 kΩ at SS), and one logic
+       cell in seven is an adder. A fix on an adder 31.75 µm from its spare
+       (``_24907_`` in the top) spent 217.5 ps in its wires against 106.7 ps.
+     - high
+     - The reach is now given for every logic master from its own output,
+       with 15% of the period for a fix's wires, and the top's grid gains
+       modules beside the adders that its regular grid leaves beyond their
+       reach.
+     - The spare check, each logic cell against its own master's reach (r20)
+   * - R31
+     - The plan timed an XOR2x1 while every module holds an XOR2x2, so the
+       two spare gates take 108.0 ps and not 94.2 ps.
+     - medium
+     - The plan times the module's own XOR2x2, and the return wire is driven
+       by the module's weakest spare, the SDFHx1.
+     - ``make BASE=spare spare-plan`` (r20)
+   * - R32
+     - The second wire of a fix runs from the module to the old load, which
+       can lie farther than the driver: ``rebuffer20579`` is 49.09 µm from
+       the spare XOR2x2 that a fix on ``rebuffer20578`` (35.56 µm) would use.
+     - low
+     - The plan says that the reach counts the driver's distance twice, and
+       that the load, a logic cell itself, lies within its own reach of a
+       module, which bounds the longer wire.
+     - The spare check, every logic cell against its reach (r20)
+   * - R33
+     - Five of the top's 72 modules had no clock leaf and twelve no scan
+       enable within 39 µm, so a fix with their flop pays a longer clock or
+       enable wire.
+     - medium
+     - The plan's flop steps take the clock, scan enable and chain of a
+       neighbouring logic flop, and the spare check reports the largest
+       distance from a spare flop to the nearest logic flop.
+     - The spare check's flop figure (r20)
+   * - R34
+     - In the tile 84 of 85 clock leaves lie behind a clock gate, so the
+       nearest leaf gives a fix's flop the enable of whichever stage is near,
+       which neither hold nor skew would show.
+     - medium
+     - The plan's flop steps take the leaf under the gate whose enable
+       covers the fixed logic, not the nearest.
+     - None yet: the ECO that uses a spare flop must simulate it with that
+       stage disabled
+   * - R35
+     - The tied-off spare flops are unclocked registers in timing (16 a
+       tile) and stand off the scan chains, which the plan did not say.
+     - medium
+     - The plan gives both with their reason: the flops' outputs reach
+       nothing, so no fault on them is observable, and a fix that uses one
+       puts it on a chain.
+     - Sign-off's clocks and the project's scan check on the spare base (r20)
+   * - R36
+     - The plan counted 1,224 idle flops; the block holds 16 × 16 + 72.
+     - low
+     - Corrected, with the top's 65 modules: 321 flops.
+     - Spare check counts (r20)
+   * - R37
+     - Legalisation took some cells up to 4.84 µm from their anchor, over the
+       plan's 4 µm, and one top cell lay 37.15 µm from its nearest spare flop,
+       over the anchors' allowance.
+     - low
+     - The grid now allows 5 µm, and the check measures each logic cell to
+       the placed spares of each kind rather than to the anchors.
+     - The spare check's margins (r20)
 
+The same review found no change in the frozen items: the outline, pins and
+pin order, the place and connections of every start cell and the clock tree's
+cells, sinks and wires were unchanged at both levels, and the router had
+rerouted 24 signal nets in the tile and 20 in the top, none of them a clock.
