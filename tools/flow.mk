@@ -34,7 +34,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
-# layout stages: $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS)
+# layout stages: $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS); a variant of the flow may route from
+# another start
+cpr_tile_ROUTE_SCRIPT ?= flow/cpr_tile/route.tcl
+cpr_tile_ROUTE_INPUTS ?= $(BUILD)/cpr_tile/grt.odb $(cpr_tile_FUNC_SDC)
+gibli_cpr_ROUTE_SCRIPT ?= flow/gibli_cpr/route.tcl
+gibli_cpr_ROUTE_INPUTS ?= $(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS)
+
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(filter $(BUILD)/%,$(4)) FORCE
 	$$(call inputs_sum,$(4) $(3) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(wildcard flow/$(1)/setup.tcl),$$(laypnr_version) vt=$(LAYOUT_VT))
@@ -51,7 +57,7 @@ $(eval $(call layout_stage,cpr_tile,place,flow/cpr_tile/place.tcl,$(BUILD)/cpr_t
 $(eval $(call layout_stage,cpr_tile,cts,flow/cpr_tile/cts.tcl,$(BUILD)/cpr_tile/place.odb $(cpr_tile_FUNC_SDC)))
 $(eval $(call layout_stage,cpr_tile,eco,flow/cpr_tile/eco.tcl,$(BUILD)/cpr_tile/cts.odb $(cpr_tile_FUNC_SDC)))
 $(eval $(call layout_stage,cpr_tile,grt,flow/cpr_tile/grt.tcl,$(BUILD)/cpr_tile/eco.odb $(cpr_tile_FUNC_SDC)))
-$(eval $(call layout_stage,cpr_tile,route,flow/cpr_tile/route.tcl,$(BUILD)/cpr_tile/grt.odb $(cpr_tile_FUNC_SDC)))
+$(eval $(call layout_stage,cpr_tile,route,$(cpr_tile_ROUTE_SCRIPT),$(cpr_tile_ROUTE_INPUTS)))
 $(eval $(call layout_stage,cpr_tile,final,flow/cpr_tile/final.tcl,$(BUILD)/cpr_tile/route.odb $(cpr_tile_FUNC_SDC)))
 
 $(eval $(call layout_stage,gibli_cpr,pdn,flow/gibli_cpr/setup.tcl,$(BUILD)/gibli_cpr/synth.v $(gibli_cpr_FUNC_SDC) \
@@ -61,7 +67,7 @@ $(eval $(call layout_stage,gibli_cpr,cts,flow/gibli_cpr/cts.tcl,$(BUILD)/gibli_c
   flow/gibli_cpr/clock.tcl))
 $(eval $(call layout_stage,gibli_cpr,eco,flow/gibli_cpr/eco.tcl,$(BUILD)/gibli_cpr/cts.odb $(gibli_cpr_STAGE_INPUTS)))
 $(eval $(call layout_stage,gibli_cpr,grt,flow/gibli_cpr/grt.tcl,$(BUILD)/gibli_cpr/eco.odb $(gibli_cpr_STAGE_INPUTS)))
-$(eval $(call layout_stage,gibli_cpr,route,flow/gibli_cpr/route.tcl,$(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS)))
+$(eval $(call layout_stage,gibli_cpr,route,$(gibli_cpr_ROUTE_SCRIPT),$(gibli_cpr_ROUTE_INPUTS)))
 $(eval $(call layout_stage,gibli_cpr,final,flow/gibli_cpr/final.tcl,$(BUILD)/gibli_cpr/route.odb $(gibli_cpr_STAGE_INPUTS)))
 
 $(BUILD)/gibli_cpr/floorplan.odb $(BUILD)/gibli_cpr/floorplan.def: $(BUILD)/gibli_cpr/pdn.odb ;
