@@ -7,8 +7,17 @@ ifneq ($(filter-out $(GRADES),$(GRADE)),)
 $(error GRADE=$(GRADE): the grades are $(GRADES), or none for 15.0 GBd)
 endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-BASE_BUILD := build
-BUILD := $(BASE_BUILD)$(if $(GRADE),/$(GRADE))
+
+# The base layers are chosen here. Empty is each release's own base; spare is the base of Release 1.3,
+# the grade's released levels with spare cells, built in build/spare/ (flow/spare/settings.mk).
+BASE ?=
+BASES := spare
+ifneq ($(filter-out $(BASES),$(BASE)),)
+$(error BASE=$(BASE): the bases are $(BASES), or none)
+endif
+CONFIG_SUFFIX := $(GRADE_SUFFIX)$(if $(BASE),_$(BASE))
+BUILD_ROOT := build
+BUILD := $(BUILD_ROOT)$(if $(GRADE),/$(GRADE))$(if $(BASE),/$(BASE))
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -43,7 +52,7 @@ cpr_tile_PDN_SCRIPT := flow/cpr_tile/pdn.tcl
 cpr_tile_PDN_INPUTS :=
 
 # the Release 1.1 ECO's sources and layout, below
-ECO := $(BASE_BUILD)/eco
+ECO := $(BUILD_ROOT)/eco
 ECO_BLOCK := $(ECO)/gibli_cpr
 ECO_TREE := $(ECO)/tree
 
@@ -53,6 +62,10 @@ include $(GRADE_SETTINGS)
 endif
 
 gibli_cpr_STAGE_INPUTS := $(gibli_cpr_FUNC_SDC) flow/gibli_cpr/settings.tcl $(TILE_VIEWS)_SS.lib
+
+ifneq ($(BASE),)
+include flow/$(BASE)/settings.mk
+endif
 
 FLOW_COMMON := flow/common/kit.tcl flow/common/reports.tcl flow/common/scan.tcl flow/common/stage.tcl $(GRADE_FLOW_COMMON)
 
@@ -150,9 +163,12 @@ $(BUILD)/cpr_tile/final.gds: $(BUILD)/cpr_tile/gds.sum
 	! grep -F '[ERROR]' $(@D)/gds.log
 
 # constraints and taps of each level before routing
-early: $(BUILD)/cpr_tile/place.def $(BUILD)/gibli_cpr/synth.v $(GRADE_DESIGNS)
-	signoff run -j $(PLACE_THREADS) signoff/cpr_tile$(GRADE_SUFFIX).toml --early $(BUILD)/cpr_tile/place.def --out $(BUILD)/signoff/cpr_tile.early
-	signoff run -j $(PLACE_THREADS) signoff/gibli_cpr$(GRADE_SUFFIX).toml --early $(BUILD)/gibli_cpr/synth.v --out $(BUILD)/signoff/gibli_cpr.early
+EARLY_TILE ?= $(BUILD)/cpr_tile/place.def
+EARLY_BLOCK ?= $(BUILD)/gibli_cpr/synth.v
+
+early: $(EARLY_STARTS) $(filter-out $(ECO)/%,$(EARLY_TILE) $(EARLY_BLOCK)) $(GRADE_DESIGNS)
+	signoff run -j $(PLACE_THREADS) signoff/cpr_tile$(CONFIG_SUFFIX).toml --early $(EARLY_TILE) --out $(BUILD)/signoff/cpr_tile.early
+	signoff run -j $(PLACE_THREADS) signoff/gibli_cpr$(CONFIG_SUFFIX).toml --early $(EARLY_BLOCK) --out $(BUILD)/signoff/gibli_cpr.early
 
 ci-flow: $(BUILD)/gibli_cpr/synth.v $(BUILD)/cpr_tile/checks.ok
 
@@ -266,13 +282,14 @@ ci:
 VIEW_FILES := .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)
 MODES := func shift
 HANDOFF_SDC_FILES := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc))
-HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIEW_FILES) .gds $(HANDOFF_SDC_FILES)))
+HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIEW_FILES) .gds $(HANDOFF_SDC_FILES))) \
+  $(addprefix $(HANDOFF)/,$(HANDOFF_EXTRA))
 
 # the Liberty views under test, the hand-off's unless another folder is named
 LIBERTY_VIEWS ?= $(HANDOFF)
 
 # the hand-off of Release 1.0 here, and that of Release 1.1, with the ECO'd block, under $(ECO)/handoff
-handoff: handoff-views $(if $(GRADE),,eco-handoff grade-handoff)
+handoff: handoff-views $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff)
 
 handoff-views: $(HANDOFF)/MANIFEST.csv
 
@@ -354,17 +371,64 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(PLACE_THREADS)
 
-.PHONY: signoff grade-signoff grade-handoff grade-checks grade-designs
-signoff: cpr_tile-gds gibli_cpr-gds handoff eco-tree
-	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
-	signoff run signoff/gibli_cpr.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
-	signoff run signoff/gibli_cpr_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr_eco
+# $(call signoff_run,CONFIG,FOLDER): a sign-off, with the peak resident memory of all its processes
+# written beside its folder
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2) & run=$$!; \
+  python3 scripts/peak_memory.py --pid $$run --label $(1) --out $(2).memory; wait $$run
+
+# The release run takes every configuration of every release. SIGNOFF_LANES sign-offs run side by
+# side, and the blocks one at a time unless SIGNOFF_BLOCKS is 2 (runs/r21.rst has their peak
+# memory). Each release's checks follow its sign-offs, one release after another, because the
+# checks of the ECO'd sources of 1.1, 1.2 and 1.3 share the ECO's copy of the sources.
+SIGNOFF_LANES ?= 1
+SIGNOFF_BLOCKS ?= 1
+SPARE_MAKE := $(MAKE) BASE=spare
+CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare
+signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(1)))
+
+.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 \
+  $(addprefix signoff-,$(CONFIGS)) grade-signoff grade-handoff grade-checks grade-designs spare-handoff spare-signoff
+
+signoff: signoff-inputs
+	$(MAKE) -k -j $(SIGNOFF_LANES) signoff-releases
+
+signoff-inputs: cpr_tile-gds gibli_cpr-gds handoff eco-tree
+	$(GRADE_MAKE) cpr_tile-gds gibli_cpr-gds grade-designs grade-frozen-starts
+	$(SPARE_MAKE) spare-starts
+	$(SPARE_MAKE) cpr_tile-gds gibli_cpr-gds
+
+signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3
+
+$(addprefix signoff-,$(CONFIGS)): signoff-%:
+	@mkdir -p $(dir $(call signoff_folder,$*))
+	$(call signoff_run,$*,$(call signoff_folder,$*))
+
+signoff-gibli_cpr signoff-gibli_cpr_eco: signoff-cpr_tile
+signoff-gibli_cpr_16gbd: signoff-cpr_tile_16gbd
+signoff-gibli_cpr_spare: signoff-cpr_tile_spare
+ifneq ($(SIGNOFF_BLOCKS),2)
+signoff-gibli_cpr_eco: | signoff-gibli_cpr
+signoff-gibli_cpr_16gbd: | signoff-gibli_cpr_eco
+signoff-gibli_cpr_spare: | signoff-gibli_cpr_16gbd
+else
+signoff-gibli_cpr_16gbd: | signoff-gibli_cpr
+signoff-gibli_cpr_spare: | signoff-gibli_cpr_eco
+endif
+
+release-1.0: signoff-cpr_tile signoff-gibli_cpr
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
 	  control-checks stack-check
-	$(MAKE) -k eco-checks eco-equivalence
-	$(GRADE_MAKE) grade-signoff
 
-# Release 1.2: the 16.0 GBd grade, the same flow in $(BASE_BUILD)/16gbd with the settings of
+release-1.1: signoff-gibli_cpr_eco | release-1.0
+	$(MAKE) -k eco-checks eco-equivalence
+
+release-1.2: signoff-cpr_tile_16gbd signoff-gibli_cpr_16gbd | release-1.1
+	$(GRADE_MAKE) grade-checks
+
+release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare | release-1.2
+	$(SPARE_MAKE) spare-checks
+
+# Release 1.2: the 16.0 GBd grade, the same flow in $(BUILD_ROOT)/16gbd with the settings of
 # flow/grade_16gbd/settings.mk. Its block is the Release 1.1 design, so its RTL checks are the ECO's.
 GRADE_MAKE := $(MAKE) GRADE=16gbd
 
@@ -373,9 +437,15 @@ grade-handoff: eco-tree $(BUILD)/cpr_tile/place.def
 
 grade-designs: $(GRADE_DESIGNS)
 
+# Release 1.3: the spare base, the 15.0 GBd levels of Releases 1.0 and 1.1 with spare cells inserted,
+# built in $(BUILD_ROOT)/spare with the settings of flow/spare/settings.mk
+spare-handoff: eco-tree
+	$(SPARE_MAKE) spare-starts
+	$(SPARE_MAKE) handoff-views
+
 grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views grade-designs grade-frozen-starts
-	signoff run signoff/cpr_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cpr_tile
-	signoff run signoff/gibli_cpr$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gibli_cpr
+	$(call signoff_run,cpr_tile$(CONFIG_SUFFIX),$(BUILD)/signoff/cpr_tile)
+	$(call signoff_run,gibli_cpr$(CONFIG_SUFFIX),$(BUILD)/signoff/gibli_cpr)
 	$(MAKE) grade-checks
 
 grade-checks: eco-rtl-checks
@@ -411,6 +481,10 @@ ECO_CHANGED := u_loop.frequency[*] u_config.freq_hold u_config.shadow_freq_hold
 ECO_PARTNERS := u_config.freq_hold=u_config.enable u_config.shadow_freq_hold=u_config.shadow_enable
 
 include tools/eco.mk
+
+ifneq ($(BASE),)
+include tools/$(BASE).mk
+endif
 
 .PHONY: eco-synth eco-route eco-final eco-gds eco-views eco-equivalence
 eco-synth: $(ECO_BLOCK)/synth.v
@@ -456,7 +530,7 @@ eco-rtl-checks: $(ECO_TREE)/.patched
 	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	cd $(ECO_TREE) && python3 tests/gen_cases.py --check
 	cd $(ECO_TREE) && python3 tests/stack/gen_stack_cases.py --check
-	$(MAKE) -C $(ECO_TREE) -k GRADE= CHECKS=$(CURDIR)/$(ECO_CHECKS) stack-check control-checks $(CURDIR)/$(ECO_CHECKS)/xprop_rtl.log
+	$(MAKE) -C $(ECO_TREE) -k GRADE= BASE= CHECKS=$(CURDIR)/$(ECO_CHECKS) stack-check control-checks $(CURDIR)/$(ECO_CHECKS)/xprop_rtl.log
 
 eco-checks: eco-rtl-checks eco-handoff
 	@mkdir -p $(ECO_SIGNOFF_RUNS)
@@ -469,3 +543,7 @@ eco-checks: eco-rtl-checks eco-handoff
 $(ECO_BLOCK)/eco_cells.png: $(ECO_BLOCK)/final.def $(ECO_BLOCK)/reports/eco_cells.txt scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< --lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(TILE_VIEWS).lef --record $(ECO_BLOCK)/reports/eco_cells.txt --out $@
+
+ifneq ($(BASE),)
+include flow/$(BASE)/rules.mk
+endif

@@ -317,6 +317,14 @@ workload at the design file's period. Their benches are otherwise those of
 the tile and of the ECO'd block, so CI runs only their lock and design checks
 and the early checks of both grade levels.
 
+From Release 1.3, ``make BASE=spare spare-checks`` runs the same layout checks
+on the spare base's routed tile and block in ``build/spare``, the ECO's RTL
+checks, the spare check below and the proof of both routed netlists against
+the RTL of their starts (``spare-equivalence``). Its scan check takes the
+chain lengths of the starts, since the spares stand off the chains. Its
+configurations take the design files of the 1.0 tile and the ECO'd block, so
+CI runs their lock and design checks and the early checks of both levels.
+
 .. list-table::
    :header-rows: 1
 
@@ -347,6 +355,17 @@ and the early checks of both grade levels.
    * - ``handoff-check``
      - Port slack of the standalone hand-off constraints against sign-off
      - 1 ps
+   * - ``spare-check`` (``BASE=spare``)
+     - Spares of each kind against the plan, the distance from every logic
+       cell to the nearest spare of each kind against its master's reach,
+       every spare input tied by its own module's tie cell, no spare output
+       connected, and the largest distance from a spare flop to a logic flop
+     - The plan's counts and reach (Floorplan, Spare cells)
+
+The spare check fails on a layout with a spare output connected, an input
+left open or driven by logic, a kind missing or a logic cell beyond its reach,
+and cannot run on a master without a reach or a missing file
+(``tests/spare_check``, in CI).
 
 The checks read the placed layouts by default, and the routed ones with
 ``LAYOUT_STAGE=final``, which ``make signoff`` gives them. The make variables
@@ -608,8 +627,16 @@ tile's routed netlist and SPEF under its instance, so that the clock is seen
 down to every flip-flop of both levels (``flow/gibli_cpr/flat.tcl``). It
 holds the largest clock insertion delay at SS to 600 ps, the skew over all
 registers to 100 ps at each corner and the setup and hold slack to zero or
-more (``scripts/flat_check.py``). It fails on a report whose skew was raised
-to 127 ps, and when a report lacks a line.
+more (``scripts/flat_check.py``). It also reports, at each run and for every
+release, the worst setup and hold slack of the paths between the levels:
+from the top's registers and inputs into the tiles' registers, and from the
+tiles' registers to the top's registers and outputs. Each must be zero or
+more, and the worst path of each group is written to
+``reports/flat_CORNER.cross.rpt``. The groups include the scan paths, whose
+scan input the timer checks although ``scan_en`` is held low, so the worst
+setup path of both groups at SS is a scan path. The check fails on a report
+whose skew was raised to 127 ps or whose tile-to-top hold was set to
+-1.5 ps, and when a report lacks a line (``tests/flat_check``, in CI).
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +660,21 @@ to 127 ps, and when a report lacks a line.
 The figures come from the routed block of commit f347e06 (run r11's
 layout). Hold at FF is 3.1 ps flat against 5.1 ps in the block's own
 sign-off run, so little margin is left for the top's integration.
+
+The paths between the levels, from the same layout (run r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Top to tile
+     - +146.3
+     - +6.3
+   * - Tile to top
+     - +121.3
+     - +24.4
 
 Stack testbench
 ~~~~~~~~~~~~~~~

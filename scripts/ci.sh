@@ -75,6 +75,13 @@ grade_function() {
   signoff_function signoff/gibli_cpr_16gbd.toml gibli_cpr_16gbd 1 lock,design
 }
 
+# The spare base's levels hold the benches and design files of the 1.0 tile and the ECO'd block, which
+# run above, so here its configurations get their lock and design, and the early checks below.
+spare_function() {
+  signoff_function signoff/cpr_tile_spare.toml cpr_tile_spare 1 lock,design || return 1
+  signoff_function signoff/gibli_cpr_spare.toml gibli_cpr_spare 1 lock,design
+}
+
 rm -f "$out"/*.status
 
 # function checks in the background
@@ -93,11 +100,14 @@ run_step eco-function eco_function 2 lock,design,bench &
 eco_job=$!
 run_step grade-function grade_function &
 grade_job=$!
+run_step spare-function spare_function &
+spare_job=$!
 
 # model and cases
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current python3 tests/gen_cases.py --check
 step stack-cases-current python3 tests/stack/gen_stack_cases.py --check
+step check-tests python3 -m pytest -q -p no:cacheprovider tests/spare_check tests/flat_check
 
 # simulations of the RTL
 step stack make stack-check
@@ -110,11 +120,13 @@ step flow make ci-flow
 step equivalence make ci-equivalence
 step early make early
 step grade-early make GRADE=16gbd early
+step spare-early make BASE=spare early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
-wait "$eco_job" "$grade_job" "$tile_job" "$block_job"
+wait "$eco_job" "$grade_job" "$spare_job" "$tile_job" "$block_job"
 report_step eco-function
 report_step grade-function
+report_step spare-function
 report_step tile-function
 report_step block-function
 

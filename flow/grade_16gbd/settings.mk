@@ -19,7 +19,7 @@ $(BUILD)/gibli_cpr/synth.sum: $(ECO_TREE)/.patched
 # tile pins
 # The tile's pin placer follows the first placement, so a new netlist would move the pins. The
 # grade's supply grid stage places and fixes each one where the 15.0 GBd tile's placement has it.
-PIN_SOURCE := $(BASE_BUILD)/cpr_tile/place.def
+PIN_SOURCE := $(BUILD_ROOT)/cpr_tile/place.def
 cpr_tile_PDN_SCRIPT := flow/grade_16gbd/pins.tcl
 cpr_tile_PDN_INPUTS := flow/cpr_tile/pdn.tcl $(BUILD)/cpr_tile/pins.tcl
 
@@ -34,7 +34,7 @@ $(PIN_SOURCE): FORCE
 # without the grade, since in this make the ECO's rules would read the grade's settings.
 .PHONY: grade-frozen-starts
 grade-frozen-starts:
-	$(MAKE) GRADE= $(BASE_BUILD)/cpr_tile/final.def $(ECO_BLOCK)/final.def
+	$(MAKE) GRADE= $(BUILD_ROOT)/cpr_tile/final.def $(ECO_BLOCK)/final.def
 
 # design files
 # Sign-off runs the benches and the power workload at the design file's clock, so the grade's

@@ -1,0 +1,71 @@
+include = "signoff/cpr_tile_spare.limits.toml"
+design = "designs/cpr_tile.json"
+
+[files]
+synth = "build/cpr_tile/synth.v"
+def = "build/spare/cpr_tile/final.def"
+gds = "build/spare/cpr_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_tile_shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["theta[0]", "theta[1]", "theta[2]", "theta[3]", "theta[4]"]
+reason = "sincos rounds the phase to its top 11 bits, (p + 32) >> 6, so the five lowest bits never reach the table"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and their chains are made in the layout"
+
+# port budgets of the tile, derived from the block's
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+load_ff = 10
+
+[[timing.port]]
+name = "dm_*"
+modes = ["func"]
+output_ns = [0.0, 0.480]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# drop-in: the routed Release 1.0 tile with its spares inserted into the fill
+[frozen]
+start = "build/cpr_tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+except = ["spare_*"]
+reason = "the spare modules and their tie cells are added into the fill of the signed-off tile, which is placed again around them; every signed-off cell, its place, its connections and the clock tree stay"
