@@ -371,16 +371,20 @@ liberty-check: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),\
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(PLACE_THREADS)
 
+SIGNOFF_TILE_THREADS ?= $(SIGNOFF_THREADS)
+
 # $(call signoff_run,CONFIG,FOLDER): a sign-off, with the peak resident memory of all its processes
 # written beside its folder
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(2) & run=$$!; \
+signoff_threads = $(if $(findstring gibli_cpr,$(1)),$(SIGNOFF_THREADS),$(SIGNOFF_TILE_THREADS))
+signoff_run = signoff run signoff/$(1).toml -j $(call signoff_threads,$(1)) $(SIGNOFF_FLAGS) --out $(2) & run=$$!; \
   python3 scripts/peak_memory.py --pid $$run --label $(1) --out $(2).memory; wait $$run
 
-# The release run takes every configuration of every release. SIGNOFF_LANES sign-offs run side by
-# side, and the blocks one at a time unless SIGNOFF_BLOCKS is 2 (runs/r21.rst has their peak
-# memory). Each release's checks follow its sign-offs, one release after another, because the
-# checks of the ECO'd sources of 1.1, 1.2 and 1.3 share the ECO's copy of the sources.
-SIGNOFF_LANES ?= 1
+# The release run takes every configuration of every release. A block's sign-off peaks at some
+# 25 GiB, so two blocks would not fit beside each other in 47 GiB: the blocks run one at a time,
+# and the tiles and the project's checks in a second lane beside them, unless SIGNOFF_BLOCKS is 2.
+# Each release's checks follow its sign-offs, one release after another, because the checks of the
+# ECO'd sources of 1.1, 1.2 and 1.3 share the ECO's copy of the sources.
+SIGNOFF_LANES ?= 2
 SIGNOFF_BLOCKS ?= 1
 SPARE_MAKE := $(MAKE) BASE=spare
 CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare

@@ -4,6 +4,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# One run at a time in a tree: a second one, or one left running in a tree that was cloned again,
+# would write into the first one's sign-off folders. The lock lies outside the tree, so that it
+# outlives a new clone.
+lock="${TMPDIR:-/tmp}/gibli_cpr_ci_$(pwd | sha256sum | cut -c1-16).lock"
+exec 9> "$lock"
+if ! flock -n 9; then
+  echo "another CI run holds $lock"
+  exit 1
+fi
+
 out=build/ci
 mkdir -p "$out"
 passed=0

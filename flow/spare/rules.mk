@@ -7,16 +7,17 @@ spare_modules = $(shell python3 -c 'import json, sys; print(len(json.load(open(s
 
 # the reach of each level's logic and the grid against it, for the plan
 spare-plan: $(BUILD)/cpr_tile/spare_grid.tcl $(BUILD)/gibli_cpr/spare_grid.tcl
-	cat $(BUILD)/spare_reach.log
+	cat $(BUILD)/cpr_tile/spare_reach.log $(BUILD)/gibli_cpr/spare_reach.log
 	python3 -c 'import json, sys; [print(path, len(json.load(open(path))["anchors"]), "anchors,", json.load(open(path))["grid_anchors"], "on the grid") for path in sys.argv[1:]]' \
 	  $(BUILD)/cpr_tile/spare_grid.json $(BUILD)/gibli_cpr/spare_grid.json
 
 # count, reach, ties and open outputs on each routed level
-spare-check: $(BUILD)/cpr_tile/final.def $(BUILD)/gibli_cpr/final.def $(BUILD)/spare_reach.json
+spare-check: $(BUILD)/cpr_tile/final.def $(BUILD)/gibli_cpr/final.def $(BUILD)/cpr_tile/spare_reach.json \
+  $(BUILD)/gibli_cpr/spare_reach.json
 	python3 scripts/spare_check.py --def $(BUILD)/cpr_tile/final.def --lef $(SPARE_LEFS) --level cpr_tile \
-	  --reach $(BUILD)/spare_reach.json --modules $(call spare_modules,cpr_tile) --mix $(cpr_tile_SPARE_MIX)
+	  --reach $(BUILD)/cpr_tile/spare_reach.json --modules $(call spare_modules,cpr_tile) --mix $(cpr_tile_SPARE_MIX)
 	python3 scripts/spare_check.py --def $(BUILD)/gibli_cpr/final.def --lef $(SPARE_LEFS) --level gibli_cpr \
-	  --reach $(BUILD)/spare_reach.json --modules $(call spare_modules,gibli_cpr) --mix $(gibli_cpr_SPARE_MIX)
+	  --reach $(BUILD)/gibli_cpr/spare_reach.json --modules $(call spare_modules,gibli_cpr) --mix $(gibli_cpr_SPARE_MIX)
 
 # the list that a later ECO reads, in the hand-off
 spare-list: $(HANDOFF)/spares.csv

@@ -33,18 +33,19 @@ cpr_tile_SPARE_LAYERS := M2,M3
 gibli_cpr_SPARE_LAYERS := M4,M5
 spare_masters = $(subst $(space),$(comma),$(addsuffix _ASAP7_75t_R,$($(1)_SPARE_MIX)))
 
+spare_start = $(if $(filter cpr_tile,$(1)),$(SPARE_TILE_START),$(SPARE_BLOCK_START))
+
 # The starts are read by their content alone, since their rules in this make would take the
 # spare base's settings.
-$(BUILD)/spare_reach.sum: FORCE
-	$(call inputs_sum,$(SPARE_TILE_START)/final.def $(SPARE_BLOCK_START)/final.def $(SPARE_SLOW_LIBERTY) \
-	  $(KIT)/setRC.tcl scripts/spare_plan.py scripts/spare_check.py,$(SPARE_PERIOD_PS) $(SPARE_FIX_SHARE) \
-	  $(SPARE_FIX_GATES) $(cpr_tile_SPARE_MIX) $(gibli_cpr_SPARE_MIX) $(cpr_tile_SPARE_LAYERS) $(gibli_cpr_SPARE_LAYERS))
+$(BUILD)/%/spare_reach.sum: FORCE
+	$(call inputs_sum,$(call spare_start,$*)/final.def $(SPARE_SLOW_LIBERTY) $(KIT)/setRC.tcl scripts/spare_plan.py \
+	  scripts/spare_check.py,$(SPARE_PERIOD_PS) $(SPARE_FIX_SHARE) $(SPARE_FIX_GATES) $($*_SPARE_MIX) $($*_SPARE_LAYERS))
 
-$(BUILD)/spare_reach.json: $(BUILD)/spare_reach.sum
+$(BUILD)/%/spare_reach.json: $(BUILD)/%/spare_reach.sum
 	python3 scripts/spare_plan.py --liberty $(SPARE_SLOW_LIBERTY) --rc $(KIT)/setRC.tcl --period-ps $(SPARE_PERIOD_PS) \
 	  --fix-share $(SPARE_FIX_SHARE) --fix-gates $(SPARE_FIX_GATES) \
-	  $(foreach level,cpr_tile gibli_cpr,--level $(level) $(if $(filter cpr_tile,$(level)),$(SPARE_TILE_START),$(SPARE_BLOCK_START))/final.def \
-	  $($(level)_SPARE_LAYERS) $(call spare_masters,$(level))) --out $@ > $(@:.json=.log) || { cat $(@:.json=.log); exit 1; }
+	  --level $* $(call spare_start,$*)/final.def $($*_SPARE_LAYERS) $(call spare_masters,$*) --out $@ > $(@:.json=.log) \
+	  || { cat $(@:.json=.log); exit 1; }
 	cat $(@:.json=.log)
 
 # grid
@@ -56,18 +57,13 @@ gibli_cpr_SPARE_GRID := --per-band 2 --edge 20 --split 10 --lef $(SPARE_TILE_STA
 SPARE_SPREAD_UM := 5
 
 $(BUILD)/%/spare_grid.sum: FORCE
-	$(call inputs_sum,$(if $(filter cpr_tile,$*),$(SPARE_TILE_START),$(SPARE_BLOCK_START))/final.def \
-	  $(SPARE_TILE_START)/views/cpr_tile.lef scripts/spare_grid.py,$($*_SPARE_GRID) $($*_SPARE_MIX) $(SPARE_TIE) $(SPARE_SPREAD_UM))
+	$(call inputs_sum,$(call spare_start,$*)/final.def $(if $(filter gibli_cpr,$*),$(SPARE_TILE_START)/views/cpr_tile.lef) \
+	  scripts/spare_grid.py,$($*_SPARE_GRID) $($*_SPARE_MIX) $(SPARE_TIE) $(SPARE_SPREAD_UM))
 
-$(BUILD)/cpr_tile/spare_grid.tcl: $(BUILD)/cpr_tile/spare_grid.sum $(BUILD)/spare_reach.json
-	python3 scripts/spare_grid.py --def $(SPARE_TILE_START)/final.def $(cpr_tile_SPARE_GRID) --mix $(addsuffix _ASAP7_75t_R,$(cpr_tile_SPARE_MIX)) \
-	  --reach $(BUILD)/spare_reach.json --level cpr_tile --spread $(SPARE_SPREAD_UM) \
-	  --tie $(SPARE_TIE) --start $(SPARE_TILE_START)/final.odb --tcl $@ --json $(@:.tcl=.json)
-
-$(BUILD)/gibli_cpr/spare_grid.tcl: $(BUILD)/gibli_cpr/spare_grid.sum $(BUILD)/spare_reach.json
-	python3 scripts/spare_grid.py --def $(SPARE_BLOCK_START)/final.def $(gibli_cpr_SPARE_GRID) --mix $(addsuffix _ASAP7_75t_R,$(gibli_cpr_SPARE_MIX)) \
-	  --reach $(BUILD)/spare_reach.json --level gibli_cpr --spread $(SPARE_SPREAD_UM) \
-	  --tie $(SPARE_TIE) --start $(SPARE_BLOCK_START)/final.odb --tcl $@ --json $(@:.tcl=.json)
+$(BUILD)/%/spare_grid.tcl: $(BUILD)/%/spare_grid.sum $(BUILD)/%/spare_reach.json
+	python3 scripts/spare_grid.py --def $(call spare_start,$*)/final.def $($*_SPARE_GRID) --mix $(addsuffix _ASAP7_75t_R,$($*_SPARE_MIX)) \
+	  --reach $(BUILD)/$*/spare_reach.json --level $* --spread $(SPARE_SPREAD_UM) \
+	  --tie $(SPARE_TIE) --start $(call spare_start,$*)/final.odb --tcl $@ --json $(@:.tcl=.json)
 
 # insertion
 # The route stage of each level inserts the spares into the start's routed layout and routes
