@@ -289,7 +289,11 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),$(VIE
 LIBERTY_VIEWS ?= $(HANDOFF)
 
 # the hand-off of Release 1.0 here, and that of Release 1.1, with the ECO'd block, under $(ECO)/handoff
-handoff: handoff-views $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff)
+# each level's standalone constraints take a session of their own, so the views are made four at a time
+HANDOFF_JOBS ?= 4
+
+handoff: $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff)
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-views
 
 handoff-views: $(HANDOFF)/MANIFEST.csv
 
@@ -437,7 +441,7 @@ release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare | release-1.2
 GRADE_MAKE := $(MAKE) GRADE=16gbd
 
 grade-handoff: eco-tree $(BUILD)/cpr_tile/place.def
-	$(GRADE_MAKE) handoff-views
+	$(GRADE_MAKE) -j $(HANDOFF_JOBS) handoff-views
 
 grade-designs: $(GRADE_DESIGNS)
 
@@ -445,7 +449,7 @@ grade-designs: $(GRADE_DESIGNS)
 # built in $(BUILD_ROOT)/spare with the settings of flow/spare/settings.mk
 spare-handoff: eco-tree
 	$(SPARE_MAKE) spare-starts
-	$(SPARE_MAKE) handoff-views
+	$(SPARE_MAKE) -j $(HANDOFF_JOBS) handoff-views
 
 grade-signoff: cpr_tile-gds gibli_cpr-gds handoff-views grade-designs grade-frozen-starts
 	$(call signoff_run,cpr_tile$(CONFIG_SUFFIX),$(BUILD)/signoff/cpr_tile)
@@ -528,7 +532,7 @@ ECO_SDC_INPUTS = $(ECO_BLOCK)/final.def $(BUILD)/cpr_tile/final.def $(TILE_VIEWS
 eco-handoff: $(ECO_BLOCK)/final.gds $(ECO_VIEWS)_SS.lib $(foreach corner,$(VIEW_CORNERS),$(call kit_liberty,$(corner)))
 	@mkdir -p $(ECO_HANDOFF)
 	for input in $(ECO_SDC_INPUTS); do find $(ECO_HANDOFF) -name '*.sdc' ! -newer $$input -delete; done
-	current=$$(find $(ECO_HANDOFF) -name '*.sdc' -printf ' -o %p'); $(eco_make) $$current handoff-views
+	current=$$(find $(ECO_HANDOFF) -name '*.sdc' -printf ' -o %p'); $(eco_make) -j $(HANDOFF_JOBS) $$current handoff-views
 
 eco-rtl-checks: $(ECO_TREE)/.patched
 	cd $(ECO_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py

@@ -23,6 +23,18 @@ cpr_tile_16gbd,setup_slack_ns,0.041072
 cpr_tile_16gbd,synth_cells,15062
 cpr_tile_16gbd,timed_endpoints,8258
 cpr_tile_16gbd,wire_length_um,68667.8
+cpr_tile_spare,cell_area_um2,2397.75
+cpr_tile_spare,core_area_um2,3729.27
+cpr_tile_spare,die_area_um2,3837.92
+cpr_tile_spare,excepted_endpoints,0
+cpr_tile_spare,exceptions,2
+cpr_tile_spare,hold_slack_ns,0.006614
+cpr_tile_spare,period_ns,1.0667
+cpr_tile_spare,power_mw,11.4066
+cpr_tile_spare,setup_slack_ns,0.037424
+cpr_tile_spare,synth_cells,14735
+cpr_tile_spare,timed_endpoints,8258
+cpr_tile_spare,wire_length_um,67013.8
 gibli_cpr,bench_error_return_cycles,6
 gibli_cpr,bench_loop_delay_cycles,11
 gibli_cpr,bench_symbols_per_cycle,16
@@ -68,3 +80,18 @@ gibli_cpr_eco,setup_slack_ns,0.066777
 gibli_cpr_eco,synth_cells,13101
 gibli_cpr_eco,timed_endpoints,18670
 gibli_cpr_eco,wire_length_um,464673
+gibli_cpr_spare,bench_error_return_cycles,6
+gibli_cpr_spare,bench_loop_delay_cycles,11
+gibli_cpr_spare,bench_symbols_per_cycle,16
+gibli_cpr_spare,cell_area_um2,3448.37
+gibli_cpr_spare,core_area_um2,84059
+gibli_cpr_spare,die_area_um2,84214.1
+gibli_cpr_spare,excepted_endpoints,0
+gibli_cpr_spare,exceptions,2
+gibli_cpr_spare,hold_slack_ns,0.006595
+gibli_cpr_spare,period_ns,1.0667
+gibli_cpr_spare,power_mw,198.156
+gibli_cpr_spare,setup_slack_ns,0.066802
+gibli_cpr_spare,synth_cells,13101
+gibli_cpr_spare,timed_endpoints,18670
+gibli_cpr_spare,wire_length_um,465040

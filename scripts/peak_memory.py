@@ -63,11 +63,17 @@ def main():
     start = time.time()
     peak = 0
     peak_at = 0.0
+    samples = []
     while os.path.exists("/proc/%d" % args.pid):
         total = tree_kib(args.pid)
         if total > peak:
             peak, peak_at = total, time.time() - start
+        if not samples or time.time() - start - samples[-1][0] >= 30.0:
+            samples.append((time.time() - start, total))
         time.sleep(args.interval)
+    with open(args.out + ".trace", "w") as handle:
+        for at, total in samples:
+            handle.write("%.1f %.2f\n" % (at / 60, total / 1048576.0))
     elapsed = time.time() - start
     with open(args.out, "w") as handle:
         handle.write("%s peak_resident_gib %.2f at_min %.1f elapsed_min %.1f\n"

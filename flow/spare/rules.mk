@@ -36,3 +36,19 @@ spare-signoff: cpr_tile-gds gibli_cpr-gds handoff-views spare-starts
 spare-checks: eco-rtl-checks
 	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check spare-check \
 	  spare-equivalence
+
+# the spares and their ties, red over the placement of each level
+.PHONY: spare-pictures
+spare-pictures: $(BUILD)/cpr_tile/spare_cells.png $(BUILD)/gibli_cpr/spare_cells.png
+
+# the top's picture shows the control band with its channels, where most of its modules stand
+$(BUILD)/%/spare_cells.txt: $(BUILD)/%/final.def
+	awk -v low=$(if $(filter gibli_cpr,$*),190000,0) -v high=$(if $(filter gibli_cpr,$*),220100,1000000000) \
+	  '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^spare_/ { for (i = 4; i < NF; i++) if ($$i == "(") y = $$(i + 2); \
+	  if (y >= low && y <= high) print "added cell", $$2, $$3 }' $< > $@
+	test -s $@
+
+$(BUILD)/%/spare_cells.png: $(BUILD)/%/final.def $(BUILD)/%/spare_cells.txt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(SPARE_LEFS) $(if $(filter gibli_cpr,$*),$(TILE_VIEWS).lef) \
+	  --record $(@D)/spare_cells.txt --scale 8 --margin $(if $(filter gibli_cpr,$*),1,7) --out $@
