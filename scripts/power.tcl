@@ -25,7 +25,8 @@ proc unread_pins {} {
   set unread 0
   set connected 0
   foreach pin [get_pins *] {
-    if {[get_property $pin net] eq ""} continue
+    # an open pin reads as NULL in the router's timer, and as empty in OpenSTA
+    if {[get_property $pin net] in {"" NULL}} continue
     incr connected
     if {[lindex [get_property $pin activity] 2] ne "vcd"} { incr unread }
   }

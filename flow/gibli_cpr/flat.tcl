@@ -14,11 +14,19 @@ foreach tile [get_cells -filter "ref_name == cpr_tile" *] {
   read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
 
+# spare flops are tied off the clock and have no arrival, so they stay out of latency and skew
 set top_pins {}
 set tile_pins {}
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || [string match -nocase *inf* $late]} {
+    incr unclocked
+    continue
+  }
   if {[string match u_tile* [get_full_name $pin]]} { lappend tile_pins $pin } else { lappend top_pins $pin }
 }
+puts "registers without a clock arrival: $unclocked"
 # skew is the spread of the late latencies, and the early ones add the derates' share
 set lines {}
 foreach {level pins} [list top $top_pins tiles $tile_pins all [concat $top_pins $tile_pins]] {
