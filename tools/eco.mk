@@ -2,7 +2,7 @@
 # stages of the block's flow that follow it, run on the ECO's folder
 
 ECO_VIEWS := $(ECO_BLOCK)/views/gibli_cpr
-ECO_RTL = $(addprefix $(ECO_TREE)/,$(gibli_cpr_RTL))
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(patsubst $(ECO_TREE)/%,%,$(gibli_cpr_RTL)))
 
 $(ECO_BLOCK)/synth.sum: $(ECO_TREE)/.patched FORCE
 	$(call inputs_sum,$(ECO_RTL) constraints/gibli_cpr_func.sdc tools/synth.tcl,$(gatesyn_version) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) blackbox=cpr_tile)
