@@ -411,7 +411,7 @@ $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p $(dir $(call signoff_folder,$*))
 	$(call signoff_run,$*,$(call signoff_folder,$*))
 
-signoff-gibli_cpr signoff-gibli_cpr_eco: signoff-cpr_tile
+# a block whose configuration reads its tile's report waits for the tile's run
 signoff-gibli_cpr_16gbd: signoff-cpr_tile_16gbd
 signoff-gibli_cpr_spare: signoff-cpr_tile_spare
 ifneq ($(SIGNOFF_BLOCKS),2)
