@@ -291,7 +291,10 @@ through the first inserted layouts with the kit's Liberty and wire values.
        say so and now does, and holds the paths between the levels to the
        flat bar.
      - Flat timing of the grade (r17): top to tile +199.2 ps setup at SS and
-       +45.2 ps hold at FF, tile to top +266.0 ps and +22.0 ps
+       +45.2 ps hold at FF, tile to top +266.0 ps and +22.0 ps, register to
+       register. The flat check reports both groups at every run from
+       Release 1.3, ports and scan paths included (r20: +64.0 and +16.5 ps,
+       +106.3 and +22.0 ps)
    * - R27
      - The plan gave every port group at least 89 ps at 1.0 ns, but its own
        table left the block's configuration inputs 27.3 ps.

@@ -705,8 +705,10 @@ Grid
 ~~~~
 
 Every logic cell must have a spare of each kind within its reach. A module's
-cells stand up to 5 µm from its anchor after legalisation, so the grid places
-every logic cell within its reach less 5 µm of an anchor.
+cells stand about 5 µm from its anchor after legalisation (5.4 µm at most in
+r20), so the grid places every logic cell within its reach less 5 µm of an
+anchor, and the spare check then measures each logic cell against the placed
+spares themselves.
 ``scripts/spare_grid.py`` lays the regular grid and then puts a module beside
 each group of weak drivers that the grid leaves beyond their reach, the weakest
 first, until none is left.
@@ -813,6 +815,19 @@ The spare configurations keep, against their starts, the ports, pins, pin
 order and outline, the placement of every start cell, the clock tree and the
 netlist. Their ``except`` list names ``spare_*``. Sign-off does not count the
 fill, which is removed and placed again around the spares.
+
+Layouts
+~~~~~~~
+
+The spares of the tile and of the top's control band, red over the placement,
+drawn from the routed DEF files of run r21 by ``make BASE=spare
+spare-pictures`` (``scripts/eco_picture.py``).
+
+.. image:: images/cpr_tile_spare_cells.png
+   :alt: the tile's 16 spare modules along its length
+
+.. image:: images/gibli_cpr_spare_cells.png
+   :alt: spare modules in the control band and its channels
 
 Flow
 ~~~~

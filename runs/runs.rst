@@ -289,7 +289,9 @@ core inside its west and east edges (r10), Block after the second review
 (r11), Clean rebuild and sign-off of both levels (r12), Release 1.0 (r13),
 Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15),
 Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
-grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19).
+grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19), First
+layouts of the spare base (r20), Sign-off of the spare base (r21), Release
+1.3 (r22).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
