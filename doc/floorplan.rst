@@ -803,10 +803,14 @@ Cost
 ~~~~
 
 The spares and ties are held at constant inputs, so they add leakage only: no
-switching and no clock. Their leakage is a few percent of the levels' own
-at TT, measured with ``make BASE=spare LAYOUT_STAGE=final leakage`` on the first
-layouts. Idle power gains the same leakage, a small part of the idle figure,
-and static IR drop follows the average current, which moves by less than 0.1%.
+switching and no clock. Their leakage was estimated at a few percent of the
+levels' own, and idle power gains the same leakage, a small part of the idle
+figure. Static IR drop follows the average current, which moves by less than
+0.1%. Measured on the layouts of r21 (``make BASE=spare LAYOUT_STAGE=final
+leakage``), the tile leaks 0.35% more at TT and 0.39% more at SS, and the block
+with its tiles 0.4% more at both, so the estimate was high. Idle power moved
+by less than 0.01 mW, and the IR drop of either level did not move at the
+second decimal (Gibli-CPR integration notes, Release 1.3).
 
 Frozen items
 ~~~~~~~~~~~~

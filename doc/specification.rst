@@ -12,7 +12,9 @@ macro, ``gibli_cpr``, that holds 16 copies of one hardened tile, ``cpr_tile``
 (``u_tile[0]`` to ``u_tile[15]``), and the top control. There are no memories.
 From Release 1.2 the same design is also built for 16.0 GBd, with the clock at
 1.0 GHz in the same outlines and with the same pins (Gibli-CPR floorplan,
-16.0 GBd grade).
+16.0 GBd grade). Release 1.3 is the 15.0 GBd block with the function of
+Release 1.1 and spare cells for later fixes in the metal layers (Gibli-CPR
+floorplan, Spare cells).
 
 The bit-exact reference is the Python model in ``model/``. Where this text and
 the model disagree, the disagreement is a defect of one of them and is
