@@ -378,18 +378,22 @@ SIGNOFF_THREADS ?= $(PLACE_THREADS)
 SIGNOFF_TILE_THREADS ?= $(SIGNOFF_THREADS)
 
 # $(call signoff_run,CONFIG,FOLDER): a sign-off, with the peak resident memory of all its processes
-# written beside its folder
+# written beside its folder. A block's sign-off peaks at some 25 GiB, so two would not fit beside
+# each other in 47 GiB: the blocks take a lock and run one at a time unless SIGNOFF_BLOCKS is 2.
+# The lock, unlike an order of make targets, lets the next block run when one fails.
+SIGNOFF_LANES ?= 3
+SIGNOFF_BLOCKS ?= 1
+BLOCK_LOCK := $(if $(filter-out 2,$(SIGNOFF_BLOCKS)),flock $(BUILD_ROOT)/.block-signoff.lock)
 signoff_threads = $(if $(findstring gibli_cpr,$(1)),$(SIGNOFF_THREADS),$(SIGNOFF_TILE_THREADS))
-signoff_run = signoff run signoff/$(1).toml -j $(call signoff_threads,$(1)) $(SIGNOFF_FLAGS) --out $(2) & run=$$!; \
+signoff_run = $(if $(findstring gibli_cpr,$(1)),$(BLOCK_LOCK)) signoff run signoff/$(1).toml -j $(call signoff_threads,$(1)) \
+  $(SIGNOFF_FLAGS) --out $(2) & run=$$!; \
   python3 scripts/peak_memory.py --pid $$run --label $(1) --out $(2).memory; wait $$run
 
-# The release run takes every configuration of every release. A block's sign-off peaks at some
-# 25 GiB, so two blocks would not fit beside each other in 47 GiB: the blocks run one at a time,
-# and the tiles and the project's checks in a second lane beside them, unless SIGNOFF_BLOCKS is 2.
-# Each release's checks follow its sign-offs, one release after another, because the checks of the
-# ECO'd sources of 1.1, 1.2 and 1.3 share the ECO's copy of the sources.
-SIGNOFF_LANES ?= 2
-SIGNOFF_BLOCKS ?= 1
+# The release run takes every configuration of every release: SIGNOFF_LANES sign-offs or checks at
+# a time, the blocks one at a time among them. Each release's checks follow its sign-offs and take
+# a lock of their own, because the checks of the ECO'd sources of 1.1, 1.2 and 1.3 share the ECO's
+# copy of the sources.
+CHECKS_LOCK := flock $(BUILD_ROOT)/.release-checks.lock
 SPARE_MAKE := $(MAKE) BASE=spare
 CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare
 signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(1)))
@@ -411,30 +415,24 @@ $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p $(dir $(call signoff_folder,$*))
 	$(call signoff_run,$*,$(call signoff_folder,$*))
 
-# a block whose configuration reads its tile's report waits for the tile's run
+# A block's power and levels checks read its tile's own run, which must have ended, so each block
+# waits for its tile.
+signoff-gibli_cpr signoff-gibli_cpr_eco: signoff-cpr_tile
 signoff-gibli_cpr_16gbd: signoff-cpr_tile_16gbd
 signoff-gibli_cpr_spare: signoff-cpr_tile_spare
-ifneq ($(SIGNOFF_BLOCKS),2)
-signoff-gibli_cpr_eco: | signoff-gibli_cpr
-signoff-gibli_cpr_16gbd: | signoff-gibli_cpr_eco
-signoff-gibli_cpr_spare: | signoff-gibli_cpr_16gbd
-else
-signoff-gibli_cpr_16gbd: | signoff-gibli_cpr
-signoff-gibli_cpr_spare: | signoff-gibli_cpr_eco
-endif
 
 release-1.0: signoff-cpr_tile signoff-gibli_cpr
-	$(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
+	$(CHECKS_LOCK) $(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
 	  control-checks stack-check
 
-release-1.1: signoff-gibli_cpr_eco | release-1.0
-	$(MAKE) -k eco-checks eco-equivalence
+release-1.1: signoff-gibli_cpr_eco
+	$(CHECKS_LOCK) $(MAKE) -k eco-checks eco-equivalence
 
-release-1.2: signoff-cpr_tile_16gbd signoff-gibli_cpr_16gbd | release-1.1
-	$(GRADE_MAKE) grade-checks
+release-1.2: signoff-cpr_tile_16gbd signoff-gibli_cpr_16gbd
+	$(CHECKS_LOCK) $(GRADE_MAKE) grade-checks
 
-release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare | release-1.2
-	$(SPARE_MAKE) spare-checks
+release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare
+	$(CHECKS_LOCK) $(SPARE_MAKE) spare-checks
 
 # Release 1.2: the 16.0 GBd grade, the same flow in $(BUILD_ROOT)/16gbd with the settings of
 # flow/grade_16gbd/settings.mk. Its block is the Release 1.1 design, so its RTL checks are the ECO's.
