@@ -148,7 +148,8 @@ grade in ps, and count from the mean clock arrival at the block's registers,
 442.2 ps at SS in run r18 (442.5 ps in Release 1.1). In flat timing with every
 tile inside, the latest register takes the clock 494.8 ps after the pin at SS
 (489.1 ps in Release 1.1), and the skew over all registers is 39.8 ps
-(33.6 ps). The worst slack of each port group, from the sign-off runs' own
+(33.6 ps). The flat check's paths between the levels, ports and scan paths
+included, are top to tile +64.0 ps setup at SS and +16.5 ps hold at FF, and tile to top +106.3 ps and +22.0 ps (r22). The worst slack of each port group, from the sign-off runs' own
 tables (r15 for Release 1.1, r18 for the grade), with the grade's slack at its
 shorter period:
 
@@ -270,6 +271,89 @@ with its 16 tiles:
    * - SLVT share, tile, top and whole block
      - 0%
      - 7.1%, 7.8%, 7.2%
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base of the 15.0 GBd block with spare cells, for a chip
+that goes to the fab again and wants later fixes in the metal layers alone.
+Its function is that of Release 1.1, cycle for cycle, and its tile and block
+keep the outline, ports, pin shapes and pin order of Release 1.1, so it drops
+into the same place. Sign-off's ``[frozen]`` check also holds the placement,
+clock tree and netlist of every signed-off cell against the routed Release
+1.0 tile and Release 1.1 block: the spares were inserted into the fill, and
+only they and their tie cells were added. Firmware, test programs, scan
+chains (52, the top's longest of 778 flops), latencies and supply pins are
+those of Release 1.1.
+
+Each tile holds 16 modules of 13 spares and the top 65 modules of nine, each
+module with its own TIELOx1 that ties every spare input low. Every spare
+output is open, and the spare flops are tied off the clock and stand off the
+scan chains. ``make handoff`` writes the base's views to
+``build/spare/handoff`` with their ``MANIFEST.csv``, and ``spares.csv`` there
+lists every spare and tie cell with its kind, master, level, module and place
+in µm, for the ECO that uses them.
+
+By SHA-256 (the hand-offs of r21 against those of Release 1.1), the LEF
+abstracts of both levels are identical. The GDS, netlists, SPEF and Liberty
+views of both levels differ, because the cells and tie wires were added. The
+standalone constraints give the same port delays, but against another
+reference register, since the register nearest the mean clock arrival
+changed (``valid[7]`` to ``u_hold_line.g_stage[11].held[12]`` in the tile at
+SS).
+
+The spares cost almost nothing in timing and power, because every
+signed-off cell and its wires stayed where they were and the spares hold
+still. Against the signed-off Release 1.1 layouts (sign-off runs r15 and
+r21, the project's checks of r15 and r21, and ``make leakage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Tile setup at SS, hold at FF
+     - +37.8 ps, +6.5 ps
+     - +37.4 ps, +6.6 ps
+   * - Block setup at SS, hold at FF
+     - +66.8 ps, +5.5 ps
+     - +66.8 ps, +6.6 ps
+   * - Flat setup at SS, hold at FF
+     - +29.3 ps, +4.4 ps
+     - +28.7 ps, +4.4 ps
+   * - Top to tile and tile to top, setup at SS, hold at FF
+     - +146.3 and +121.3 ps, +6.3 and +24.3 ps
+     - +146.4 and +121.2 ps, +6.3 and +24.3 ps
+   * - Tile at full load
+     - 11.41 mW
+     - 11.41 mW
+   * - Block at full load
+     - 198.14 mW
+     - 198.16 mW
+   * - Block idle, against full load in the same simulation
+     - 2.80 mW of 182.41 mW (1.5%)
+     - 2.80 mW of 182.43 mW (1.5%)
+   * - Tile leakage at TT and SS
+     - 6.88 µW, 71.45 µW
+     - 6.90 µW, 71.72 µW
+   * - Block leakage with its 16 tiles, TT and SS
+     - 119.8 µW, 1,249.9 µW
+     - 120.2 µW, 1,255.2 µW
+   * - Static IR drop on VDD, tile and block
+     - 0.33%, 0.64%
+     - 0.33%, 0.64%
+   * - Placed cells, tile and the top's own
+     - 16,449 and 24,369
+     - 16,673 and 25,019
+   * - Cells added, removed and moved against the start, nets rerouted
+     - 
+     - tile 224, 0, 0, 40; top 650, 0, 0, 110
+
+Leakage rose by 0.4% and idle power by the same few microwatts, and IR drop
+did not move at the second decimal. The tie wires and the router's moves of
+neighbouring wires changed slack by less than 1.2 ps. Hold in the block
+rose from +5.5 to +6.6 ps at FF; which path moved was not traced.
 
 Hand-off views
 --------------

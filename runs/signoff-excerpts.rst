@@ -227,3 +227,88 @@ generated from their ``report.json`` by ``scripts/signoff_excerpts.py``.
                  pass  die_area_um2: 84214 (at most 84215)
     faults       n/a   no [[fault]] is listed for this run
     record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
+Spare base, r22
+---------------
+
+The whole sign-off runs of the spare base's tile and block in run r22 (the
+release run on a fresh clone), generated from their ``report.json`` by
+``scripts/signoff_excerpts.py``.
+
+::
+
+    SIGNOFF PASS cpr_tile_spare  (--release)
+    lock         pass  files: 0 of 9 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case=tile_random: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); see /var/cache/gibli/r22_build/spare/signoff/cpr_tile/mutants/mutants.csv
+    gatesim      pass  synth/case=tile_random: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       n/a   the layout holds no macro
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 67711 pins
+    ir           pass  drop/VDD: 0.32871 % (at most 0.5), 2.3 mV at output1158 (151.47, 18.9)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 18934 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.037424 ns (at least 0), symbol_xq[1]$_DFF_P_/QN to u_derotator_x.q_sin[16]$_DFF_P_/D
+    clocks       pass  tree/func: 1977 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst _23961_/A3 0.1705 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       n/a   no macro is a hardened block with a gds and no netlist
+    goals        pass  die_area_um2: 3837.9 (at most 3838)
+    faults       n/a   no [[fault]] is listed for this run
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
+::
+
+    SIGNOFF PASS gibli_cpr_spare  (--release)
+    lock         pass  files: 0 of 9 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case_dir=cases,case=workload: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see /var/cache/gibli/r22_build/spare/signoff/gibli_cpr/mutants/mutants.csv
+    gatesim      pass  synth/case_dir=cases,case=workload: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       pass  inside: 0 macros are not placed inside the die
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 81899 pins
+    ir           pass  drop/VDD: 0.64043 % (at most 1.5), 4.48 mV at output12903 (204.822, 408.24)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 29119 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.066802 ns (at least 0), u_config.ki_sel[2]$_SDFF_PP0_/QN to u_loop.frequency[28]$_SDFF_PP0_/D
+    clocks       pass  tree/func: 3122 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst eco__18187_/B1 0.1557 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       pass  cpr_tile: build/spare/signoff/cpr_tile/report.json says PASS
+    goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+                 pass  die_area_um2: 84214 (at most 84215)
+    faults       n/a   no [[fault]] is listed for this run
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
