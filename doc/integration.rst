@@ -149,7 +149,7 @@ grade in ps, and count from the mean clock arrival at the block's registers,
 tile inside, the latest register takes the clock 494.8 ps after the pin at SS
 (489.1 ps in Release 1.1), and the skew over all registers is 39.8 ps
 (33.6 ps). The flat check's paths between the levels, ports and scan paths
-included, are top to tile +64.0 ps setup at SS and +16.5 ps hold at FF, and tile to top +106.3 ps and +22.0 ps (r22). The worst slack of each port group, from the sign-off runs' own
+included, are top to tile +64.0 ps setup at SS and +16.5 ps hold at FF, and tile to top +106.3 ps and +22.0 ps (r22, and the same in r23). The worst slack of each port group, from the sign-off runs' own
 tables (r15 for Release 1.1, r18 for the grade), with the grade's slack at its
 shorter period:
 

@@ -291,7 +291,7 @@ Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15),
 Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
 grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19), First
 layouts of the spare base (r20), Sign-off of the spare base (r21), Release
-1.3 (r22).
+1.3 (r22), Release 1.3, one clean release run (r23).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
