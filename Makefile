@@ -292,7 +292,7 @@ LIBERTY_VIEWS ?= $(HANDOFF)
 # each level's standalone constraints take a session of their own, so the views are made four at a time
 HANDOFF_JOBS ?= 4
 
-handoff: $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff)
+handoff: $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff restart-handoff)
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-views
 
 handoff-views: $(HANDOFF)/MANIFEST.csv
@@ -395,10 +395,10 @@ signoff_run = $(if $(findstring gibli_cpr,$(1)),$(BLOCK_LOCK)) signoff run signo
 # copy of the sources.
 CHECKS_LOCK := flock $(BUILD_ROOT)/.release-checks.lock
 SPARE_MAKE := $(MAKE) BASE=spare
-CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare
-signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(1)))
+CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare gibli_cpr_restart
+signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)$(if $(findstring _restart,$(1)),restart/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(patsubst %_restart,%,$(1))))
 
-.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 \
+.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 \
   $(addprefix signoff-,$(CONFIGS)) grade-signoff grade-handoff grade-checks grade-designs spare-handoff spare-signoff
 
 signoff: signoff-inputs
@@ -408,8 +408,9 @@ signoff-inputs: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	$(GRADE_MAKE) cpr_tile-gds gibli_cpr-gds grade-designs grade-frozen-starts
 	$(SPARE_MAKE) spare-starts
 	$(SPARE_MAKE) cpr_tile-gds gibli_cpr-gds
+	$(MAKE) restart-inputs
 
-signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3
+signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p $(dir $(call signoff_folder,$*))
@@ -419,7 +420,7 @@ $(addprefix signoff-,$(CONFIGS)): signoff-%:
 # waits for its tile.
 signoff-gibli_cpr signoff-gibli_cpr_eco: signoff-cpr_tile
 signoff-gibli_cpr_16gbd: signoff-cpr_tile_16gbd
-signoff-gibli_cpr_spare: signoff-cpr_tile_spare
+signoff-gibli_cpr_spare signoff-gibli_cpr_restart: signoff-cpr_tile_spare
 
 release-1.0: signoff-cpr_tile signoff-gibli_cpr
 	$(CHECKS_LOCK) $(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
@@ -433,6 +434,9 @@ release-1.2: signoff-cpr_tile_16gbd signoff-gibli_cpr_16gbd
 
 release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare
 	$(CHECKS_LOCK) $(SPARE_MAKE) spare-checks
+
+release-1.4: signoff-gibli_cpr_restart
+	$(CHECKS_LOCK) $(MAKE) -k restart-checks
 
 # Release 1.2: the 16.0 GBd grade, the same flow in $(BUILD_ROOT)/16gbd with the settings of
 # flow/grade_16gbd/settings.mk. Its block is the Release 1.1 design, so its RTL checks are the ECO's.
@@ -549,6 +553,142 @@ eco-checks: eco-rtl-checks eco-handoff
 $(ECO_BLOCK)/eco_cells.png: $(ECO_BLOCK)/final.def $(ECO_BLOCK)/reports/eco_cells.txt scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< --lef $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(TILE_VIEWS).lef --record $(ECO_BLOCK)/reports/eco_cells.txt --out $@
+
+# Release 1.4: the loop restart, a metal-only change on the routed Release 1.3 block. Its RTL, model,
+# case and document change is the patch in eco/, applied after the Release 1.1 patch to a copy; the
+# change of the layout is data in eco/, which a script maps onto the block's free spares.
+RESTART := $(BUILD_ROOT)/restart
+RESTART_TREE := $(RESTART)/tree
+RESTART_BLOCK := $(RESTART)/gibli_cpr
+RESTART_VIEWS := $(RESTART_BLOCK)/views/gibli_cpr
+RESTART_PATCH := eco/loop_restart.patch
+RESTART_CHANGE := eco/loop_restart.toml
+RESTART_START := $(BUILD_ROOT)/spare/gibli_cpr
+RESTART_TILE := $(BUILD_ROOT)/spare/cpr_tile
+RESTART_TILE_VIEWS := $(RESTART_TILE)/views/cpr_tile
+RESTART_SPARES := $(BUILD_ROOT)/spare/handoff/spares.csv
+RESTART_SOURCES = $(ECO_SOURCES) $(shell git ls-files --cached --others --exclude-standard 'doc/*.rst')
+RESTART_RTL = $(addprefix $(RESTART_TREE)/,$(call design_files,gibli_cpr))
+RESTART_LEFS := $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: restart-tree restart-starts restart-map restart-route restart-final restart-gds restart-views \
+  restart-equivalence restart-inputs restart-rtl-checks restart-handoff restart-checks restart-spare-check restart-layers
+
+restart-tree: $(RESTART_TREE)/.patched
+restart-map: $(RESTART_BLOCK)/eco_map.tcl
+restart-route: $(RESTART_BLOCK)/route.odb
+restart-final: $(RESTART_BLOCK)/final.odb
+restart-gds: $(RESTART_BLOCK)/final.gds
+restart-views: $(RESTART_VIEWS)_SS.lib
+restart-equivalence: $(RESTART_BLOCK)/equivalence/pass
+
+$(RESTART)/tree.sum: FORCE
+	$(call inputs_sum,$(RESTART_SOURCES) $(ECO_PATCH) $(RESTART_PATCH),)
+
+$(RESTART_TREE)/.patched: $(RESTART)/tree.sum scripts/eco_design.py
+	rm -rf $(RESTART_TREE).next $(RESTART_TREE).old
+	mkdir -p $(RESTART_TREE).next
+	@tar -cf - $(RESTART_SOURCES) | tar -xf - -C $(RESTART_TREE).next
+	patch -p1 -s -d $(RESTART_TREE).next --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(RESTART_TREE).next --no-backup-if-mismatch < $(RESTART_PATCH)
+	touch $(RESTART_TREE).next/.patched
+	if [ -d $(RESTART_TREE) ]; then mv $(RESTART_TREE) $(RESTART_TREE).old; fi
+	mv $(RESTART_TREE).next $(RESTART_TREE)
+	rm -rf $(RESTART_TREE).old
+	python3 scripts/eco_design.py --tree $(RESTART_TREE) --own-spec --out $(RESTART)/gibli_cpr.json
+
+# the Release 1.3 files that the change starts from, made by make with the spare base's rules
+restart-starts:
+	$(SPARE_MAKE) spare-starts
+	$(SPARE_MAKE) cpr_tile-gds gibli_cpr-gds spare-list $(RESTART_TILE_VIEWS)_SS.lib $(RESTART_START)/spare_reach.json
+
+# the change mapped onto the nearest free spares of the start
+$(RESTART_BLOCK)/eco_map.tcl: $(RESTART_CHANGE) $(RESTART_START)/final.def $(RESTART_SPARES) $(RESTART_START)/spare_reach.json \
+  scripts/eco_spares.py scripts/spare_check.py
+	@mkdir -p $(@D)/reports
+	python3 scripts/eco_spares.py --change $(RESTART_CHANGE) --def $(RESTART_START)/final.def --lef $(RESTART_LEFS) \
+	  --spares $(RESTART_SPARES) --reach $(RESTART_START)/spare_reach.json --tcl $@.next \
+	  --report $(@D)/reports/eco_spares.txt --used $(@D)/spares_used.csv
+	mv -f $@.next $@
+
+$(RESTART_BLOCK)/spares_used.csv: $(RESTART_BLOCK)/eco_map.tcl ;
+
+include tools/restart.mk
+
+# the block with the spare tile's GDS, merged as the other blocks are
+$(RESTART_BLOCK)/gds.sum: $(RESTART_BLOCK)/final.def $(RESTART_TILE)/final.gds FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^) $(RESTART_TILE_VIEWS).lef $(KIT)/KLayout/asap7.lyt flow/common/merge_gds.py,$(shell klayout -v) vt=$(LAYOUT_VT))
+
+$(RESTART_BLOCK)/final.gds: $(RESTART_BLOCK)/gds.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(RESTART_LEFS) $(RESTART_TILE_VIEWS).lef --reference-dir $(@D)
+	klayout -zz -rd design_name=gibli_cpr -rd in_def=$(@D)/final.def -rd tech_file=$(@D)/klayout.lyt \
+	  -rd cell_files="$(foreach vt,$(LAYOUT_VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd macro_files=$(RESTART_TILE)/final.gds -rd out_file=$@ -r flow/common/merge_gds.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+
+# everything that the sign-off of the restart reads
+restart-inputs: restart-starts restart-tree restart-gds restart-views $(RESTART_BLOCK)/synth.v
+
+# The project's checks of the block with the restart. The RTL checks run in the patched copy on its
+# own benches; the layout checks run in the spare base's make on this layout with the spare tile,
+# every built layout file taken as it stands, so that no rule of the spare base remakes one.
+RESTART_CHECKS := $(RESTART)/checks
+RESTART_SIGNOFF_RUNS := $(RESTART)/signoff-runs
+RESTART_HANDOFF := $(RESTART)/handoff
+RESTART_LAYOUT_FILES = $(addprefix $(RESTART_BLOCK)/,final.odb final.def final.v final.spef final.gds synth.v route.log) \
+  $(addprefix $(RESTART_VIEWS),.sum .lef .v .spef _SS.lib _TT.lib _FF.lib) \
+  $(addprefix $(RESTART_TILE)/,final.odb final.def final.v final.spef final.gds) \
+  $(addprefix $(RESTART_TILE_VIEWS),.sum .lef .v .spef _SS.lib _TT.lib _FF.lib) $(RESTART_HANDOFF)/spares.csv
+restart_make = $(SPARE_MAKE) -k $(addprefix -o ,$(RESTART_LAYOUT_FILES) $(RESTART_CHECKS)/xprop_rtl.log) LAYOUT_STAGE=final \
+  CHECKS=$(RESTART_CHECKS) HANDOFF=$(RESTART_HANDOFF) SIGNOFF_RUNS=$(RESTART_SIGNOFF_RUNS) LAYOUT_gibli_cpr=$(RESTART_BLOCK) \
+  BLOCK_NETLIST=$(RESTART_BLOCK)/final.v BLOCK_DEF=$(RESTART_BLOCK)/final.def BLOCK_SPEF=$(RESTART_BLOCK)/final.spef \
+  BLOCK_CHAIN_LOG=$(RESTART_BLOCK)/route.log XPROP_BLOCK_NETLIST=$(RESTART_BLOCK)/synth.v BLOCK_VIEWS=$(RESTART_VIEWS)
+
+# the spare list of the hand-off, with the spares that the restart took marked
+$(RESTART_HANDOFF)/spares.csv: $(RESTART_START)/final.def $(RESTART_BLOCK)/final.def $(RESTART_BLOCK)/spares_used.csv \
+  $(RESTART_TILE)/final.def scripts/spare_list.py scripts/spare_check.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --level cpr_tile $(RESTART_TILE)/final.def --level gibli_cpr $(RESTART_BLOCK)/final.def \
+	  --used $(RESTART_BLOCK)/spares_used.csv --out $@
+
+# The sub-make remakes a standalone constraint file whose inputs are all older, since it passes
+# through the spare base's stage hashes, so files newer than their inputs are passed to it as old.
+RESTART_SDC_INPUTS = $(RESTART_BLOCK)/final.def $(RESTART_TILE)/final.def $(RESTART_TILE_VIEWS)_SS.lib \
+  $(wildcard constraints/*.sdc) flow/common/handoff_sdc.tcl flow/common/kit.tcl
+
+restart-handoff: restart-gds restart-views $(RESTART_HANDOFF)/spares.csv $(foreach corner,$(VIEW_CORNERS),$(call kit_liberty,$(corner)))
+	@mkdir -p $(RESTART_HANDOFF)
+	for input in $(RESTART_SDC_INPUTS); do find $(RESTART_HANDOFF) -name '*.sdc' ! -newer $$input -delete; done
+	current=$$(find $(RESTART_HANDOFF) -name '*.sdc' -printf ' -o %p'); $(restart_make) -j $(HANDOFF_JOBS) $$current handoff-views
+
+restart-rtl-checks: $(RESTART_TREE)/.patched
+	cd $(RESTART_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	cd $(RESTART_TREE) && python3 tests/gen_cases.py --check
+	cd $(RESTART_TREE) && python3 tests/stack/gen_stack_cases.py --check
+	$(MAKE) -C $(RESTART_TREE) -k GRADE= BASE= CHECKS=$(CURDIR)/$(RESTART_CHECKS) stack-check control-checks \
+	  $(CURDIR)/$(RESTART_CHECKS)/xprop_rtl.log
+
+# the spares left free against the plan, the used ones connected and the rest tied
+restart-spare-check: $(RESTART_BLOCK)/final.def $(RESTART_BLOCK)/spares_used.csv $(RESTART_START)/spare_reach.json
+	python3 scripts/spare_check.py --def $< --lef $(RESTART_LEFS) --level gibli_cpr --reach $(RESTART_START)/spare_reach.json \
+	  --modules $(shell python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["anchors"]))' $(RESTART_START)/spare_grid.json) \
+	  --mix INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x2 AO22x1 SDFHx1 --used $(RESTART_BLOCK)/spares_used.csv
+
+# the mask layers whose shapes differ from Release 1.3, which must be metal and via layers alone
+RESTART_METAL_LAYERS := M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
+
+restart-layers: $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds --top gibli_cpr \
+	  --expect-only $(RESTART_METAL_LAYERS) | tee $(RESTART_CHECKS)/layers.txt
+
+restart-checks: restart-rtl-checks restart-handoff restart-equivalence
+	@mkdir -p $(RESTART_SIGNOFF_RUNS) $(RESTART_CHECKS)
+	ln -sfn ../../spare/signoff/cpr_tile $(RESTART_SIGNOFF_RUNS)/cpr_tile
+	ln -sfn ../signoff/gibli_cpr $(RESTART_SIGNOFF_RUNS)/gibli_cpr
+	current=$$(find $(RESTART_HANDOFF) -name '*.sdc' -printf ' -o %p'); \
+	  $(restart_make) $$current own-checks liberty-check flat-check floorplan-check handoff-check
+	$(MAKE) restart-spare-check restart-layers
 
 ifneq ($(BASE),)
 include flow/$(BASE)/rules.mk

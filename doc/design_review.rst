@@ -388,5 +388,12 @@ through the first inserted layouts with the kit's Liberty and wire values.
 
 The same review found no change in the frozen items: the outline, pins and
 pin order, the place and connections of every start cell and the clock tree's
-cells, sinks and wires were unchanged at both levels, and the router had
-rerouted 24 signal nets in the tile and 20 in the top, none of them a clock.
+cells, sinks and wires were unchanged at both levels. Its count of the start's
+signal nets that the router had rerouted, 24 in the tile and 20 in the top,
+none of them a clock, was taken on the first layouts of r20, with the top's
+first grid of 72 modules, and leaves the new tie nets out. Sign-off's
+``nets_rerouted`` in r21, on the final grid, counts the tie nets too: 40 in
+the tile and 110 in the top. A comparison of the start and routed DEF of the
+databases that r21 signed off (unchanged by SHA-256 in r23) splits these into
+16 tie nets and 24 start nets in the tile, and 65 tie nets and 45 start nets
+in the top, whose final grid has 29 more modules beside its adders.

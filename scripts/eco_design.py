@@ -9,6 +9,7 @@ def main():
     parser = argparse.ArgumentParser(description="design file of the patched copy, with paths from the project's root")
     parser.add_argument("--tree", required=True, help="the patched copy, relative to the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--own-spec", action="store_true", help="the patched copy holds its own specification")
     args = parser.parse_args()
 
     try:
@@ -19,7 +20,8 @@ def main():
     def moved(path):
         return f"{args.tree}/{path}"
 
-    # the RTL, bench and model are the patched copy's; the specification is the project's own
+    # the RTL, bench and model are the patched copy's; the specification is the project's own unless
+    # the patch changes it
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design["inc"]]
     bench = design["bench"]
@@ -30,6 +32,8 @@ def main():
         sys.exit(f"expected the cases alone as bench data, found {bench['data']}")
     bench["plusargs"] = [f"+case_dir={moved('tests/cases')} {run}" for run in bench["plusargs"]]
     design["model"] = moved(design["model"])
+    if args.own_spec:
+        design["spec"] = moved(design["spec"])
 
     with open(args.out, "w") as out:
         json.dump(design, out, indent=2)

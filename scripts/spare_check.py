@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a routed level's spare cells to the plan: count, reach, ties and open outputs."""
 import argparse
+import csv
 import json
 import re
 import sys
@@ -85,6 +86,7 @@ def main():
     parser.add_argument("--reach", required=True, help="the reach of each logic master, from spare_plan.py")
     parser.add_argument("--mix", nargs="+", required=True, help="the kinds of a module, a kind once for each cell")
     parser.add_argument("--modules", type=int, required=True)
+    parser.add_argument("--used", help="spares that a change has taken, as listed by eco_spares.py")
     args = parser.parse_args()
 
     misses = []
@@ -95,6 +97,11 @@ def main():
         expect = {}
         for kind in args.mix:
             expect[kind] = expect.get(kind, 0) + args.modules
+        used = set()
+        if args.used:
+            used = set(row["name"] for row in csv.DictReader(open(args.used)))
+            if not used:
+                raise ValueError("%s lists no spare" % args.used)
     except (OSError, ValueError, KeyError) as error:
         print("FAIL spares %s: the check could not run: %s" % (args.level, error))
         return 2
@@ -125,6 +132,11 @@ def main():
             (ties if kind.startswith("TIE") else spares)[name] = kind
         elif not re.match(r"(FILLER|TAPCELL|DECAP|TIE)", kind):
             logic.append(name)
+    missing = sorted(used - set(spares))
+    if missing:
+        print("FAIL spares %s: the check could not run: used spares %s are not in the layout" % (args.level, " ".join(missing)))
+        return 2
+    print("FIGURE spares_%s_used %d" % (args.level, len(used)))
     counts = {}
     for kind in spares.values():
         counts[kind] = counts.get(kind, 0) + 1
@@ -151,8 +163,10 @@ def main():
         points = numpy.array([centre(name) for name in logic])
         limits = numpy.array([reach[cells[name][0]] for name in logic])
         for kind in sorted(expect):
-            places = numpy.array([centre(name) for name, spare in spares.items() if spare == kind])
+            places = numpy.array([centre(name) for name, spare in spares.items() if spare == kind and name not in used])
             if not len(places):
+                if used:
+                    print("    %s: no free spare is left" % kind)
                 continue
             margins = []
             for start in range(0, len(points), 4096):
@@ -163,13 +177,19 @@ def main():
             worst = int(numpy.argmin(margins))
             print("FIGURE spares_%s_reach_margin_%s_um %.1f" % (args.level, kind, margins[worst]))
             short = int((margins < 0).sum())
-            if short:
+            print("FIGURE spares_%s_beyond_reach_%s %d" % (args.level, kind, short))
+            # once a change has taken spares, the cells around them may have no free one left within
+            # their reach; that is stated for the next change rather than failed
+            if short and used:
+                print("    %s: %d logic cells have no free spare within their reach, %s short by %.1f um"
+                      % (kind, short, logic[worst], -margins[worst]))
+            elif short:
                 misses.append("%s: %d logic cells lie beyond their reach, %s by %.1f um"
                               % (kind, short, logic[worst], -margins[worst]))
 
     # a spare flop takes its clock, scan enable and chain from a nearby logic flop
     flops = [name for name in logic if re.match(r"(SDF|DFF)", kind_of(cells[name][0]))]
-    spare_flops = [name for name, kind in spares.items() if re.match(r"(SDF|DFF)", kind)]
+    spare_flops = [name for name, kind in spares.items() if re.match(r"(SDF|DFF)", kind) and name not in used]
     if flops and spare_flops:
         places = numpy.array([centre(name) for name in flops])
         distance = [float(numpy.abs(places - numpy.array(centre(name))).sum(axis=1).min()) for name in spare_flops]
@@ -188,6 +208,15 @@ def main():
     for name, kind in sorted(spares.items()):
         module = re.match(r"(spare_\d+)_", name)
         master = cells[name][0]
+        if name in used:
+            for pin, direction in sorted(pins[master].items()):
+                net = connections.get(name, {}).get(pin)
+                driver = drivers.get(net, []) if net else []
+                if direction == "INPUT" and (not driver or kind_of(cells[driver[0]][0]).startswith("TIE")):
+                    misses.append("%s/%s of a used spare is still tied or open" % (name, pin))
+                elif direction == "OUTPUT" and (not net or len(nets[net]) < 2):
+                    misses.append("%s/%s of a used spare drives nothing" % (name, pin))
+            continue
         for pin, direction in sorted(pins[master].items()):
             net = connections.get(name, {}).get(pin)
             if direction == "INPUT":
@@ -205,7 +234,7 @@ def main():
             if direction != "OUTPUT" or not net:
                 continue
             for inst, load in nets[net]:
-                if inst != name and inst not in spares:
+                if inst != name and (inst not in spares or inst in used):
                     misses.append("tie %s drives %s/%s, which is no spare" % (name, inst, load))
 
     for miss in misses[:40]:
@@ -213,8 +242,12 @@ def main():
     if misses:
         print("FAIL spares %s: %d misses" % (args.level, len(misses)))
         return 1
-    print("PASS spares %s: %d spares in %d modules, each kind within the reach of every logic cell, inputs tied, "
-          "outputs open" % (args.level, len(spares), len(modules)))
+    if used:
+        print("PASS spares %s: %d spares in %d modules, %d of them used and connected, free inputs tied, free outputs "
+              "open" % (args.level, len(spares), len(modules), len(used)))
+    else:
+        print("PASS spares %s: %d spares in %d modules, each kind within the reach of every logic cell, inputs tied, "
+              "outputs open" % (args.level, len(spares), len(modules)))
     return 0
 
 

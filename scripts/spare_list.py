@@ -12,7 +12,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "DEF"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spares that a change has taken, with the net that each drives")
     args = parser.parse_args()
+    used = {}
+    if args.used:
+        used = {row["name"]: row["drives"] for row in csv.DictReader(open(args.used))}
     rows = []
     for level, path in args.level:
         units, cells, _ = read_def(path)
@@ -21,13 +25,19 @@ def main():
             if not match:
                 continue
             kind = re.sub(r"_ASAP7_75t_\w+$", "", master)
-            rows.append([name, kind, master, level, match.group(1), "%.3f" % (x / units), "%.3f" % (y / units)])
+            row = [name, kind, master, level, match.group(1), "%.3f" % (x / units), "%.3f" % (y / units)]
+            if args.used:
+                row.append("used, drives %s" % used.pop(name) if name in used else "free")
+            rows.append(row)
         if not any(row[3] == level for row in rows):
             print("spare_list: %s holds no spare" % path, file=sys.stderr)
             return 1
+    if used:
+        print("spare_list: used spares %s are not in the layouts" % " ".join(sorted(used)), file=sys.stderr)
+        return 1
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["name", "kind", "master", "level", "module", "x_um", "y_um"])
+        writer.writerow(["name", "kind", "master", "level", "module", "x_um", "y_um"] + (["state"] if args.used else []))
         writer.writerows(rows)
     print("spare_list: %d cells in %s" % (len(rows), args.out))
     return 0

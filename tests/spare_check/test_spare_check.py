@@ -37,12 +37,18 @@ def write_def(path, components, nets):
         handle.write("\n".join(lines) + "\n")
 
 
-def run(path, reach=30.0, masters=("NAND2x1_ASAP7_75t_R", "INVx1_ASAP7_75t_R")):
+def run(path, reach=30.0, masters=("NAND2x1_ASAP7_75t_R", "INVx1_ASAP7_75t_R"), used=None):
     table = os.path.join(os.path.dirname(str(path)), "reach.json")
     with open(table, "w") as handle:
         json.dump({"levels": {"fixture": {"reach_um": {master: reach for master in masters}}}}, handle)
     command = [sys.executable, os.path.join(ROOT, "scripts", "spare_check.py"), "--def", str(path), "--lef", LEF,
                "--level", "fixture", "--reach", table, "--modules", "1", "--mix", "INVx1", "NAND2x1"]
+    if used is not None:
+        listing = os.path.join(os.path.dirname(str(path)), "used.csv")
+        with open(listing, "w") as handle:
+            handle.write("name,kind,master,level,module,x_um,y_um,drives\n")
+            handle.writelines("%s,,,fixture,spare_00,0,0,x\n" % name for name in used)
+        command += ["--used", listing]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -110,3 +116,34 @@ def test_missing_kind_fails(layout):
 def test_missing_file_cannot_run(tmp_path):
     result = run(tmp_path / "absent.def")
     assert result.returncode == 2 and "could not run" in result.stdout
+
+
+def use_inverter(nets):
+    nets["spare_00_tie_lo"].remove(("spare_00_invx1_0", "A"))
+    nets["n1"].append(("spare_00_invx1_0", "A"))
+    nets["n2"] = [("spare_00_invx1_0", "Y"), ("logic_b", "A")]
+    nets["n1"].remove(("logic_b", "A"))
+
+
+def test_used_spare_passes(layout):
+    path, components, nets = layout
+    use_inverter(nets)
+    write_def(path, components, nets)
+    result = run(path, used=["spare_00_invx1_0"])
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE spares_fixture_used 1" in result.stdout
+
+
+def test_used_spare_still_tied_fails(layout):
+    path, components, nets = layout
+    write_def(path, components, nets)
+    result = run(path, used=["spare_00_invx1_0"])
+    assert result.returncode == 1, result.stdout
+    assert "still tied" in result.stdout
+
+
+def test_used_spare_unknown_cannot_run(layout):
+    path, components, nets = layout
+    write_def(path, components, nets)
+    result = run(path, used=["spare_09_invx1_0"])
+    assert result.returncode == 2, result.stdout
