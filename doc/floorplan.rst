@@ -845,3 +845,141 @@ nets incrementally, and writes the route stage. The level's final stage then
 fills, extracts and writes the views as in the released flow. The starts are
 read from the grade's own build, so ``make GRADE=16gbd BASE=spare`` inserts the
 same modules into the 16.0 GBd layouts; that base is not signed off.
+
+Loop restart (Release 1.4)
+--------------------------
+
+Release 1.4 adds the loop restart (Gibli-CPR interface, Loop restart) to the
+routed Release 1.3 block in the metal layers alone. Every cell of the start
+keeps its master, place and orientation, the fill stays, and the function is
+built from the top's spare modules and one spare flop. The tile does not
+change. This section is the plan of the change.
+
+Logic
+~~~~~
+
+The restart needs one register, the armed bit ``u_config.shadow_restart``,
+and the gates that write it and that join its commit to the loop's clear. The
+start already holds most of the terms: the decode of a taken packet with
+address bits 7 to 4 clear, the address and data registers and their
+inverters, the reset, the commit strobe and, for the phase and for the
+frequency registers, a net that is low when the reset or an enable commit
+clears the loop. The change reads those nets and needs 12 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Gates
+   * - Address 0x03 written by a packet taken outside reset
+     - 3 NAND2x1, 2 NOR2x1
+   * - The armed bit's next state: the write's data bit, else the armed bit
+       kept until a commit or the reset
+     - INVx1, NOR2x1, AO22x1 (the kit's multiplexer)
+   * - A commit of the armed bit joined to the phase clear and to the
+       frequency clear
+     - 2 OAI21x1, 2 INVx1
+
+The two clears take the restart after the start's own clear logic, so the
+enable and its clock gate see none of it. Six load pins of the start move to
+the new clears: the four that clear ``u_loop.phase`` and the two that clear
+``u_loop.frequency``. The start's clear net keeps its load in the enable
+register's logic. The change is written as data in ``eco/loop_restart.toml``:
+the nets of the start that it reads, each gate's kind and pins, the flop, and
+the moved load pins.
+
+Timing
+~~~~~~
+
+No cell can be resized, so the new paths must close with the spares' own
+drive. They were planned from an STA session on the routed Release 1.3 block
+with the SS parasitics of r23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path of the start
+     - Setup slack at SS
+     - What the restart adds
+   * - Reset or enable commit to ``u_loop.phase``
+     - +356.3 ps
+     - an OAI21x1 and an INVx1
+   * - Reset or enable commit to ``u_loop.frequency``
+     - +289.9 ps
+     - an OAI21x1 and an INVx1
+   * - Commit strobe to the loop
+     - +201.0 ps
+     - the same two gates
+   * - Packet decode to the shadow registers
+     - +135.2 ps
+     - two NAND2x1, a NOR2x1 and the AO22x1 to the armed bit
+
+A spare gate with 20 to 40 µm of wire on each side costs some 60 to 90 ps at
+SS, so every path keeps a margin of more than 100 ps at the plan, and no path
+needs a buffer. Hold adds only gates to every new path, and the armed bit's
+scan input comes straight from its chain neighbour, whose clock leaf it
+shares.
+
+Spares and reach
+~~~~~~~~~~~~~~~~
+
+``scripts/eco_spares.py`` maps the data onto the start's free spares from the
+Release 1.3 spare list. It places each gate first at the mean of the start
+cells and the other gates that it connects to, then takes for each gate, the
+best anchored first, the nearest free spare of its kind, and places the rest
+again from the spares taken so far. A spare counts as free only while every
+input is on its module's tie net and no output drives a load, so a later
+change cannot take it twice. Each distance from a spare to the start cells
+that drive its inputs, or that its output drives, is compared with the reach
+of the driving cell's master (Spare cells, Reach).
+
+The restart takes 13 spares in five modules (``spare_36``, ``spare_39``,
+``spare_40``, ``spare_41`` and ``spare_43``), in the control band between the
+configuration registers (x near 125 to 134 µm) and the loop's clear logic
+(x near 77 to 98 µm). The farthest reaches are from the commit strobe's flop
+to the frequency clear's OAI21x1, 36.3 µm against 56.3 µm, and from the packet
+decode to the write's NAND2x1, 25.5 µm against 75.3 µm. The least margin is
+19.9 µm.
+
+Armed bit
+~~~~~~~~~
+
+The armed bit must take writes and commits while the subcarrier is disabled
+and the loop's clocks are stopped, so its flop takes a leaf of the
+free-running clock that the configuration registers use (design review, R34).
+The script takes as its partner the nearest ``u_config`` register whose clock
+leaf no clock gate drives, traced from the leaf back to the root:
+``u_config.ki_sel[0]``, 9.3 µm from the spare flop ``spare_36_sdfhx1_8``. The
+flop takes the partner's clock leaf and scan enable, and follows the partner
+in its chain, so the second of the top's four chains grows from 778 to 779
+flops, within the limit of 1,000.
+
+Nets and frozen items
+~~~~~~~~~~~~~~~~~~~~~
+
+The change touches 32 nets: the 13 nets that the spares drive, the 11 nets of
+the start that they read (two of them lose load pins), the five tie nets of
+the modules whose spares leave them, the clock leaf, the scan enable and the
+chain net into the partner's successor. The router routes the new nets, and
+every net of the start that gains or loses a pin loses its wires and is
+routed again. The router also moves some wires of neighbouring nets. When the
+spares were inserted, the top's 65 new tie nets came with 45 rerouted start
+nets (r21), about 0.7 a net, so the goal on ``nets_rerouted`` is 32 × 1.7 =
+54, set in ``signoff/gibli_cpr_restart.toml`` before the first sign-off run.
+Its ``[frozen]`` table keeps the ports, pins, pin order, outline, base layers
+(every cell, the fill among them, in its place) and the clock tree against the
+routed Release 1.3 block, with the spare flop excepted from the clock tree,
+whose leaf gains it as a sink. The goals hold cells added, removed, resized
+and moved at zero.
+
+Flow
+~~~~
+
+``make restart-route`` maps the change (``build/restart/gibli_cpr/eco_map.tcl``)
+and runs ``flow/restart/eco.tcl`` on the routed Release 1.3 block. It checks
+that each spare is still tied, reconnects the spares and the moved load
+pins, splices the flop into its chain, checks that no cell was added, moved,
+resized or removed, destroys the wires of every touched net, and routes them
+incrementally. The block's released final stage then extracts the layout and
+places no fill, since none is missing. The next metal-only change needs only
+a new data file.

@@ -92,6 +92,19 @@ spare_function() {
   signoff_function signoff/gibli_cpr_spare.toml gibli_cpr_spare 1 lock,design
 }
 
+# The block with the restart holds the spare tile and its own bench, the Release 1.1 cases and the
+# restart's, on the patched copy; its lock and design run here, and its model, cases and stack below.
+restart_function() {
+  signoff_function signoff/gibli_cpr_restart.toml gibli_cpr_restart 2 lock,design,bench
+}
+
+restart_cases() {
+  (cd build/restart/tree && python3 -m pytest -q -p no:cacheprovider model/test_model.py) || return 1
+  (cd build/restart/tree && python3 tests/gen_cases.py --check) || return 1
+  (cd build/restart/tree && python3 tests/stack/gen_stack_cases.py --check) || return 1
+  make -C build/restart/tree GRADE= BASE= CHECKS="$(pwd)/build/restart/checks" stack-check
+}
+
 rm -f "$out"/*.status
 
 # function checks in the background
@@ -112,12 +125,16 @@ run_step grade-function grade_function &
 grade_job=$!
 run_step spare-function spare_function &
 spare_job=$!
+step restart-tree make restart-tree
+run_step restart-function restart_function &
+restart_job=$!
 
 # model and cases
 step model-tests python3 -m pytest -q model/test_model.py
 step cases-current python3 tests/gen_cases.py --check
 step stack-cases-current python3 tests/stack/gen_stack_cases.py --check
-step check-tests python3 -m pytest -q -p no:cacheprovider tests/spare_check tests/flat_check
+step check-tests python3 -m pytest -q -p no:cacheprovider tests/spare_check tests/flat_check tests/gds_layers
+step restart-cases restart_cases
 
 # simulations of the RTL
 step stack make stack-check
@@ -133,10 +150,11 @@ step grade-early make GRADE=16gbd early
 step spare-early make BASE=spare early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
-wait "$eco_job" "$grade_job" "$spare_job" "$tile_job" "$block_job"
+wait "$eco_job" "$grade_job" "$spare_job" "$restart_job" "$tile_job" "$block_job"
 report_step eco-function
 report_step grade-function
 report_step spare-function
+report_step restart-function
 report_step tile-function
 report_step block-function
 
