@@ -676,10 +676,10 @@ restart-spare-check: $(RESTART_BLOCK)/final.def $(RESTART_BLOCK)/spares_used.csv
 	  --mix INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x2 AO22x1 SDFHx1 --used $(RESTART_BLOCK)/spares_used.csv
 
 # the mask layers whose shapes differ from Release 1.3, which must be metal and via layers alone
-RESTART_METAL_LAYERS := M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6
+RESTART_METAL_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 restart-layers: $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds scripts/gds_layers.py
-	$(PYTHON_EXE) scripts/gds_layers.py $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds --top gibli_cpr \
+	python3 scripts/gds_layers.py $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds --top gibli_cpr \
 	  --expect-only $(RESTART_METAL_LAYERS) | tee $(RESTART_CHECKS)/layers.txt
 
 restart-checks: restart-rtl-checks restart-handoff restart-equivalence
