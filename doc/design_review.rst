@@ -23,6 +23,12 @@ the spare cells' plan (Floorplan, Spare cells), made from the requirements
 and that plan alone, which worked a two-gate fix at the far end of a grid
 cell, a fix that needs a flop, the scan chains and the tile's frozen items
 through the first inserted layouts with the kit's Liberty and wire values.
+Findings R38 to R45 come from a review of the Release 1.4 loop restart, made
+from the requirements, the plan and the patched specification and interface
+alone, which worked a restart in mid-traffic, with an enable, in a drain,
+while disabled, with the hold, at the sync's fourth byte, with a cancelling
+write, around a reset, by broadcast over the stack and with the loop's
+clocks stopped.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +368,13 @@ through the first inserted layouts with the kit's Liberty and wire values.
      - medium
      - The plan's flop steps take the leaf under the gate whose enable
        covers the fixed logic, not the nearest.
-     - None yet: the ECO that uses a spare flop must simulate it with that
-       stage disabled
+     - First used in Release 1.4: the restart's spare flop takes the leaf of
+       a configuration register that the ECO stage traces back to the root
+       through no clock gate (Floorplan, Loop restart), and
+       ``bench/restart_disabled``, which arms the restart while the loop's
+       clocks are stopped, passes on the routed netlist in sign-off's gate
+       simulation (r24). That case gives the same outputs with the flop on a
+       gated leaf, so the trace is the check that tells them apart
    * - R35
      - The tied-off spare flops are unclocked registers in timing (16 a
        tile) and stand off the scan chains, which the plan did not say.
@@ -385,6 +396,76 @@ through the first inserted layouts with the kit's Liberty and wire values.
      - The grid now allows 5 µm, and the check measures each logic cell to
        the placed spares of each kind rather than to the anchors.
      - The spare check's margins (r20)
+   * - R38
+     - A restart clears Φ and F but not the loop's detector and summing
+       registers, so the updates of edges s+1 to s+10 still integrate the
+       errors of symbols measured against the old phase. At ``ki`` 16 they
+       can move F by up to 573,440 units, about 2.0 MHz, beyond the tracked
+       range, so a restart need not start the loop from rest.
+     - medium
+     - No design change: clearing those registers takes more flops than
+       the spares near the loop hold. The interface states the bound and
+       the sequence that starts from rest, a restart written with the hold
+       and the hold released by a sync at s+8 or later.
+     - ``bench/restart_hold`` (F held at zero through a restart) and the
+       edge table of the interface (Loop restart)
+   * - R39
+     - From the first symbol derotated with the cleared phase until the loop
+       locks again, errors and corrected symbols leave with their valids
+       high, and the loop can lock a quarter turn away from before.
+     - medium
+     - The interface states it and what the equalizer and the demapper
+       should do over the lock time.
+     - ``bench/restart``, whose generator asserts that the outputs differ
+       from the first cleared symbol on and that the loop locks again
+   * - R40
+     - Firmware cannot read back whether a part has the restart: the 16.0
+       GBd grade and every release before 1.4 ignore the write silently.
+     - medium
+     - The interface names the only build with the register and says that
+       firmware chooses the restart from the release that it knows.
+     - Text only: no case writes 0x03 with bit 0 set to an earlier release
+   * - R41
+     - Only unlisted data bits were reserved, so firmware for an earlier
+       release could legally write 0x03 with bit 0 set and now restarts the
+       loop at every sync.
+     - low
+     - The interface now says that such firmware must not write the address.
+     - Text only
+   * - R42
+     - The edge at which the loop's clock stops after a disable could not be
+       derived, and the interface gave the tiles' stop as 24 cycles after
+       the commit, where their gates pass edge d+26.
+     - low
+     - The interface gives the top datapath gate's last edge, d+24, and the
+       tiles', d+26, from the unregistered and the registered gate enable.
+     - ``bench/restart_drain`` and ``bench/restart_disabled``, whose restarts
+       at d+24 and after change no output
+   * - R43
+     - The corrected symbol sampled at edge s+2 was said to keep the old
+       phase, but its search window holds the distances of the first cleared
+       block, so it can differ.
+     - low
+     - The interface gives errors up to s+2 and corrected symbols up to s+1
+       as unchanged.
+     - ``bench/restart``, whose generator leaves that one output free and
+       asserts the rest
+   * - R44
+     - "One write gives one restart" fails for a write that a reset clears or
+       that a sync commits while the clocks are stopped, and the reset's edges
+       against the commit were stated loosely.
+     - low
+     - At most one restart a write; the reset window is given in edges of
+       ``rst_n`` sampling, from r-6 to r+2.
+     - ``bench/restart_reset`` and ``bench/restart_disabled``
+   * - R45
+     - A reset of one stack instance between a broadcast restart and its sync
+       clears that instance's armed bit and holds back the sync, so the
+       instances north of it restart a frame or more later.
+     - low
+     - The interface states the case and the broadcast write of 0 that
+       avoids it.
+     - Not tested: the stack testbench resets all four instances together
 
 The same review found no change in the frozen items: the outline, pins and
 pin order, the place and connections of every start cell and the clock tree's

@@ -355,6 +355,67 @@ did not move at the second decimal. The tie wires and the router's moves of
 neighbouring wires changed slack by less than 1.2 ps. Hold in the block
 rose from +5.5 to +6.6 ps at FF; which path moved was not traced.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the loop restart, ``RESTART`` at address 0x03 (Gibli-CPR
+interface, Loop restart), as a metal-only change of the Release 1.3 block.
+Every cell, the fill among them, keeps its master and place, and the tile is
+that of Release 1.3, so only the metal and via masks of the block change
+and a chip built on the Release 1.3 base takes it with new metal masks alone.
+Ports, pins, outline, latencies, supply pins and the scan ports are those of
+Release 1.3.
+
+Firmware restarts the loop by writing 1 to ``RESTART`` bit 0, for the
+instance or by broadcast, and the next frame sync commits it. It uses the
+restart when the loop has lost lock, in place of a disable and an enable,
+which drop symbols. Releases before 1.4 and the 16.0 GBd grade ignore the
+address, so firmware may write it to any release, but gets no restart before
+1.4 and has no way to read back whether the part restarted. A restart does
+not start the loop from rest, because the errors of the symbols in flight
+still reach it: a restart that must start from rest is written together with
+``CTRL`` ``freq_hold`` = 1 (with the present enable), and the hold is released
+by a later sync, at least 10 cycles after the restart's commit. Firmware
+written for an earlier release must not write address 0x03.
+
+The armed restart is a spare flop clocked from a leaf of the free-running
+clock of the configuration registers, and it sits on chain 49, which grows
+from 778 to 779 flops. The other three chains keep 776 flops.
+
+By SHA-256 (the hand-off of Release 1.4 against that of Release 1.3), the
+tile's GDS, LEF, netlist, SPEF, Liberty views and standalone constraints and
+the block's LEF abstract are identical. The block's GDS, netlist, SPEF,
+Liberty views and standalone constraints differ, and ``spares.csv`` marks
+the 13 spares that the restart took (``used, drives NET``), so that the next
+change takes only free ones.
+
+Port budgets in the standalone constraints count from the clock pin of one
+reference register, the one whose clock arrives nearest the mean arrival of
+the level's port registers at that corner. Each release's layout has its own
+arrivals, so the reference differs between releases and corners, although
+the port delays do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block corner
+     - Release 1.3
+     - Release 1.4
+   * - SS
+     - ``u_search.spacing_line[8][10]``
+     - ``u_search.offset_sin_negated_q[1][8]``
+   * - TT
+     - ``u_search.distance_q[359]``
+     - ``u_search.distance_q[410]``
+   * - FF
+     - ``u_config.header_id[1]``
+     - ``u_offsets.g_magnitude[2].sin_q[8]``
+
+The one change that an integrator makes when a new base drops in is to take
+the new release's constraint files as a set, in place of the old ones. A top
+whose own constraints copy the reference pin takes the new name from the
+first ``-reference_pin`` of the new file for each corner.
+
 Hand-off views
 --------------
 
