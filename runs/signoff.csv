@@ -80,6 +80,21 @@ gibli_cpr_eco,setup_slack_ns,0.066777
 gibli_cpr_eco,synth_cells,13101
 gibli_cpr_eco,timed_endpoints,18670
 gibli_cpr_eco,wire_length_um,464673
+gibli_cpr_restart,bench_error_return_cycles,6
+gibli_cpr_restart,bench_loop_delay_cycles,11
+gibli_cpr_restart,bench_symbols_per_cycle,16
+gibli_cpr_restart,cell_area_um2,3448.37
+gibli_cpr_restart,core_area_um2,84059
+gibli_cpr_restart,die_area_um2,84214.1
+gibli_cpr_restart,excepted_endpoints,0
+gibli_cpr_restart,exceptions,2
+gibli_cpr_restart,hold_slack_ns,0.004261
+gibli_cpr_restart,period_ns,1.0667
+gibli_cpr_restart,power_mw,198.159
+gibli_cpr_restart,setup_slack_ns,0.066736
+gibli_cpr_restart,synth_cells,13236
+gibli_cpr_restart,timed_endpoints,18674
+gibli_cpr_restart,wire_length_um,465429
 gibli_cpr_spare,bench_error_return_cycles,6
 gibli_cpr_spare,bench_loop_delay_cycles,11
 gibli_cpr_spare,bench_symbols_per_cycle,16
