@@ -572,7 +572,8 @@ RESTART_RTL = $(addprefix $(RESTART_TREE)/,$(call design_files,gibli_cpr))
 RESTART_LEFS := $(foreach vt,$(LAYOUT_VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: restart-tree restart-starts restart-map restart-route restart-final restart-gds restart-views \
-  restart-equivalence restart-inputs restart-rtl-checks restart-handoff restart-checks restart-spare-check restart-layers
+  restart-equivalence restart-inputs restart-rtl-checks restart-handoff restart-checks restart-spare-check restart-layers \
+  restart-leakage restart-picture
 
 restart-tree: $(RESTART_TREE)/.patched
 restart-map: $(RESTART_BLOCK)/eco_map.tcl
@@ -681,6 +682,21 @@ RESTART_METAL_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 restart-layers: $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds scripts/gds_layers.py
 	python3 scripts/gds_layers.py $(RESTART_START)/final.gds $(RESTART_BLOCK)/final.gds --top gibli_cpr \
 	  --expect-only $(RESTART_METAL_LAYERS) | tee $(RESTART_CHECKS)/layers.txt
+
+# the spares that the restart took, red over the control band's placement
+$(RESTART_BLOCK)/restart_cells.txt: $(RESTART_BLOCK)/spares_used.csv
+	awk -F, 'NR > 1 { print "added cell", $$1, $$3 }' $< > $@
+	test -s $@
+
+$(RESTART_BLOCK)/restart_cells.png: $(RESTART_BLOCK)/final.def $(RESTART_BLOCK)/restart_cells.txt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef $(RESTART_LEFS) $(RESTART_TILE_VIEWS).lef --record $(RESTART_BLOCK)/restart_cells.txt \
+	  --scale 8 --margin 4 --out $@
+
+restart-picture: $(RESTART_BLOCK)/restart_cells.png
+
+# leakage of the block with its tiles at TT and SS, for the integration notes
+restart-leakage:
+	$(restart_make) leakage
 
 restart-checks: restart-rtl-checks restart-handoff restart-equivalence
 	@mkdir -p $(RESTART_SIGNOFF_RUNS) $(RESTART_CHECKS)

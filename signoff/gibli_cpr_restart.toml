@@ -54,3 +54,29 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 54
+
+# The restart's sign-off draws its mutants from the two modules that the restart changes. The tile
+# and the top's other modules are those of Release 1.3, whose sign-off draws over every module.
+[[mutants.keep]]
+module = "cpr_tile"
+reason = "the tile of Release 1.3, unchanged; its own and the spare base's sign-off draw over it"
+
+[[mutants.keep]]
+module = "cpr_loop"
+reason = "unchanged since Release 1.1; the spare base's sign-off draws over it"
+
+[[mutants.keep]]
+module = "cpr_search"
+reason = "unchanged since Release 1.0; the spare base's sign-off draws over it"
+
+[[mutants.keep]]
+module = "cpr_offsets"
+reason = "unchanged since Release 1.0; the spare base's sign-off draws over it"
+
+[[mutants.keep]]
+module = "cpr_control"
+reason = "unchanged since Release 1.0; the spare base's sign-off draws over it"
+
+[[mutants.keep]]
+module = "cpr_clock_gate"
+reason = "the kit's clock gate behind its wrapper, unchanged; the spare base's sign-off draws over it"
