@@ -690,7 +690,7 @@ $(RESTART_BLOCK)/restart_cells.txt: $(RESTART_BLOCK)/spares_used.csv
 
 $(RESTART_BLOCK)/restart_cells.png: $(RESTART_BLOCK)/final.def $(RESTART_BLOCK)/restart_cells.txt scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< --lef $(RESTART_LEFS) $(RESTART_TILE_VIEWS).lef --record $(RESTART_BLOCK)/restart_cells.txt \
-	  --scale 8 --margin 4 --out $@
+	  --scale 14 --margin 3 --out $@
 
 restart-picture: $(RESTART_BLOCK)/restart_cells.png
 
