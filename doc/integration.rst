@@ -382,6 +382,63 @@ The armed restart is a spare flop clocked from a leaf of the free-running
 clock of the configuration registers, and it sits on chain 49, which grows
 from 778 to 779 flops. The other three chains keep 776 flops.
 
+The block's figures against the signed-off Release 1.3 layouts, from the
+record runs (r21 and r24), the project checks of the release runs (r23 and
+r25) and ``make leakage`` on the routed levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup slack of the block at SS, sign-off
+     - +66.8 ps
+     - +66.7 ps
+   * - Hold slack of the block at FF, sign-off
+     - +6.6 ps
+     - +4.3 ps
+   * - Flat setup at SS and hold at FF, every tile inside
+     - +28.7 ps, +4.4 ps
+     - +28.7 ps, +1.8 ps
+   * - Paths from the top into the tiles, setup at SS and hold at FF
+     - +146.4 ps, +6.3 ps
+     - +146.2 ps, +6.3 ps
+   * - Paths from the tiles to the top, setup at SS and hold at FF
+     - +121.2 ps, +24.3 ps
+     - +121.4 ps, +24.3 ps
+   * - Power at full load, sign-off's workload at TT
+     - 198.16 mW
+     - 198.16 mW
+   * - Idle power against full load, testbench activity
+     - 2.80 mW against 182.43 mW (1.5%)
+     - 2.80 mW against 182.43 mW (1.5%)
+   * - Leakage of the block with its tiles at TT and SS
+     - 120.21 µW, 1,255.20 µW
+     - 120.21 µW, 1,255.25 µW
+   * - Static IR drop on VDD
+     - 0.64%
+     - 0.64%
+   * - Nets rerouted against the start
+     - 110, against the routed Release 1.1 block
+     - 35, against the routed Release 1.3 block
+   * - Spares of the top used and free
+     - 0 and 585
+     - 13 and 572
+
+Both hold figures lost some 2.5 ps on the same path, from the input
+``eq_valid`` to ``u_control.valid_q1``. That flop shares its clock leaf with
+the restart's flop, whose load made the leaf 1.3 ps slower and raised the
+flop's hold time by 1.3 ps. A top that times the block by its Liberty view
+gets the new hold requirement of ``eq_valid`` from the Release 1.4 views. The
+restart's spares now switch with the configuration logic, which adds 4 nW at
+TT and 56 nW at SS to the top's leakage.
+
+The mask layers whose shapes differ from Release 1.3 are M2 to M7 and V1 to
+V6, from a layer-by-layer comparison of the two blocks' GDS files (``make
+restart-layers``, ``scripts/gds_layers.py``). Every base layer and M1, M8,
+M9, V7 and V8 are equal, and no cell instance is added, removed or moved.
+
 By SHA-256 (the hand-off of Release 1.4 against that of Release 1.3), the
 tile's GDS, LEF, netlist, SPEF, Liberty views and standalone constraints and
 the block's LEF abstract are identical. The block's GDS, netlist, SPEF,

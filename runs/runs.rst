@@ -280,6 +280,76 @@ setting was changed after it, the commit that records it.
      - 0
      - as in r15 and r18
      - as in r15 and r18
+   * - r20
+     - 6614cbc
+     - spare base, spares inserted into the routed r15 tile and block
+     - final, extracted (the final stage's report)
+     - +28.7, +55.4
+     - 0
+     - +6.3, +6.5
+     - not reported by the incremental route
+     - 0
+     - r15's + 224, + 650
+     - not read
+   * - r21
+     - 6614cbc
+     - both levels of the spare base, sign-off with ``--record``
+     - sign-off, SIGNOFF PASS at both
+     - +37.4, +66.8
+     - 0
+     - +6.6, +6.6
+     - not reported by the incremental route
+     - 0
+     - r15's + 224, + 650
+     - 2,397.8, 3,448.4 (sign-off's cell area)
+   * - r22
+     - 1a6d5d3, e41f97a
+     - all seven configurations, Release 1.3 by ``make signoff`` with
+       ``--release``, steps by hand
+     - sign-off, SIGNOFF PASS at all seven
+     - as in r15, r18 and r21
+     - 0
+     - as in r15, r18 and r21
+     - as in r15, r18 and r21
+     - 0
+     - as in r15, r18 and r21
+     - as in r15, r18 and r21
+   * - r23
+     - 25df2aa
+     - all seven configurations, one clean ``make signoff`` with
+       ``--release``
+     - sign-off, SIGNOFF PASS at all seven
+     - as in r15, r18 and r21
+     - 0
+     - as in r15, r18 and r21
+     - as in r15, r18 and r21
+     - 0
+     - as in r15, r18 and r21
+     - as in r15, r18 and r21
+   * - r24
+     - 09c8cab
+     - ``gibli_cpr`` of Release 1.4, the loop restart in metal alone on the
+       routed r23 spare block, sign-off with ``--record``
+     - sign-off, SIGNOFF PASS
+     - +66.7
+     - 0
+     - +4.3
+     - not reported by the incremental route
+     - 0
+     - as in r21, 13 spares wired in
+     - 3,448.4 (sign-off's cell area)
+   * - r25
+     - 819a89c
+     - all eight configurations, Release 1.4 by ``make signoff`` with
+       ``--release``
+     - sign-off, SIGNOFF PASS at all eight
+     - as in r15, r18, r21 and r24
+     - 0
+     - as in r15, r18, r21 and r24
+     - as in r15, r18, r21 and r24
+     - 0
+     - as in r15, r18, r21 and r24
+     - as in r15, r18, r21 and r24
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -291,7 +361,8 @@ Frequency hold as an ECO on the routed block (r14), Release 1.1 (r15),
 Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
 grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19), First
 layouts of the spare base (r20), Sign-off of the spare base (r21), Release
-1.3 (r22), Release 1.3, one clean release run (r23).
+1.3 (r22), Release 1.3, one clean release run (r23), Loop restart in metal
+alone (r24), Release 1.4 (r25).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.

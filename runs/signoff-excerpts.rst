@@ -312,3 +312,63 @@ release run on a fresh clone), generated from their ``report.json`` by
     faults       n/a   no [[fault]] is listed for this run
     record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
 
+
+Loop restart of Release 1.4, r25
+--------------------------------
+
+The whole sign-off run of the restart's block in run r25 (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit 819a89c), generated from
+its ``report.json`` by ``scripts/signoff_excerpts.py``.
+
+::
+
+    SIGNOFF PASS gibli_cpr_restart  (--release)
+    lock         pass  files: 0 of 9 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case_dir=cases,case=workload: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  keep/cpr_tile: the design has 16 instances of this module
+    gatesim      pass  synth/case_dir=cases,case=workload: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       pass  inside: 0 macros are not placed inside the die
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 81912 pins
+    ir           pass  drop/VDD: 0.64043 % (at most 1.5), 4.48 mV at output12903 (204.822, 408.24)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 29132 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.066736 ns (at least 0), u_config.ki_sel[2]$_SDFF_PP0_/QN to u_loop.frequency[28]$_SDFF_PP0_/D
+    clocks       pass  tree/func: 3123 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst spare_36_oai21x1_5/A1 0.175 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       pass  cpr_tile: build/spare/signoff/cpr_tile/report.json says PASS
+    goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+                 pass  die_area_um2: 84214 (at most 84215)
+                 pass  cells_added: 0 (at most 0)
+                 pass  cells_removed: 0 (at most 0)
+                 pass  cells_resized: 0 (at most 0)
+                 pass  cells_moved: 0 (at most 0)
+                 pass  nets_rerouted: 35 (at most 54)
+    faults       n/a   no [[fault]] is listed for this run
+    record       pass  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+
+
+The mutants check's first items are the six kept modules. Its two draws, from
+the same report:
+
+::
+
+    all          pass  93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+    control      pass  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
