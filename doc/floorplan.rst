@@ -920,6 +920,14 @@ needs a buffer. Hold adds only gates to every new path, and the armed bit's
 scan input comes straight from its chain neighbour, whose clock leaf it
 shares.
 
+The plan left out the load that the new sink adds to that leaf. The leaf
+also clocks ``u_control.valid_q1``, the end of the block's worst hold path
+from ``eq_valid``, and the flop and its wire made the leaf 1.3 ps slower and
+raised that flop's hold time by 1.3 ps, so the hold slack at FF fell from
++6.6 to +4.3 ps at the block and from +4.4 to +1.8 ps in the flat timing
+(r24, r25). A later change that adds a sink should take a leaf that clocks
+no end of a thin hold path.
+
 Spares and reach
 ~~~~~~~~~~~~~~~~
 
