@@ -790,3 +790,57 @@ LEF, pin or edge shape fails it. With ``cfg_out_data[3]`` moved one M5 track,
 with one VSS strap's north end moved 0.08 µm, and with ``sync_out`` deleted,
 it failed.
 
+
+Checks of every landing
+-----------------------
+
+``make ci`` is the test command of every landing, and ``.ci/run`` calls it
+after installing what the checks need: NumPy and pytest by pip, or from the
+distribution where the system's Python refuses pip, KLayout's Python module
+and ``patch``. Each step runs even if an earlier one failed, and the run ends
+with a line ``N passed, N failed``. It holds a lock outside the tree and
+refuses a second run in the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Steps
+   * - Model and cases
+     - The model's tests, the currency of the testbench cases and of the
+       stack testbench's cases, and the tests of the flat and spare checks
+       and of the layer comparison on bad inputs
+   * - Simulations of the RTL
+     - The stack testbench and the control assertions
+   * - Synthesis and layout
+     - Synthesis and the tile through placement with the constraint and
+       supply checks, the equivalence of both netlists with the RTL,
+       ``signoff run --early`` at both levels, and the floorplan check with
+       the abutment of the block's LEF
+   * - Function at both levels
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+   * - Release 1.1
+     - ``signoff run --only lock,design,bench`` on the ECO's configuration
+       with the patch applied
+   * - 16.0 GBd grade and spare base
+     - ``signoff run --only lock,design`` on both configurations of each, and
+       ``signoff run --early`` at both levels of each
+   * - Release 1.4
+     - ``signoff run --only lock,design,bench`` on the restart's
+       configuration with both patches applied, and the restart's model
+       tests, cases and stack case
+
+CI was timed once on an idle machine for Release 1.4, within the
+requirements' 20 minutes. ``.ci/run`` on a fresh clone of d00236f (the
+release commit 819a89c with the picture's scale) with an empty ``HOME`` and a
+bare ``PATH`` gave 21 passed, 0 failed, in 12 minutes 53 seconds, the installs
+included. The block's mutant check took 760 s of it and the restart's lock,
+design and bench 34 s. For Release 1.3 the same run took 12 minutes 8 seconds
+with 18 steps.
+
+The mutant check that lost its proof file in an earlier loaded CI run
+(f60e247) was traced to two CI runs in one tree, most likely a tree cloned
+again while a run in it still ran (r20). Sign-off keeps its files in its own
+folder, and its lock is the file in that folder, so a folder deleted and made
+again lets a second run in. ``scripts/ci.sh`` now holds a lock outside the
+tree and refuses a second run.
