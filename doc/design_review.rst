@@ -465,7 +465,9 @@ clocks stopped.
      - low
      - The interface states the case and the broadcast write of 0 that
        avoids it.
-     - Not tested: the stack testbench resets all four instances together
+     - The stack testbench's ``restart_split``, in which the instances
+       north of a reset one restart at the next sync, and a broadcast write
+       of 0 after a second reset leaves the instance north of it unchanged
 
 The same review found no change in the frozen items: the outline, pins and
 pin order, the place and connections of every start cell and the clock tree's
