@@ -15,23 +15,24 @@ LAYOUT_HOOKS ?= tools/layout.tcl
 
 layout_env = KIT=$(KIT) PLATFORM_DIR=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(PLACE_THREADS) \
   BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) MACRO_VIEWS="$($(1)_MACROS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-  FUNC_SDC=$($(1)_FUNC_SDC)
+  FUNC_SDC=$($(1)_FUNC_SDC) $($(1)_LAYOUT_ENV)
 
 # $(call run_layout,LEVEL,LOG,SCRIPT,MORE ENVIRONMENT)
 run_layout = $(call layout_env,$(1)) $(4) $(LAYPNR) -exit -no_splash -threads $(PLACE_THREADS) -log $(2) $(3) > /dev/null \
   || { tail -30 $(2); exit 1; }
 
-# synthesis
+# synthesis; a variant may give a script of its own, and inputs and settings of each level
+SYNTH_SCRIPT ?= tools/synth.tcl
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call inputs_sum,$($*_RTL) $($*_FUNC_SDC) tools/synth.tcl,$(gatesyn_version) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) blackbox=$($*_BLACKBOX))
+	$(call inputs_sum,$($*_RTL) $($*_FUNC_SDC) $(SYNTH_SCRIPT) $($*_SYNTH_INPUTS),$(gatesyn_version) vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT) blackbox=$($*_BLACKBOX) $($*_SYNTH_ENV))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	rm -rf $(@D)/stages
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_FILES="$($*_RTL)" SYNTH_BLACKBOX="$($*_BLACKBOX)" \
 	SYNTH_SDC=$($*_FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_THREADS=$(SYNTH_THREADS) KIT=$(KIT) \
-	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	SYNTH_THREADS=$(SYNTH_THREADS) KIT=$(KIT) $($*_SYNTH_ENV) \
+	$(GATESYN) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
 
 # layout stages: $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUTS); a variant of the flow may route from
@@ -43,7 +44,7 @@ gibli_cpr_ROUTE_INPUTS ?= $(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS)
 
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: $(filter $(BUILD)/%,$(4)) FORCE
-	$$(call inputs_sum,$(4) $(3) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(wildcard flow/$(1)/setup.tcl),$$(laypnr_version) vt=$(LAYOUT_VT))
+	$$(call inputs_sum,$(4) $(3) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(wildcard flow/$(1)/setup.tcl) $$($(1)_LAYOUT_INPUTS),$$(laypnr_version) vt=$(LAYOUT_VT) $$($(1)_LAYOUT_ENV))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	$$(call run_layout,$(1),$(BUILD)/$(1)/$(2).log,$(3))

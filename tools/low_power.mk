@@ -1,0 +1,27 @@
+# power-recovered base: the power tests and, in the base itself, the spare base's rules
+
+# The tests are RTL runs of the patched copy on the two workloads of sign-off; the simulator's
+# dump carries no date, so a copy is replaced only when its content changes.
+LOW_POWER_TILE_BENCH := $(call design_files,cpr_tile) tb/cpr_bench_pkg.sv tb/cpr_tile_tb.sv
+LOW_POWER_BLOCK_BENCH := $(call design_files,gibli_cpr) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
+
+$(LOW_POWER_TESTS)/tile_random.vcd: $(LOW_POWER_TREE)/.patched
+	@mkdir -p $(@D)
+	cd $(LOW_POWER_TREE) && $(simulate) $(LOW_POWER_TILE_BENCH) --top cpr_tile_tb +case=tile_random \
+	  -vcd $(abspath $@).next > $(abspath $(@D))/tile_random.log 2>&1 || { tail -20 $(abspath $(@D))/tile_random.log; exit 1; }
+	tail -1 $(@D)/tile_random.log | grep -qx 'BENCH PASS'
+	if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+$(LOW_POWER_TESTS)/workload.vcd: $(LOW_POWER_TREE)/.patched
+	@mkdir -p $(@D)
+	cd $(LOW_POWER_TREE) && $(simulate) $(LOW_POWER_BLOCK_BENCH) --top gibli_cpr_tb +case=workload \
+	  -vcd $(abspath $@).next > $(abspath $(@D))/workload.log 2>&1 || { tail -20 $(abspath $(@D))/workload.log; exit 1; }
+	tail -1 $(@D)/workload.log | grep -qx 'BENCH PASS'
+	if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+.PHONY: power-tests
+power-tests: $(cpr_tile_POWER_TEST) $(gibli_cpr_POWER_TEST)
+
+ifneq ($(BASE_PART),layout)
+include tools/spare.mk
+endif
