@@ -9,15 +9,18 @@ endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
 # The base layers are chosen here. Empty is each release's own base; spare is the base of Release 1.3,
-# the grade's released levels with spare cells, built in build/spare/ (flow/spare/settings.mk).
+# the grade's released levels with spare cells, built in build/spare/ (flow/spare/settings.mk);
+# low_power is the base of Release 1.5, laid out anew for power in build/low_power/layout/ and given
+# its spares in build/low_power/ (flow/low_power/settings.mk). BASE_PART names such a part.
 BASE ?=
-BASES := spare
+BASES := spare low_power
 ifneq ($(filter-out $(BASES),$(BASE)),)
 $(error BASE=$(BASE): the bases are $(BASES), or none)
 endif
+BASE_PART ?=
 CONFIG_SUFFIX := $(GRADE_SUFFIX)$(if $(BASE),_$(BASE))
 BUILD_ROOT := build
-BUILD := $(BUILD_ROOT)$(if $(GRADE),/$(GRADE))$(if $(BASE),/$(BASE))
+BUILD := $(BUILD_ROOT)$(if $(GRADE),/$(GRADE))$(if $(BASE),/$(BASE))$(if $(BASE_PART),/$(BASE_PART))
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -55,6 +58,10 @@ cpr_tile_PDN_INPUTS :=
 ECO := $(BUILD_ROOT)/eco
 ECO_BLOCK := $(ECO)/gibli_cpr
 ECO_TREE := $(ECO)/tree
+
+# the Release 1.5 sources, below
+LOW_POWER_ROOT := $(BUILD_ROOT)/low_power
+LOW_POWER_TREE := $(LOW_POWER_ROOT)/tree
 
 GRADE_SETTINGS := flow/grade_$(GRADE)/settings.mk
 ifneq ($(GRADE),)
@@ -705,6 +712,33 @@ restart-checks: restart-rtl-checks restart-handoff restart-equivalence
 	current=$$(find $(RESTART_HANDOFF) -name '*.sdc' -printf ' -o %p'); \
 	  $(restart_make) $$current own-checks liberty-check flat-check floorplan-check handoff-check
 	$(MAKE) restart-spare-check restart-layers
+
+# Release 1.5: the power-recovered base, a new layout of the Release 1.4 function. Its RTL and
+# document change is the patch in eco/, applied after the restart's to a copy. The patch may change
+# rtl/ and doc/ alone, so that the model, the cases and the testbenches stay those of Release 1.4.
+LOW_POWER_PATCH := eco/low_power.patch
+
+.PHONY: low-power-tree
+low-power-tree: $(LOW_POWER_TREE)/.patched
+
+$(LOW_POWER_ROOT)/tree.sum: FORCE
+	$(call inputs_sum,$(RESTART_SOURCES) $(ECO_PATCH) $(RESTART_PATCH) $(LOW_POWER_PATCH),)
+
+$(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
+	awk '/^diff --git / && $$3 !~ /^a\/(rtl|doc)\// { print FILENAME ": changes " substr($$3, 3) ", outside rtl/ and doc/"; outside = 1 } \
+	  END { exit outside }' $(LOW_POWER_PATCH)
+	rm -rf $(LOW_POWER_TREE).next $(LOW_POWER_TREE).old
+	mkdir -p $(LOW_POWER_TREE).next
+	@tar -cf - $(RESTART_SOURCES) | tar -xf - -C $(LOW_POWER_TREE).next
+	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(RESTART_PATCH)
+	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(LOW_POWER_PATCH)
+	touch $(LOW_POWER_TREE).next/.patched
+	if [ -d $(LOW_POWER_TREE) ]; then mv $(LOW_POWER_TREE) $(LOW_POWER_TREE).old; fi
+	mv $(LOW_POWER_TREE).next $(LOW_POWER_TREE)
+	rm -rf $(LOW_POWER_TREE).old
+	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --out $(LOW_POWER_ROOT)/gibli_cpr.json
+	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --level cpr_tile --out $(LOW_POWER_ROOT)/cpr_tile.json
 
 ifneq ($(BASE),)
 include flow/$(BASE)/rules.mk

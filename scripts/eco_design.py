@@ -10,10 +10,11 @@ def main():
     parser.add_argument("--tree", required=True, help="the patched copy, relative to the project's root")
     parser.add_argument("--out", required=True)
     parser.add_argument("--own-spec", action="store_true", help="the patched copy holds its own specification")
+    parser.add_argument("--level", default="gibli_cpr", choices=["gibli_cpr", "cpr_tile"])
     args = parser.parse_args()
 
     try:
-        design = json.load(open(f"{args.tree}/designs/gibli_cpr.json"))
+        design = json.load(open(f"{args.tree}/designs/{args.level}.json"))
     except (OSError, ValueError) as error:
         sys.exit(f"cannot read the patched design file: {error}")
 

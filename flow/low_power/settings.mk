@@ -1,0 +1,71 @@
+# Power-recovered base: the Release 1.4 function laid out anew for power at 937.5 MHz, in the outlines
+# and with the pins of the 15.0 GBd levels. BASE_PART=layout builds the layouts in $(LOW_POWER_ROOT)/layout,
+# and the base itself puts spare cells into them with the spare base's own stage, as Release 1.3 does.
+LOW_POWER_LAYOUT := $(LOW_POWER_ROOT)/layout
+LOW_POWER_TESTS := $(LOW_POWER_ROOT)/tests
+
+# sources
+# Both levels are synthesized from the patched copy of Release 1.5 (the Makefile, Release 1.5).
+override cpr_tile_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call design_files,cpr_tile))
+override gibli_cpr_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call design_files,gibli_cpr))
+
+# power tests
+# Each level is priced on the run that sign-off measures it by: the tile on tile_random, the block
+# on workload. The dumps are of the RTL in the patched copy, whose ports act as those of 1.4.
+cpr_tile_POWER_TEST := $(LOW_POWER_TESTS)/tile_random.vcd
+cpr_tile_POWER_SCOPE := cpr_tile_tb/dut
+gibli_cpr_POWER_TEST := $(LOW_POWER_TESTS)/workload.vcd
+gibli_cpr_POWER_SCOPE := gibli_cpr_tb/dut
+
+# synthesis
+# 1% of the test's power is worth 1% of area; no clock gate is inferred, since the kit's gates stay
+# out of synthesis and the RTL places its own.
+SYNTH_POWER_PRICE := 1
+SYNTH_SCRIPT := tools/synth_power.tcl
+synth_power_env = SYNTH_ACTIVITY=$($(1)_POWER_TEST) SYNTH_ACTIVITY_SCOPE=$($(1)_POWER_SCOPE) SYNTH_POWER=$(SYNTH_POWER_PRICE)
+cpr_tile_SYNTH_ENV := $(call synth_power_env,cpr_tile)
+gibli_cpr_SYNTH_ENV := $(call synth_power_env,gibli_cpr)
+cpr_tile_SYNTH_INPUTS := $(cpr_tile_POWER_TEST)
+gibli_cpr_SYNTH_INPUTS := $(gibli_cpr_POWER_TEST)
+$(BUILD)/cpr_tile/synth.sum: $(LOW_POWER_TREE)/.patched $(cpr_tile_POWER_TEST)
+$(BUILD)/gibli_cpr/synth.sum: $(LOW_POWER_TREE)/.patched $(gibli_cpr_POWER_TEST)
+
+ifeq ($(BASE_PART),layout)
+
+# layout
+# The released stage scripts run with hooks that price the test's power in placement, the tree
+# and each repair.
+LAYOUT_HOOKS := tools/low_power.tcl
+GRADE_FLOW_COMMON := tools/layout.tcl
+LAYOUT_POWER_PRICE := 1
+layout_power_env = POWER_TEST_VCD=$($(1)_POWER_TEST) POWER_TEST_SCOPE=$($(1)_POWER_SCOPE) POWER_AREA_PRICE=$(LAYOUT_POWER_PRICE)
+cpr_tile_LAYOUT_ENV := $(call layout_power_env,cpr_tile)
+gibli_cpr_LAYOUT_ENV := $(call layout_power_env,gibli_cpr)
+cpr_tile_LAYOUT_INPUTS := $(cpr_tile_POWER_TEST)
+gibli_cpr_LAYOUT_INPUTS := $(gibli_cpr_POWER_TEST)
+
+# tile pins
+# The tile's pin placer follows the first placement, so the supply grid stage fixes each pin where
+# the 15.0 GBd tile has it, as the 16.0 GBd grade does.
+PIN_SOURCE := $(BUILD_ROOT)/cpr_tile/place.def
+cpr_tile_PDN_SCRIPT := flow/grade_16gbd/pins.tcl
+cpr_tile_PDN_INPUTS := flow/cpr_tile/pdn.tcl $(BUILD)/cpr_tile/pins.tcl
+
+$(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $< --out $@
+
+$(PIN_SOURCE): FORCE
+	$(MAKE) BASE= BASE_PART= $@
+
+else
+
+# spares
+# The spare base's settings and stage, with the new layouts as their starts.
+override SPARE_TILE_START := $(LOW_POWER_LAYOUT)/cpr_tile
+override SPARE_BLOCK_START := $(LOW_POWER_LAYOUT)/gibli_cpr
+override SPARE_BLOCK_CHAIN_LOG := $(SPARE_BLOCK_START)/place.log
+include flow/spare/settings.mk
+EARLY_STARTS := low-power-early-starts
+
+endif
