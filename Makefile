@@ -205,6 +205,41 @@ idle-power: $(foreach mode,workload idle,$(addprefix $(CHECKS)/power/$(mode),.si
 	  $(foreach mode,workload idle,--$(mode)-sim $(CHECKS)/power/$(mode).sim.log \
 	  --$(mode)-block $(CHECKS)/power/$(mode)_top.rpt --$(mode)-tiles $(CHECKS)/power/$(mode)_tiles.rpt)
 
+# where the power goes: sign-off's own tables of the tile and the block, and a table of each scope of the
+# idle check's full-load dump on the layouts that it read; the folders may be those of another run
+BREAKDOWN := $(BUILD_ROOT)/checks/breakdown
+BREAKDOWN_TILE ?= $(BUILD_ROOT)/spare/signoff/cpr_tile
+BREAKDOWN_BLOCK ?= $(BUILD_ROOT)/restart/signoff/gibli_cpr
+BREAKDOWN_POWER ?= $(BUILD_ROOT)/restart/checks/power
+BREAKDOWN_TILE_LAYOUT ?= $(BUILD_ROOT)/spare/cpr_tile
+BREAKDOWN_BLOCK_LAYOUT ?= $(BUILD_ROOT)/restart/gibli_cpr
+breakdown_tiles := $(foreach tile,$(shell seq 0 $$(($(TILES) - 1))),u_tile[$(tile)])
+
+breakdown_run = KIT=$(KIT) LAYOUT_VT="$(LAYOUT_VT)" THREADS=$(CHECK_THREADS) POWER_VCD=$< POWER_VCD_OPTIONS="$(POWER_VCD_OPTIONS)" \
+  POWER_TABLES=$(@D) $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) -log $@ scripts/power_instances.tcl > /dev/null \
+  || { tail -20 $@; rm -f $@; exit 1; }
+
+$(BREAKDOWN)/full/tiles.log: $(BREAKDOWN_POWER)/workload.vcd $(BREAKDOWN_TILE_LAYOUT)/final.def $(BREAKDOWN_TILE_LAYOUT)/final.spef \
+  scripts/power_instances.tcl
+	@mkdir -p $(@D)
+	POWER_DEF=$(BREAKDOWN_TILE_LAYOUT)/final.def POWER_SPEF=$(BREAKDOWN_TILE_LAYOUT)/final.spef POWER_SDC=$(cpr_tile_FUNC_SDC) \
+	MACRO_VIEWS= POWER_SCOPES="$(addprefix gibli_cpr_power_tb/dut/,$(breakdown_tiles))" $(breakdown_run)
+
+$(BREAKDOWN)/full/top.log: $(BREAKDOWN_POWER)/workload.vcd $(BREAKDOWN_BLOCK_LAYOUT)/final.def $(BREAKDOWN_BLOCK_LAYOUT)/final.spef \
+  $(BREAKDOWN_TILE_LAYOUT)/views/cpr_tile.lef $(BREAKDOWN_TILE_LAYOUT)/views/cpr_tile_TT.lib scripts/power_instances.tcl
+	@mkdir -p $(@D)
+	POWER_DEF=$(BREAKDOWN_BLOCK_LAYOUT)/final.def POWER_SPEF=$(BREAKDOWN_BLOCK_LAYOUT)/final.spef POWER_SDC=$(gibli_cpr_FUNC_SDC) \
+	MACRO_VIEWS=$(BREAKDOWN_TILE_LAYOUT)/views/cpr_tile POWER_SCOPES=gibli_cpr_power_tb/dut $(breakdown_run)
+
+.PHONY: power-breakdown
+power-breakdown: $(BREAKDOWN)/full/top.log $(BREAKDOWN)/full/tiles.log
+	python3 scripts/power_breakdown.py $(BREAKDOWN_TILE) --nets '$(BREAKDOWN)/full/u_tile[0]/nets.tsv' > $(BREAKDOWN)/tile_signoff.txt
+	python3 scripts/power_breakdown.py $(BREAKDOWN_BLOCK) --nets $(BREAKDOWN)/full/dut/nets.tsv > $(BREAKDOWN)/block_signoff.txt
+	python3 scripts/power_breakdown.py $(foreach tile,$(breakdown_tiles),'$(BREAKDOWN)/full/$(tile)') \
+	  --reference $(BREAKDOWN_POWER)/workload_tiles.rpt > $(BREAKDOWN)/tiles_full.txt
+	python3 scripts/power_breakdown.py $(BREAKDOWN)/full/dut --reference $(BREAKDOWN_POWER)/workload_top.rpt > $(BREAKDOWN)/top_full.txt
+	grep -h ' mW against ' $(BREAKDOWN)/*.txt
+
 # the kit models its RVT cells alone, and every flavour of a cell has the same function;
 # a copy is replaced only when its content changes
 $(CHECKS)/sim/cpr_tile_layout.v: $(TILE_NETLIST)
