@@ -350,6 +350,18 @@ setting was changed after it, the commit that records it.
      - 0
      - as in r15, r18, r21 and r24
      - as in r15, r18, r21 and r24
+   * - r26
+     - b584635
+     - both levels of Release 1.4, power by group, module and instance from
+       r25's sign-off tables and full-load dump
+     - analysis, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as in r25
+     - as in r25
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -362,7 +374,7 @@ Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
 grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19), First
 layouts of the spare base (r20), Sign-off of the spare base (r21), Release
 1.3 (r22), Release 1.3, one clean release run (r23), Loop restart in metal
-alone (r24), Release 1.4 (r25).
+alone (r24), Release 1.4 (r25), Power breakdown of Release 1.4 (r26).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
