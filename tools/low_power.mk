@@ -25,3 +25,16 @@ power-tests: $(cpr_tile_POWER_TEST) $(gibli_cpr_POWER_TEST)
 ifneq ($(BASE_PART),layout)
 include tools/spare.mk
 endif
+
+# A stage's power at the activity of a test run, for judging a setting before routing: the level's
+# own test, or with ESTIMATE_TEST=workload a tile at the block's workload.
+ESTIMATE_STAGE ?= grt
+ESTIMATE_TEST ?=
+estimate_vcd = $(if $(ESTIMATE_TEST),$(LOW_POWER_TESTS)/$(ESTIMATE_TEST).vcd,$($(1)_POWER_TEST))
+estimate_scope = $(if $(and $(ESTIMATE_TEST),$(filter cpr_tile,$(1))),gibli_cpr_tb/dut/u_tile[0],$($(1)_POWER_SCOPE))
+
+.PHONY: cpr_tile-power-estimate gibli_cpr-power-estimate
+cpr_tile-power-estimate gibli_cpr-power-estimate: %-power-estimate: $(BUILD)/%/$(ESTIMATE_STAGE).odb
+	$(call run_layout,$*,$(BUILD)/$*/power_$(ESTIMATE_STAGE)$(if $(ESTIMATE_TEST),_$(ESTIMATE_TEST)).log,tools/power_estimate.tcl,\
+	  ESTIMATE_DB=$< ESTIMATE_VCD=$(call estimate_vcd,$*) ESTIMATE_SCOPE='$(call estimate_scope,$*)' ESTIMATE_PORTS=)
+	grep -A 9 '^Group' $(BUILD)/$*/power_$(ESTIMATE_STAGE)$(if $(ESTIMATE_TEST),_$(ESTIMATE_TEST)).log
