@@ -991,3 +991,149 @@ resized or removed, destroys the wires of every touched net, and routes them
 incrementally. The block's released final stage then extracts the layout and
 places no fill, since none is missing. The next metal-only change needs only
 a new data file.
+
+Power recovery (Release 1.5)
+----------------------------
+
+Release 1.5 lays the 15.0 GBd block out anew for power at 937.5 MHz. It
+carries the Release 1.4 function in the outlines and with the pins of the
+15.0 GBd levels, and it gets spare cells as Release 1.3 does. This section is
+the plan: each fix below goes at a cause that the breakdown of the Release 1.4
+levels measured (run record r26), with the saving that the flow's own power
+report gave at the workload's activity after global routing (run record r27).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the tile at 11.41 mW on ``tile_random``. The 1,977 registers
+take 3.96 mW, almost all of it in their clock pins (about 1.6 µW each at
+937.5 MHz, whatever the data do), the clock tree 1.26 mW and the logic
+6.18 mW, of which 0.98 mW is in the 730 buffers of timing repair. The stage
+gates open both as a valid enters a stage and as it leaves, so in
+``tile_random``, whose valid is set in 76% of the slots, each stage loads the
+stale content of the stage before it in about a fifth of the clocks, and the
+datapath behind it moves on those loads although no output takes them. The
+hold line shifts 384 registers at every symbol. At the block's workload the
+offsets, 60 registers in each tile, are reloaded with values that they
+already hold.
+
+The top's own cells take about 15.6 mW in sign-off's count. Most of it is
+the wire between the band and the tiles: 7,100 repeaters take 3.9 mW, the
+1,065 output port buffers 1.7 mW and the clock tree 1.7 mW. Of the top's
+3,171 registers only 120 hold still at the workload (the configuration, the
+search's spacing line and offsets), and they take about 0.2 mW.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cause
+     - Tile, ``tile_random``
+     - Tile at the block's workload
+     - Top
+   * - Synthesis and every layout step price the power of the level's test
+       run, at 1% of power for 1% of area, and setup repair spends slack
+       beyond its target on area and power
+     - Cells and repair buffers sized for slack that the paths do not need
+     - -0.51 mW (-4.5%)
+     - -0.43 mW (-4.3%)
+     - -0.54 mW (-4.1%)
+   * - Registers without a clear load only as a valid enters their stage
+       (Gibli-CPR specification, Tile pipeline)
+     - Stale loads as a valid leaves
+     - -1.62 mW
+     - -0.04 mW
+     - None
+   * - Edges 5 to 14 of the hold line become a ring of ten rows, one of which
+       is clocked for each symbol
+     - 320 registers shifted at every symbol
+     - -0.21 mW
+     - -0.48 mW
+     - None
+   * - The offsets register loads only when the offsets change
+     - 60 registers reloaded with the values that they hold
+     - +0.10 mW (the comparator)
+     - -0.06 mW
+     - None
+
+The three RTL fixes are one patch, ``eco/low_power.patch``, applied after the
+restart's. It changes the tile's RTL and the specification alone. Every
+output keeps its value in every cycle, so the model, the locked testbench,
+the cases and the stack testbench stay those of Release 1.4, and the loop and
+error-return counts stay 11 and 6 cycles. The ring and the new gates move
+registers, so the patched RTL cannot be proved against the RTL before it by
+register correspondence, and the bit-exact cases stand in for that proof.
+
+Glitch power is in neither of sign-off's figures, since its activity comes
+from a run without cell delays, so no register is added against glitches.
+
+Settings
+~~~~~~~~
+
+The power-recovered base runs the released stage scripts with the following
+differences, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Released flows
+     - Release 1.5
+     - Reason
+   * - Synthesis
+     - Timing and area
+     - The power of the level's test run priced at 1% for 1% of area
+     - -2.6% of the tile's netlist power before layout, for 2.5% more area
+   * - Placement, tree and repairs
+     - Timing and area
+     - The same price, and slack beyond the target spent on area and power
+     - -4.5% of the tile's power after global routing
+   * - Tile pins
+     - Placed by the pin placer after the first placement
+     - Fixed where the 15.0 GBd tile has them, as in the 16.0 GBd grade
+     - The block takes the new tile in the same pins and pin order
+
+The test runs are those that sign-off measures the levels by, the tile's
+``tile_random`` and the block's ``workload``, dumped from the RTL of the
+patched copy.
+
+Settings tried and left out: leaf clusters of 24 and 40 registers with
+diameters of 30 and 40 µm, a skew limit of 60 and 90 ps, RVT tree buffers,
+BUFx4 and BUFx6f alone, a leaf slew of 70 ps and a load ratio of 1.5 each
+gave a tree of 1.23 to 1.34 mW against the default's 1.21 mW. A price of 2 and
+4 in layout and of 4 in synthesis each gave 0.0 to 0.1 mW more than a price
+of 1.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Target
+     - Expected from the fixes
+   * - Tile, sign-off's ``power_mw`` on ``tile_random``
+     - 11.41 mW
+     - At most 10.25 mW
+     - About 9.2 mW
+   * - Block, sign-off's ``power_mw``, the tiles at their own figure
+     - 198.16 mW
+     - At most 178.0 mW
+     - About 162 mW (16 tiles at 9.2 mW and the top at about 15 mW)
+   * - Block at full load, the idle check
+     - 182.43 mW
+     - At most 164.2 mW
+     - About 166 mW (the tiles at about 9.4 mW and the top at about 16.5 mW)
+
+The sign-off figures meet their goals through the tiles, whose
+``tile_random`` run pays for the stale loads that the chip's full load never
+makes. At full load every slot is valid, so only the ring, the offsets'
+gate and the priced layout act, about 10% of the tile and 4% of the top, and
+the figure is expected to end about 2 mW over its target. The top's share
+cannot fall by the tenth that the split assumed without less wire between the
+band and the tiles, which the fixed pins and outline leave in place.
