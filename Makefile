@@ -334,7 +334,7 @@ LIBERTY_VIEWS ?= $(HANDOFF)
 # each level's standalone constraints take a session of their own, so the views are made four at a time
 HANDOFF_JOBS ?= 4
 
-handoff: $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff restart-handoff)
+handoff: $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff restart-handoff low-power-handoff)
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-views
 
 handoff-views: $(HANDOFF)/MANIFEST.csv
@@ -437,10 +437,12 @@ signoff_run = $(if $(findstring gibli_cpr,$(1)),$(BLOCK_LOCK)) signoff run signo
 # copy of the sources.
 CHECKS_LOCK := flock $(BUILD_ROOT)/.release-checks.lock
 SPARE_MAKE := $(MAKE) BASE=spare
-CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare gibli_cpr_restart
-signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)$(if $(findstring _restart,$(1)),restart/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(patsubst %_restart,%,$(1))))
+LOW_POWER_MAKE := $(MAKE) BASE=low_power
+CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare gibli_cpr_restart \
+  cpr_tile_low_power gibli_cpr_low_power
+signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)$(if $(findstring _restart,$(1)),restart/)$(if $(findstring _low_power,$(1)),low_power/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(patsubst %_restart,%,$(patsubst %_low_power,%,$(1)))))
 
-.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 \
+.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 \
   $(addprefix signoff-,$(CONFIGS)) grade-signoff grade-handoff grade-checks grade-designs spare-handoff spare-signoff
 
 signoff: signoff-inputs
@@ -451,8 +453,9 @@ signoff-inputs: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	$(SPARE_MAKE) spare-starts
 	$(SPARE_MAKE) cpr_tile-gds gibli_cpr-gds
 	$(MAKE) restart-inputs
+	$(MAKE) low-power-inputs
 
-signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
+signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p $(dir $(call signoff_folder,$*))
@@ -463,6 +466,7 @@ $(addprefix signoff-,$(CONFIGS)): signoff-%:
 signoff-gibli_cpr signoff-gibli_cpr_eco: signoff-cpr_tile
 signoff-gibli_cpr_16gbd: signoff-cpr_tile_16gbd
 signoff-gibli_cpr_spare signoff-gibli_cpr_restart: signoff-cpr_tile_spare
+signoff-gibli_cpr_low_power: signoff-cpr_tile_low_power
 
 release-1.0: signoff-cpr_tile signoff-gibli_cpr
 	$(CHECKS_LOCK) $(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
@@ -479,6 +483,9 @@ release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare
 
 release-1.4: signoff-gibli_cpr_restart
 	$(CHECKS_LOCK) $(MAKE) -k restart-checks
+
+release-1.5: signoff-cpr_tile_low_power signoff-gibli_cpr_low_power
+	$(CHECKS_LOCK) $(LOW_POWER_MAKE) low-power-checks
 
 # Release 1.2: the 16.0 GBd grade, the same flow in $(BUILD_ROOT)/16gbd with the settings of
 # flow/grade_16gbd/settings.mk. Its block is the Release 1.1 design, so its RTL checks are the ECO's.
@@ -774,6 +781,15 @@ $(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
 	rm -rf $(LOW_POWER_TREE).old
 	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --out $(LOW_POWER_ROOT)/gibli_cpr.json
 	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --level cpr_tile --out $(LOW_POWER_ROOT)/cpr_tile.json
+
+# everything that the two sign-offs of Release 1.5 read, and its hand-off beside the others
+.PHONY: low-power-inputs low-power-handoff
+low-power-inputs: low-power-tree
+	$(LOW_POWER_MAKE) low-power-layouts
+	$(LOW_POWER_MAKE) cpr_tile-gds gibli_cpr-gds $(LOW_POWER_ROOT)/cpr_tile/views/cpr_tile_SS.lib
+
+low-power-handoff: low-power-inputs
+	$(LOW_POWER_MAKE) -j $(HANDOFF_JOBS) handoff-views
 
 ifneq ($(BASE),)
 include flow/$(BASE)/rules.mk

@@ -98,6 +98,13 @@ restart_function() {
   signoff_function signoff/gibli_cpr_restart.toml gibli_cpr_restart 2 lock,design,bench
 }
 
+# The power-recovered base holds the Release 1.4 function with its own power patch, on its own patched
+# copy and design files, so its configurations get their lock, design and bench here.
+low_power_function() {
+  signoff_function signoff/cpr_tile_low_power.toml cpr_tile_low_power 1 lock,design,bench || return 1
+  signoff_function signoff/gibli_cpr_low_power.toml gibli_cpr_low_power 2 lock,design,bench
+}
+
 restart_cases() {
   (cd build/restart/tree && python3 -m pytest -q -p no:cacheprovider model/test_model.py) || return 1
   (cd build/restart/tree && python3 tests/gen_cases.py --check) || return 1
@@ -128,6 +135,9 @@ spare_job=$!
 step restart-tree make restart-tree
 run_step restart-function restart_function &
 restart_job=$!
+step low-power-tree make low-power-tree
+run_step low-power-function low_power_function &
+low_power_job=$!
 
 # model and cases
 step model-tests python3 -m pytest -q model/test_model.py
@@ -148,13 +158,15 @@ step equivalence make ci-equivalence
 step early make early
 step grade-early make GRADE=16gbd early
 step spare-early make BASE=spare early
+step low-power-early make BASE=low_power early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
-wait "$eco_job" "$grade_job" "$spare_job" "$restart_job" "$tile_job" "$block_job"
+wait "$eco_job" "$grade_job" "$spare_job" "$restart_job" "$low_power_job" "$tile_job" "$block_job"
 report_step eco-function
 report_step grade-function
 report_step spare-function
 report_step restart-function
+report_step low-power-function
 report_step tile-function
 report_step block-function
 

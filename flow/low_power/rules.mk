@@ -1,16 +1,31 @@
-# power-recovered base: starts, checks and sign-off
+# power-recovered base: layouts, checks and hand-off
 
-# the layouts, made by the base's layout part
+# the new layouts, made by the base's layout part, the block's against the new tile's views
 LOW_POWER_LAYOUT_MAKE := $(MAKE) BASE=low_power BASE_PART=layout
 
 .PHONY: low-power-layouts low-power-early-starts
 low-power-layouts:
-	$(LOW_POWER_LAYOUT_MAKE) cpr_tile-gds cpr_tile-views
+	$(LOW_POWER_LAYOUT_MAKE) cpr_tile-final cpr_tile-views
 	$(LOW_POWER_LAYOUT_MAKE) gibli_cpr-final
 
 low-power-early-starts:
-	$(LOW_POWER_LAYOUT_MAKE) $(BUILD)/layout/cpr_tile/final.odb $(BUILD)/layout/cpr_tile/final.def $(BUILD)/layout/gibli_cpr/synth.v
+	$(LOW_POWER_LAYOUT_MAKE) $(LOW_POWER_LAYOUT)/cpr_tile/final.odb $(LOW_POWER_LAYOUT)/cpr_tile/final.def \
+	  $(LOW_POWER_LAYOUT)/gibli_cpr/synth.v
 
 ifneq ($(BASE_PART),layout)
 include flow/spare/rules.mk
+
+# The project's checks of the routed levels with their spares. The RTL checks run in the patched
+# copy on its own benches, as the restart's do.
+.PHONY: low-power-rtl-checks low-power-checks
+low-power-rtl-checks: $(LOW_POWER_TREE)/.patched
+	cd $(LOW_POWER_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	cd $(LOW_POWER_TREE) && python3 tests/gen_cases.py --check
+	cd $(LOW_POWER_TREE) && python3 tests/stack/gen_stack_cases.py --check
+	$(MAKE) -C $(LOW_POWER_TREE) -k GRADE= BASE= CHECKS=$(CURDIR)/$(CHECKS) stack-check control-checks \
+	  $(CURDIR)/$(CHECKS)/xprop_rtl.log
+
+low-power-checks: low-power-rtl-checks
+	$(MAKE) -k -o $(CHECKS)/xprop_rtl.log LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check \
+	  handoff-check spare-check spare-equivalence
 endif
