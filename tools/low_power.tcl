@@ -11,3 +11,11 @@ proc price_power {args} {
 if {[info exists ::env(POWER_TEST_VCD)]} {
   trace add execution read_sdc leave price_power
 }
+
+# Hold on the extracted parasitics of the routed block, mended in rounds that route and extract
+# again, and setup held at its margin; design repair stays off as in the global route stage.
+proc repair_routed_hold {setup_margin hold_margin} {
+  global kit
+  repair_routed_timing -skip_design -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $kit/rcx_patterns.rules]
+}
