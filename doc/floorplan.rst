@@ -1015,7 +1015,8 @@ stale content of the stage before it in about a fifth of the clocks, and the
 datapath behind it moves on those loads although no output takes them. The
 hold line shifts 384 registers at every symbol. At the block's workload the
 offsets, 60 registers in each tile, are reloaded with values that they
-already hold.
+already hold, and the ``theta`` input register and the pipeline of (c, s)
+behind it, 96 registers, and the choice input register, 20, move seldom.
 
 The top's own cells take about 15.6 mW in sign-off's count. Most of it is
 the wire between the band and the tiles: 7,100 repeaters take 3.9 mW, the
@@ -1053,14 +1054,20 @@ Fixes
      - -0.21 mW
      - -0.48 mW
      - None
-   * - The offsets register loads only when the offsets change
-     - 60 registers reloaded with the values that they hold
-     - +0.10 mW (the comparator)
-     - -0.06 mW
+   * - The offsets, the ``theta`` input register, the registers of (c, s)
+       and the choice input register load only a value that differs from
+       the one held
+     - 60 offsets registers reloaded with the values that they hold, and 116
+       registers of the phase and the choice, which seldom move at full load
+     - +0.20 mW (the comparators)
+     - -0.23 mW
      - None
 
-The three RTL fixes are one patch, ``eco/low_power.patch``, applied after the
-restart's. It changes the tile's RTL and the specification alone. Every
+The RTL fixes are one patch, ``eco/low_power.patch``, applied after the
+restart's. A change gate compares with the value that its register holds, so
+a register that a short reset leaves unknown would keep its gate unknown in a
+four-state simulation. The registers of (c, s) fill from ``theta`` through a
+chain of four, so their gates also stay open for four clocks after the reset. It changes the tile's RTL and the specification alone. Every
 output keeps its value in every cycle, so the model, the locked testbench,
 the cases and the stack testbench stay those of Release 1.4, and the loop and
 error-return counts stay 11 and 6 cycles. The ring and the new gates move
@@ -1091,6 +1098,12 @@ differences, each for the reason given.
      - Timing and area
      - The same price, and slack beyond the target spent on area and power
      - -4.5% of the tile's power after global routing
+   * - Block route
+     - Detailed routing
+     - Detailed routing, then hold and setup repaired to the stage margins
+       on the extracted wires, in rounds that route and extract again
+     - The priced block ended routing with hold within 2 ps of zero at FF,
+       and flat timing reads hold some picoseconds worse than the block
    * - Tile pins
      - Placed by the pin placer after the first placement
      - Fixed where the 15.0 GBd tile has them, as in the 16.0 GBd grade

@@ -1,8 +1,30 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 6b88463..17042cb 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -88,7 +88,7 @@ Block ports
+      - in
+      - 1
+      - west
+-     - Scan shift enable
++     - Scan shift enable, low in functional operation
+    * - ``scan_in``, ``scan_out``
+      - in, out
+      - 52 each
+@@ -640,7 +640,7 @@ rotated by the ``choice_cos`` and ``choice_sin`` captured at edge 14.
+      - in
+      - 1
+      - control
+-     - Scan shift enable
++     - Scan shift enable, low in functional operation
+    * - ``scan_in``, ``scan_out``
+      - in, out
+      - 3 each
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 21942d4..73efce0 100644
+index 21942d4..88bd2ba 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -169,6 +169,19 @@ in reset.
+@@ -169,6 +169,21 @@ in reset.
       - Final rotation: products, then ``dm = rot(y, choice_cos, choice_sin)``
         into the corrected output register at edge 16
  
@@ -10,11 +32,13 @@ index 21942d4..73efce0 100644
 +only when the valid of the symbol that enters its stage is set, because what
 +it would take as a valid leaves the stage is never read. The output registers
 +and the phase detectors' registers also load as a valid leaves their stage, so
-+that they clear behind the last valid. The offsets register, the ``theta``
-+input register, the four registers of (c, s) and the choice input register
-+load only when the value to load differs from what they hold, because at full
-+load the offsets come from configuration and the loop's phase and the choice
-+hold still for long runs. Edges 5 to 14 of the hold line are a ring of ten rows. A
++that they clear behind the last valid. The offsets register, the four registers
++of (c, s) and the choice input register load only when the value to load
++differs from what they hold, and the ``theta`` input register only when bits
++15 to 5 of ``theta`` do, because at full load the offsets come from
++configuration and the loop's phase and the choice hold still for long runs. The registers of (c, s) also load at every edge
++for four clocks after the reset, so that a short reset still fills them from
++``theta``. Edges 5 to 14 of the hold line are a ring of ten rows. A
 +row pointer advances at every edge of the tile's clock, the row that it names
 +takes y as y leaves edge 4 with its valid set, and the final rotation reads the
 +same row ten edges later, so only one row is clocked for each symbol.
@@ -22,36 +46,55 @@ index 21942d4..73efce0 100644
  Slicer
  ~~~~~~
  
-diff --git a/rtl/cpr_clock_gate.sv b/rtl/cpr_clock_gate.sv
-index 28aa4e2..858fdd4 100644
---- a/rtl/cpr_clock_gate.sv
-+++ b/rtl/cpr_clock_gate.sv
-@@ -13,3 +13,25 @@ module cpr_clock_gate (
-   );
+diff --git a/doc/verification.rst b/doc/verification.rst
+index 16f19f9..882c25e 100644
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -475,6 +475,44 @@ update was zero in all 48 such cycles of the twelve runs. The tool's proof
+ cuts out instances, so the tiles' detector outputs are free there and the
+ drain need not leave the loop's registers at zero.
  
- endmodule
++Clock gates of Release 1.5
++--------------------------
 +
-+// a clock gate that also stays shut while the value to load equals the value held
-+module cpr_change_gate #(
-+  parameter int WIDTH = 1
-+) (
-+  input  logic             clk,
-+  input  logic             enable,
-+  input  logic             reset,
-+  input  logic             test_enable,
-+  input  logic [WIDTH-1:0] next_value,
-+  input  logic [WIDTH-1:0] held_value,
-+  output logic             gated_clk
-+);
++Release 1.5 changes only the tile's clock gates (Gibli-CPR specification,
++Tile pipeline), and every output keeps its Release 1.4 value in every cycle,
++so the cases, the model and the testbenches are those of Release 1.4 and
++stand in for a proof of the patched RTL against Release 1.4's, which the
++moved registers keep from closing. Faults of the new gates were run in a
++scratch copy against the tile cases and the block runs:
 +
-+  cpr_clock_gate u_gate (
-+    .clk(clk),
-+    .enable((enable & next_value != held_value) | reset),
-+    .test_enable(test_enable),
-+    .gated_clk(gated_clk)
-+  );
++.. list-table::
++   :header-rows: 1
 +
-+endmodule
++   * - Fault
++     - Caught by
++   * - A row gate of the hold line's ring held open
++     - All four tile cases
++   * - A register without a clear moved back onto a gate that opens as a
++       valid leaves
++     - None, since the stale load that it takes is never read
++   * - A change gate without its comparison, so that it opens at every load
++     - None, since it loads the value that it holds
++   * - A ring row gate without its write term
++     - None, since a row is read only after a valid has written it
++   * - The offsets' comparator without ``off_cos``
++     - None. The block never changes ``off_cos`` without ``off_sin``, and the
++       tile cases, which drive the tile's ports at random, change both
++       together.
++
++The last fault would pass a tile whose ``off_cos`` changes alone, which only
++a tile driven on its own ports can see, and the locked cases do not hold
++such a change. The ring's read multiplexer follows a pointer that runs with
++the tile's clock, so with the tile enabled and no valids it still moves the
++final rotation's products. The idle figure of 12.3% with every root gate held
++open is that of Releases 1.0 to 1.4. Raising ``scan_en`` outside scan opens
++the ring's row gates and changes the corrected outputs, so it must stay low
++in functional operation (Gibli-CPR interface).
++
+ Project checks
+ --------------
+ 
 diff --git a/rtl/cpr_hold_line.sv b/rtl/cpr_hold_line.sv
 index 1f02395..6b4fa93 100644
 --- a/rtl/cpr_hold_line.sv
@@ -128,10 +171,10 @@ index 1f02395..6b4fa93 100644
  
  endmodule
 diff --git a/rtl/cpr_tile.sv b/rtl/cpr_tile.sv
-index 019740a..d2b0bb7 100644
+index 019740a..269b705 100644
 --- a/rtl/cpr_tile.sv
 +++ b/rtl/cpr_tile.sv
-@@ -42,7 +42,17 @@ module cpr_tile
+@@ -42,7 +42,22 @@ module cpr_tile
    logic        reset;
    logic        tile_clk;
    logic [16:1] valid;
@@ -146,11 +189,16 @@ index 019740a..d2b0bb7 100644
 +  logic         theta_clk;
 +  logic [3:0]   trig_clk;
 +  logic [3:0]   trig_load;
++  logic [4:1]   reset_line;
++  logic         flush;
 +  logic         choice_clk;
++  logic         offsets_changed;
++  logic         theta_changed;
++  logic         choice_changed;
  
    logic [15:0]                          theta_q;
    logic signed [7:0]                    symbol_xi;
-@@ -51,14 +61,8 @@ module cpr_tile
+@@ -51,14 +66,8 @@ module cpr_tile
    logic signed [7:0]                    symbol_yq;
    logic signed [TRIG_BITS-1:0]          theta_cos;
    logic signed [TRIG_BITS-1:0]          theta_sin;
@@ -167,7 +215,7 @@ index 019740a..d2b0bb7 100644
  
    logic signed [7:0]                    y_xi;
    logic signed [7:0]                    y_xq;
-@@ -105,32 +109,110 @@ module cpr_tile
+@@ -105,32 +114,100 @@ module cpr_tile
      end
    end
  
@@ -223,40 +271,30 @@ index 019740a..d2b0bb7 100644
 +  );
 +
 +  // The offsets come from configuration, and the loop's phase and the search's choice hold still
-+  // for long runs at full load, so their registers load only when the value to load is new.
-+  cpr_change_gate #(
-+    .WIDTH(2 * TRIG_BITS * OFFSET_MAGNITUDES)
-+  ) u_offsets_gate (
++  // for long runs at full load, so their registers load only a value that differs from the one held.
++  // The five low bits of theta never reach the table, so they open no gate.
++  assign offsets_changed = {off_cos, off_sin} != {off_cos_q, off_sin_q};
++  assign theta_changed = theta[15:5] != theta_q[15:5];
++  assign choice_changed = {choice_cos, choice_sin} != {choice_cos_q, choice_sin_q};
++
++  cpr_clock_gate u_offsets_gate (
 +    .clk(tile_clk),
-+    .enable(valid[1]),
-+    .reset(reset),
++    .enable((valid[1] & offsets_changed) | reset),
 +    .test_enable(scan_en),
-+    .next_value({off_cos, off_sin}),
-+    .held_value({off_cos_q, off_sin_q}),
 +    .gated_clk(offsets_clk)
 +  );
 +
-+  cpr_change_gate #(
-+    .WIDTH(16)
-+  ) u_theta_gate (
++  cpr_clock_gate u_theta_gate (
 +    .clk(tile_clk),
-+    .enable(1'b1),
-+    .reset(reset),
++    .enable(theta_changed | reset),
 +    .test_enable(scan_en),
-+    .next_value(theta),
-+    .held_value(theta_q),
 +    .gated_clk(theta_clk)
 +  );
 +
-+  cpr_change_gate #(
-+    .WIDTH(2 * TRIG_BITS)
-+  ) u_choice_gate (
++  cpr_clock_gate u_choice_gate (
 +    .clk(tile_clk),
-+    .enable(valid[13]),
-+    .reset(reset),
++    .enable((valid[13] & choice_changed) | reset),
 +    .test_enable(scan_en),
-+    .next_value({choice_cos, choice_sin}),
-+    .held_value({choice_cos_q, choice_sin_q}),
 +    .gated_clk(choice_clk)
 +  );
 +
@@ -285,26 +323,39 @@ index 019740a..d2b0bb7 100644
      choice_cos_q <= choice_cos;
      choice_sin_q <= choice_sin;
    end
-@@ -142,44 +224,60 @@ module cpr_tile
+@@ -142,44 +219,69 @@ module cpr_tile
      .sin_value(theta_sin)
    );
  
--  always_ff @(posedge tile_clk) begin
++  // (c, s) of edges 0 to 3, each register behind a gate of its own. The gates stay open for four
++  // clocks after the reset, so that a short reset still fills the chain from theta and no register
++  // is left holding an unknown that a change gate would keep.
+   always_ff @(posedge tile_clk) begin
 -    theta_cos0 <= theta_cos;
 -    theta_sin0 <= theta_sin;
 -    theta_cos1 <= theta_cos0;
 -    theta_sin1 <= theta_sin0;
--  end
-+  // (c, s) of edges 0 to 3, each register behind a gate of its own
-+  assign trig_load = {valid[2], valid[1], 2'b11};
++    if (reset) begin
++      reset_line <= '1;
++    end else begin
++      reset_line <= {reset_line[3:1], 1'b0};
++    end
+   end
  
 -  always_ff @(posedge stage_clk[2]) begin
 -    theta_cos2 <= theta_cos1;
 -    theta_sin2 <= theta_sin1;
 -  end
++  assign flush = reset | reset_line[4];
++  assign trig_load = {valid[2], valid[1], 2'b11};
+ 
+-  always_ff @(posedge stage_clk[3]) begin
+-    theta_cos3 <= theta_cos2;
+-    theta_sin3 <= theta_sin2;
 +  for (genvar step = 0; step <= 3; step++) begin : g_trig
 +    logic signed [TRIG_BITS-1:0] next_cos;
 +    logic signed [TRIG_BITS-1:0] next_sin;
++    logic                        changed;
 +
 +    if (step == 0) begin : g_first
 +      assign next_cos = theta_cos;
@@ -313,19 +364,13 @@ index 019740a..d2b0bb7 100644
 +      assign next_cos = cos_line[step-1];
 +      assign next_sin = sin_line[step-1];
 +    end
- 
--  always_ff @(posedge stage_clk[3]) begin
--    theta_cos3 <= theta_cos2;
--    theta_sin3 <= theta_sin2;
-+    cpr_change_gate #(
-+      .WIDTH(2 * TRIG_BITS)
-+    ) u_gate (
++
++    assign changed = {next_cos, next_sin} != {cos_line[step], sin_line[step]};
++
++    cpr_clock_gate u_gate (
 +      .clk(tile_clk),
-+      .enable(trig_load[step]),
-+      .reset(reset),
++      .enable((trig_load[step] & changed) | flush),
 +      .test_enable(scan_en),
-+      .next_value({next_cos, next_sin}),
-+      .held_value({cos_line[step], sin_line[step]}),
 +      .gated_clk(trig_clk[step])
 +    );
 +
@@ -365,7 +410,7 @@ index 019740a..d2b0bb7 100644
      .out_i(y_yi),
      .out_q(y_yq)
    );
-@@ -209,14 +307,18 @@ module cpr_tile
+@@ -209,14 +311,18 @@ module cpr_tile
      .error(slice_error[3])
    );
  
@@ -386,7 +431,7 @@ index 019740a..d2b0bb7 100644
      .symbol({y_xi, y_xq, y_yi, y_yq}),
      .detector_symbol(detector_symbol),
      .search_symbol(search_symbol),
-@@ -225,7 +327,7 @@ module cpr_tile
+@@ -225,7 +331,7 @@ module cpr_tile
  
    // phase detectors
    cpr_phase_detector u_phase_detector_x (
@@ -395,7 +440,7 @@ index 019740a..d2b0bb7 100644
      .clear(reset | !valid[3]),
      .value_i(detector_symbol[31:24]),
      .value_q(detector_symbol[23:16]),
-@@ -235,7 +337,7 @@ module cpr_tile
+@@ -235,7 +341,7 @@ module cpr_tile
    );
  
    cpr_phase_detector u_phase_detector_y (
@@ -404,7 +449,7 @@ index 019740a..d2b0bb7 100644
      .clear(reset | !valid[3]),
      .value_i(detector_symbol[15:8]),
      .value_q(detector_symbol[7:0]),
-@@ -249,13 +351,13 @@ module cpr_tile
+@@ -249,13 +355,13 @@ module cpr_tile
      .INPUT_BITS(7),
      .INVERSE(1'b1)
    ) u_error_rotator_x (
@@ -422,7 +467,7 @@ index 019740a..d2b0bb7 100644
      .out_i(err_xi),
      .out_q(err_xq)
    );
-@@ -264,21 +366,21 @@ module cpr_tile
+@@ -264,21 +370,21 @@ module cpr_tile
      .INPUT_BITS(7),
      .INVERSE(1'b1)
    ) u_error_rotator_y (
@@ -450,7 +495,7 @@ index 019740a..d2b0bb7 100644
      .value_i(y_xi),
      .value_q(y_xq),
      .off_cos(off_cos_q),
-@@ -290,8 +392,8 @@ module cpr_tile
+@@ -290,8 +396,8 @@ module cpr_tile
    );
  
    cpr_candidates u_candidates_y (
@@ -461,7 +506,7 @@ index 019740a..d2b0bb7 100644
      .value_i(y_yi),
      .value_q(y_yq),
      .off_cos(off_cos_q),
-@@ -305,8 +407,8 @@ module cpr_tile
+@@ -305,8 +411,8 @@ module cpr_tile
    // distances
    for (genvar k = 0; k < TEST_ANGLES; k++) begin : g_distance
      cpr_distance u_distance (
@@ -472,7 +517,7 @@ index 019740a..d2b0bb7 100644
        .clear(reset | !valid[5]),
        .candidate_xi(candidate_xi[8*k+7 -: 8]),
        .candidate_xq(candidate_xq[8*k+7 -: 8]),
-@@ -318,8 +420,8 @@ module cpr_tile
+@@ -318,8 +424,8 @@ module cpr_tile
  
    // final rotation
    cpr_rotator u_final_rotator_x (
@@ -483,7 +528,7 @@ index 019740a..d2b0bb7 100644
      .clear(reset | !valid[15]),
      .in_i(final_symbol[31:24]),
      .in_q(final_symbol[23:16]),
-@@ -330,8 +432,8 @@ module cpr_tile
+@@ -330,8 +436,8 @@ module cpr_tile
    );
  
    cpr_rotator u_final_rotator_y (

@@ -44,6 +44,12 @@ gibli_cpr_LAYOUT_ENV := $(call layout_power_env,gibli_cpr)
 cpr_tile_LAYOUT_INPUTS := $(cpr_tile_POWER_TEST)
 gibli_cpr_LAYOUT_INPUTS := $(gibli_cpr_POWER_TEST)
 
+# block route
+# The priced block leaves hold within a few picoseconds of zero after routing, so its route stage
+# mends hold on the extracted wires to the stage margin (Gibli-CPR floorplan, Power recovery).
+gibli_cpr_ROUTE_SCRIPT := flow/low_power/route.tcl
+gibli_cpr_ROUTE_INPUTS := $(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS) flow/gibli_cpr/route.tcl
+
 # tile pins
 # The tile's pin placer follows the first placement, so the supply grid stage fixes each pin where
 # the 15.0 GBd tile has it, as the 16.0 GBd grade does.
