@@ -171,14 +171,16 @@ index 1f02395..6b4fa93 100644
  
  endmodule
 diff --git a/rtl/cpr_tile.sv b/rtl/cpr_tile.sv
-index 019740a..269b705 100644
+index 019740a..a18a20f 100644
 --- a/rtl/cpr_tile.sv
 +++ b/rtl/cpr_tile.sv
-@@ -42,7 +42,22 @@ module cpr_tile
+@@ -42,23 +42,32 @@ module cpr_tile
    logic        reset;
    logic        tile_clk;
    logic [16:1] valid;
 -  logic [16:2] stage_clk;
+-
+-  logic [15:0]                          theta_q;
 +  logic [5:2]   load_clk;
 +  logic         final_clk;
 +  logic         detector_clk;
@@ -195,10 +197,11 @@ index 019740a..269b705 100644
 +  logic         offsets_changed;
 +  logic         theta_changed;
 +  logic         choice_changed;
- 
-   logic [15:0]                          theta_q;
++
++  logic [15:5]                          theta_q;
    logic signed [7:0]                    symbol_xi;
-@@ -51,14 +66,8 @@ module cpr_tile
+   logic signed [7:0]                    symbol_xq;
+   logic signed [7:0]                    symbol_yi;
    logic signed [7:0]                    symbol_yq;
    logic signed [TRIG_BITS-1:0]          theta_cos;
    logic signed [TRIG_BITS-1:0]          theta_sin;
@@ -215,7 +218,7 @@ index 019740a..269b705 100644
  
    logic signed [7:0]                    y_xi;
    logic signed [7:0]                    y_xq;
-@@ -105,32 +114,100 @@ module cpr_tile
+@@ -105,81 +114,174 @@ module cpr_tile
      end
    end
  
@@ -272,9 +275,9 @@ index 019740a..269b705 100644
 +
 +  // The offsets come from configuration, and the loop's phase and the search's choice hold still
 +  // for long runs at full load, so their registers load only a value that differs from the one held.
-+  // The five low bits of theta never reach the table, so they open no gate.
++  // The five low bits of theta never reach the table, so they are neither held nor compared.
 +  assign offsets_changed = {off_cos, off_sin} != {off_cos_q, off_sin_q};
-+  assign theta_changed = theta[15:5] != theta_q[15:5];
++  assign theta_changed = theta[15:5] != theta_q;
 +  assign choice_changed = {choice_cos, choice_sin} != {choice_cos_q, choice_sin_q};
 +
 +  cpr_clock_gate u_offsets_gate (
@@ -300,12 +303,12 @@ index 019740a..269b705 100644
 +
    // input registers
    // edges -1 to 1 run on the root gate alone, because in_valid arrives a cycle after its symbol
--  always_ff @(posedge tile_clk) begin
 +  always_ff @(posedge theta_clk) begin
-     theta_q <= theta;
++    theta_q <= theta[15:5];
 +  end
 +
-+  always_ff @(posedge tile_clk) begin
+   always_ff @(posedge tile_clk) begin
+-    theta_q <= theta;
      symbol_xi <= sym_xi;
      symbol_xq <= sym_xq;
      symbol_yi <= sym_yi;
@@ -323,7 +326,12 @@ index 019740a..269b705 100644
      choice_cos_q <= choice_cos;
      choice_sin_q <= choice_sin;
    end
-@@ -142,44 +219,69 @@ module cpr_tile
+ 
+   // sine and cosine of theta, kept for the error rotator
+   cpr_sincos u_sincos (
+-    .phase(theta_q),
++    .phase({theta_q, 5'b0}),
+     .cos_value(theta_cos),
      .sin_value(theta_sin)
    );
  
@@ -348,15 +356,15 @@ index 019740a..269b705 100644
 -  end
 +  assign flush = reset | reset_line[4];
 +  assign trig_load = {valid[2], valid[1], 2'b11};
- 
--  always_ff @(posedge stage_clk[3]) begin
--    theta_cos3 <= theta_cos2;
--    theta_sin3 <= theta_sin2;
++
 +  for (genvar step = 0; step <= 3; step++) begin : g_trig
 +    logic signed [TRIG_BITS-1:0] next_cos;
 +    logic signed [TRIG_BITS-1:0] next_sin;
 +    logic                        changed;
-+
+ 
+-  always_ff @(posedge stage_clk[3]) begin
+-    theta_cos3 <= theta_cos2;
+-    theta_sin3 <= theta_sin2;
 +    if (step == 0) begin : g_first
 +      assign next_cos = theta_cos;
 +      assign next_sin = theta_sin;

@@ -74,4 +74,8 @@ override SPARE_BLOCK_CHAIN_LOG := $(SPARE_BLOCK_START)/place.log
 include flow/spare/settings.mk
 EARLY_STARTS := low-power-early-starts
 
+# The layout part lies inside this base's folder, where the base's own pattern rules would take
+# its files for targets of their own, so they are read here as the layout part left them.
+$(SPARE_START_FILES): ;
+
 endif
