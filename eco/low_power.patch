@@ -96,7 +96,7 @@ index 16f19f9..882c25e 100644
  --------------
  
 diff --git a/rtl/cpr_hold_line.sv b/rtl/cpr_hold_line.sv
-index 1f02395..6b4fa93 100644
+index 1f02395..970e7c9 100644
 --- a/rtl/cpr_hold_line.sv
 +++ b/rtl/cpr_hold_line.sv
 @@ -1,27 +1,59 @@
@@ -120,7 +120,7 @@ index 1f02395..6b4fa93 100644
 +  logic [31:0] detector_held;
 +  logic [31:0] search_held;
 +  logic [3:0]  row;
-+  logic [31:0] held [ROWS];
++  logic [ROWS-1:0][31:0] held;
  
 -  for (genvar edge_index = 3; edge_index <= 14; edge_index++) begin : g_stage
 -    logic [31:0] held;
@@ -171,7 +171,7 @@ index 1f02395..6b4fa93 100644
  
  endmodule
 diff --git a/rtl/cpr_tile.sv b/rtl/cpr_tile.sv
-index 019740a..a18a20f 100644
+index 019740a..a808ba5 100644
 --- a/rtl/cpr_tile.sv
 +++ b/rtl/cpr_tile.sv
 @@ -42,23 +42,32 @@ module cpr_tile
@@ -213,8 +213,8 @@ index 019740a..a18a20f 100644
 -  logic signed [TRIG_BITS-1:0]          theta_sin2;
 -  logic signed [TRIG_BITS-1:0]          theta_cos3;
 -  logic signed [TRIG_BITS-1:0]          theta_sin3;
-+  logic signed [TRIG_BITS-1:0]          cos_line [4];
-+  logic signed [TRIG_BITS-1:0]          sin_line [4];
++  logic [3:0][TRIG_BITS-1:0]            cos_line;
++  logic [3:0][TRIG_BITS-1:0]            sin_line;
  
    logic signed [7:0]                    y_xi;
    logic signed [7:0]                    y_xq;

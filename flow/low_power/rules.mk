@@ -29,3 +29,13 @@ low-power-checks: low-power-rtl-checks
 	$(MAKE) -k -o $(CHECKS)/xprop_rtl.log LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check \
 	  handoff-check spare-check spare-equivalence
 endif
+
+# the routed levels at the size of the documents' pictures
+.PHONY: low-power-pictures
+low-power-pictures: $(BUILD)/cpr_tile/final_small.png $(BUILD)/gibli_cpr/final_small.png
+
+$(BUILD)/cpr_tile/final_small.png: $(BUILD)/cpr_tile/final.png
+	convert $< -resize 800x $@
+
+$(BUILD)/gibli_cpr/final_small.png: $(BUILD)/gibli_cpr/final.png
+	convert $< -resize 300x $@
