@@ -9,8 +9,7 @@ low-power-layouts:
 	$(LOW_POWER_LAYOUT_MAKE) gibli_cpr-final
 
 low-power-early-starts:
-	$(LOW_POWER_LAYOUT_MAKE) $(LOW_POWER_LAYOUT)/cpr_tile/final.odb $(LOW_POWER_LAYOUT)/cpr_tile/final.def \
-	  $(LOW_POWER_LAYOUT)/gibli_cpr/synth.v
+	$(LOW_POWER_LAYOUT_MAKE) $(LOW_POWER_LAYOUT)/cpr_tile/place.def $(LOW_POWER_LAYOUT)/gibli_cpr/synth.v
 
 ifneq ($(BASE_PART),layout)
 include flow/spare/rules.mk

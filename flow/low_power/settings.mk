@@ -72,7 +72,12 @@ override SPARE_TILE_START := $(LOW_POWER_LAYOUT)/cpr_tile
 override SPARE_BLOCK_START := $(LOW_POWER_LAYOUT)/gibli_cpr
 override SPARE_BLOCK_CHAIN_LOG := $(SPARE_BLOCK_START)/place.log
 include flow/spare/settings.mk
+
+# early checks
+# The new tile is judged after its first placement and the block on its netlist, which keeps the
+# landing checks short.
 EARLY_STARTS := low-power-early-starts
+EARLY_TILE := $(LOW_POWER_LAYOUT)/cpr_tile/place.def
 
 # The layout part lies inside this base's folder, where the base's own pattern rules would take
 # its files for targets of their own, so they are read here as the layout part left them.
