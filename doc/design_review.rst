@@ -480,3 +480,273 @@ the tile and 110 in the top. A comparison of the start and routed DEF of the
 databases that r21 signed off (unchanged by SHA-256 in r23) splits these into
 16 tie nets and 24 start nets in the tile, and 65 tie nets and 45 start nets
 in the top, whose final grid has 29 more modules beside its adders.
+
+Review of the power recovery (Release 1.5)
+------------------------------------------
+
+Findings L1 to L8 come from a review of the power-recovered base, made from
+the requirements, the plan (Floorplan, Power recovery) and the change alone:
+the power patch and its patched copy, the base's flow settings and rules, and
+the two sign-off configurations with their locked limits. The patch changed
+twice while it was reviewed. Its first form had the load, final and
+enter-or-leave gates, the offsets' comparator and the ring. The second added
+change gates on ``theta``, the (c, s) registers and the choice, and the third
+keeps the (c, s) gates open for four clocks after a reset. The first layouts
+(tile ``final.def`` e7d9706d, block a61a76f3) are those of the first form,
+and the second layouts (tile ce546177, block 2e8eae73) those of the second.
+No sign-off run of either level had finished, apart from the tile's power
+alone on the first layouts.
+
+Scratch simulations put the Release 1.4 tile and the patched tile side by
+side on the same random ports and compared every output in every cycle in
+four states. They drove valids at 5% to 100%, ``clk_en`` low for up to 25
+clocks, resets of 1 to 13 clocks at random points of the ring, power-up resets
+of 1 to 8 clocks, offsets that change while the valid is low, and a slowly
+moving ``theta`` and choice. About two million cycles on the first and second
+forms and 600,000 on the third showed no difference and no unknown output.
+Mutants of the new logic were run against the four tile cases, the twelve
+block runs and this bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In the second form the (c, s) registers of edges 2 and 3 still hold an
+       unknown when a reset of four clocks ends, because ``theta`` is known
+       only from the tile's second reset edge and the chain is four registers
+       long. Their change gates compare with that unknown, so in four-state
+       gate simulation the gates pass an unknown clock and the flops never
+       leave it, and every error output stays unknown after reset. On the
+       second layouts the idle check's workload run differed from its case in
+       all 256 cycles, and the four-state bench found an unknown output in 41
+       cycles. The RTL hides it, because its flops load on a clock that goes
+       from 0 to unknown.
+     - high
+     - The third form keeps the (c, s) gates open for four clocks after each
+       reset, which fills the chain from a known ``theta``. The tile cases,
+       the block runs and the side-by-side bench pass on it. The other change
+       gates compare with registers that the reset itself fills from inputs.
+       Fixed in the released patch.
+     - Scratch gate simulations on the second layouts' netlists (block
+       testbench, ``workload``: every ``err_*`` unknown from cycle 11) and
+       the idle check's own run. On the released patch, the four-state tile
+       cases on its synthesized netlist, and the project's four-state reset
+       check and idle check and sign-off's gate simulation in r28 and r29
+   * - L2
+     - The idle check gave 165.64 mW at full load on the first layouts
+       (tiles 149.58 mW, top 16.06 mW), over the target of 164.2 mW. The top
+       fell 0.17 mW from Release 1.4 where the plan expected 0.54 mW. Nothing
+       fails on the target, since the idle check judges only the 15% share
+       and ``signoff/pending`` has no row for it. The 155.35 mW of the second
+       layouts is void, because their workload run failed (L1).
+     - medium
+     - The figure of the released form is recorded, and the miss stands in
+       ``signoff/pending`` under a key of the project's own, with its figure
+       and cause.
+     - ``make BASE=low_power idle-power`` on the first layouts and in r28
+       (165.32 mW). Listed as a miss
+   * - L3
+     - The patch changes only the specification, so the verification text
+       still says that a hold line clocked on idle cycles changes no output,
+       that a datapath gate stuck at 1 survives because its registers load
+       only values that no output takes, and that a root gate held open in
+       every tile costs 12.3% idle. In Release 1.5 a ring row's gate carries
+       the write. A row gate stuck at 1 fails all four tile cases. New
+       mutants change no output and pass every tile case and block run: a row
+       gate without its write or reset term, a load gate given back the
+       leaving valid, a change gate without its comparison or reset term, and
+       the offsets compared without ``off_cos`` (L7).
+     - medium
+     - The patch's verification text gives the faults of the new gates and
+       those that no case shows, with their reasons (Clock gates of
+       Release 1.5).
+     - Scratch mutant runs, and sign-off's mutant draws of r28 and r29
+   * - L4
+     - ``rtl/cpr_clock_gate.sv`` now holds a second module,
+       ``cpr_change_gate``, where the RTL keeps one module to a file.
+     - medium
+     - A power patch may change ``rtl/`` and ``doc/`` alone, so the design
+       files cannot list a new file. The change gates are written inline in
+       the tile, and ``rtl/cpr_clock_gate.sv`` is that of Release 1.4.
+     - Reading of the released patch
+   * - L5
+     - The ``theta`` change gate compares all 16 bits, but ``sincos`` never
+       reads bits 4 to 0. In the block's ``workload`` the ``theta`` of tile 0
+       differed from the held value in 2,514 of 2,593 valid cycles, in 1,575
+       of them only in those five bits, so the gate stands open 97% of the
+       time. Five flops, ``theta_q[4:0]``, now exist only for the comparison
+       (1,986 flops against 1,981 in the first form), and the tile
+       configuration's allowance for ``theta[0]`` to ``theta[4]`` as unread
+       inputs no longer holds.
+     - low
+     - The gate compares bits 15 to 5 only, so the five low bits are read by
+       nothing and keep no register, as in Release 1.4.
+     - Scratch monitor on ``u_tile[0]`` in the block testbench, and sign-off's
+       structure check of the tile in r28 (the five unread inputs stay
+       listed)
+   * - L6
+     - The ring's read multiplexer follows the free-running pointer, so
+       while the tile clock runs without valids its output changes in every
+       clock and moves the final rotators' multipliers, where the line of
+       Release 1.4 stood still. After traffic stopped with the clock running,
+       the read data changed in 159,680 bits over 10,000 clocks against none
+       in Release 1.4, and at 25% valids in 159,488 against 70,378. This is
+       power at partial load, and idle power if a root gate stays open while
+       disabled, so the 12.3% of the verification text no longer bounds that
+       fault.
+     - low
+     - The verification text states the cost (Clock gates of Release 1.5).
+       At full load every slot is valid and the multiplexer moves with the
+       data in either form, so the figures of the targets do not carry it.
+     - Scratch toggle count on the side-by-side bench. Stated, not fixed
+   * - L7
+     - An offsets change gate that compares ``off_sin`` alone passes every
+       tile case and block run. The tile cases change every offset bit in
+       every row, and in the block ``off_cos`` never changes without
+       ``off_sin``, because the sine rises strictly over the reachable
+       spacings. The tile is signed off on its own ports, where the fault
+       would keep stale offsets.
+     - low
+     - None in the cases, which are locked. The verification text names the
+       fault as one that no case shows.
+     - Scratch mutants on the first and second forms. Listed as a miss
+   * - L8
+     - ``scan_en`` raised outside scan shift opens the ring's row gates and
+       changes the corrected outputs, where Release 1.4 kept its outputs.
+       The interface does not say that ``scan_en`` must stay low in the
+       functional mode.
+     - low
+     - The interface states that ``scan_en`` is low in functional operation.
+     - Side-by-side scratch bench with ``scan_en`` raised for up to 5 clocks
+       at random: 1,064 of 19,994 cycles differ. Stated in the patch
+
+The cases below were worked without a fault. Each names the run that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Case
+     - Result
+     - Covered by
+   * - Idle share
+     - When the subcarrier is disabled, the top drops each tile's ``clk_en``
+       after the drain and the root gate stops the tile clock, so the ring
+       pointer, the row gates and the comparators do not move. The first
+       layouts gave 2.77 mW idle against 165.64 mW (1.7%), where Release 1.4
+       gave 1.5%.
+     - ``make BASE=low_power idle-power`` on the first layouts, and in r28
+       on the released ones: 2.85 mW against 165.32 mW (1.7%)
+   * - Gate enables at reset, enable, disable, drain and restart
+     - Every new enable holds ``reset``, so every register loads in reset.
+       The ring pointer and the valid line run on the same gated clock, so a
+       symbol in flight finds its row after any stretch of ``clk_en`` low,
+       and a reset clears the valids with the pointer. The side-by-side bench
+       found no difference and no unknown output.
+     - Scratch bench. The tile cases, the block runs, the stack's six cases
+       and the RTL four-state bench pass on each form (scratch). On the
+       released form, sign-off's bench and gate simulation of both levels and
+       the project's four-state reset check on the RTL and the netlists (r28)
+   * - Equivalence with Release 1.4
+     - The ring and the gates move registers, so no proof by register
+       correspondence closes. The locked cases stand in, and the side-by-side
+       bench adds random clock stops, resets and slow inputs.
+     - Scratch bench. An equivalence run of the patched tile against the
+       Release 1.4 RTL (registers free, from reset) ended undecided after
+       723 s with 982 registers without a partner. Sign-off's proof of each
+       netlist against the patched RTL and the project's proof of each routed
+       netlist pass (r28)
+   * - Hold at FF
+     - On the first layouts the flow's worst hold after routing was +2.2 ps
+       in the block (Release 1.4 +4.0 ps), with 418 hold buffers at 137
+       endpoints against 131 at 55, and +10.7 ps in the tile. On the second
+       layouts it is +10.3 ps with 112 hold buffers, and +9.2 ps. Sign-off's
+       FF timing of the first tile (an unfinished run) gave +10.5 ps on
+       scan-in paths. The paths between the levels, where Release 1.4 had
+       +1.8 ps, are timed only flat.
+     - r28: the tile +10.5 ps at FF in sign-off, the block +12.7 ps in
+       sign-off, and +10.8 ps flat at FF, with +28.5 ps from the top into
+       the tiles and +51.9 ps back
+   * - Insertion delay and skew
+     - The tile's tree has 129 buffers on the first layouts and 119 on the
+       second, against 142, with registers at 209.6 to 273.2 ps and 222.3 to
+       284.4 ps at SS. The top's tree grew to 172 buffers in 12 levels and
+       147 in 13, against 135 in 11. Its latest register sits at 479.7 ps and
+       469.7 ps and the tile pins at about 178 ps, so the flat insertion delay
+       is near 480 ps against 600 ps.
+     - ``make flat-check`` in r28: 485.9 ps and 58.4 ps at SS, 293.2 ps and
+       39.9 ps at FF
+   * - Setup of the new paths
+     - On the first tile sign-off's SS timing (the unfinished run) gave
+       +42.6 ps worst, +44.1 ps from ``off_sin[1]`` to the offsets gate,
+       whose clock arrives about 120 ps ahead of the registers, and +54.2 ps
+       from the ring pointer through the read multiplexer to the final
+       products. On the second layouts the flow gives +29.0 ps worst and
+       +38.2 ps on the offsets gate. The second form adds such paths from the
+       ``theta`` and choice ports and from ``sincos``.
+     - r28: the tile +39.8 ps and the block +42.2 ps at SS in sign-off
+   * - Scan shift
+     - The chains hold 1,981 flops in the first tile (660, 660, 661) and
+       1,986 in the second (662 each), the 1,977 of Release 1.4 with the four
+       pointer flops and, in the second, the five bits of L5. Every new gate
+       takes ``scan_en`` as its test enable, and the spare flops stay off the
+       chains.
+     - ``make BASE=low_power scan-check`` in r28: 1,985 flops in the tile's
+       three chains (longest 662), and every one of the block's 52 chains
+       shifts its pattern and its complement at 10 ns
+   * - IR drop
+     - Sign-off's IR step on the first tile (the unfinished run) gave 0.24%
+       on VDD and 0.19% on VSS against the tile's share of 0.5%. Its current
+       comes from ``tile_random``, which drew 9.18 mW against 9.26 to 9.46 mW
+       per tile at full load, so the drop understates the chip by up to 3%,
+       well inside the share.
+     - r28: the tile 0.27% on VDD, the block 0.62% on VDD against its share of 1.5%
+
+The findings of the plan's own review are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - ID
+     - Finding
+     - Covered by
+   * - P1
+     - The block's locked workload named no run of the patched design file
+     - The tile's ``signoff run --only power`` on the first layouts reports
+       ``total`` as 9.177 mW on the run +case=tile_random, mode func, corner
+       TT. Its activity run starts the bench from the project root with
+       ``+case=tile_random`` and no ``+case_dir``, so it reads
+       ``tests/cases``, and it compared 1,500 cycles. The record runs of the
+       released form (r28) name ``+case=tile_random`` and ``+case=workload``
+       in the same way for the tile and the block
+   * - P2
+     - Corner, mode and window were open to the configuration
+     - Both locks set ``mode``, ``corner`` and ``from_ns`` and a
+       ``workload_ns`` goal (1,500 ns of a 1,599 ns run, 2,600 ns of
+       2,773 ns), and an included file cannot be overridden. The tile's report
+       counts the activity from 0 to 1,599 ns at TT in the functional mode,
+       and the block's in r28 from 0 to the end of its run, each passing its
+       ``workload_ns`` goal
+   * - P3
+     - The tiles count at a random workload, not the chip's
+     - The idle check's full-load figure: 165.64 mW on the first layouts and
+       165.32 mW on the released ones (r28), against 164.2 mW (L2). Listed in
+       ``signoff/pending``
+   * - P4
+     - The tile's port loads are not locked
+     - The ``[[timing.port]]`` tables of ``cpr_tile_spare.toml`` and
+       ``cpr_tile_low_power.toml`` are equal, the block's limits files differ
+       only by the power table and its two goals, and ``constraints/`` is
+       unchanged. Compared by reading in the review and in the run record of
+       r28
+   * - P5
+     - Glitch power is not in either figure
+     - None needed
