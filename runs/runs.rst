@@ -374,7 +374,9 @@ Timing budget of the 16.0 GBd grade (r16), First layouts of the 16.0 GBd
 grade (r17), Sign-off of the 16.0 GBd grade (r18), Release 1.2 (r19), First
 layouts of the spare base (r20), Sign-off of the spare base (r21), Release
 1.3 (r22), Release 1.3, one clean release run (r23), Loop restart in metal
-alone (r24), Release 1.4 (r25), Power breakdown of Release 1.4 (r26).
+alone (r24), Release 1.4 (r25), Power breakdown of Release 1.4 (r26), Power
+trials of Release 1.5 (r27), Sign-off of the power-recovered base (r28),
+Release 1.5 (r29).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.

@@ -372,3 +372,92 @@ the same report:
 
     all          pass  93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
     control      pass  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+Power-recovered base of Release 1.5, r28
+----------------------------------------
+
+The whole sign-off runs of the power-recovered tile and block in their record
+run r28 (commit 9b1e38b, ``--record``), generated from the runs'
+``report.json`` by ``scripts/signoff_excerpts.py``.
+
+::
+
+    SIGNOFF PASS cpr_tile_low_power
+    lock         pass  files: 0 of 13 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case_dir=cases,case=tile_random: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent); see build/low_power/signoff/cpr_tile/mutants/mutants.csv
+    gatesim      pass  synth/case_dir=cases,case=tile_random: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       n/a   the layout holds no macro
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 70790 pins
+    ir           pass  drop/VDD: 0.27029 % (at most 0.5), 1.89 mV at output1049 (150.741, 18.9)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 19800 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.039753 ns (at least 0), u_candidates_x.i_sin[2][0]$_DFF_P_/QN to u_candidates_x.g_angle[1].g_rotated.rotated_q[4]$_DFF_P_/D
+    clocks       pass  tree/func: 1985 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst _31316_/A 0.1912 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       n/a   no macro is a hardened block with a gds and no netlist
+    goals        pass  die_area_um2: 3837.9 (at most 3838)
+                 pass  workload_ns: 1599 (at least 1500)
+                 pass  power_mw: 9.3264 (at most 10.25)
+    faults       n/a   no [[fault]] is listed for this run
+    record       n/a   12 figures were written to runs/signoff.csv, not compared
+
+::
+
+    SIGNOFF PASS gibli_cpr_low_power
+    lock         pass  files: 0 of 13 locked files are missing or changed
+    design       pass  keys: 0 keys missing from the design's JSON
+    bench        pass  run/case_dir=cases,case=workload: BENCH PASS
+    coverage     pass  pragmas: 0 places switch coverage off, where [[coverage.exclude]] would give the reason
+    mutants      pass  all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent); see build/low_power/signoff/gibli_cpr/mutants/mutants.csv
+    gatesim      pass  synth/case_dir=cases,case=workload: passes from seed1, seed2, seed3, ones
+    size         pass  mapped: 0 cell types with no Liberty and no [[macro]] entry
+    equiv        pass  ports: the same port bits as the synthesised netlist
+    rtl          pass  ports: the same port bits as the RTL
+    structure    pass  latch: 0 unlisted latches
+    crossings    pass  clocked/func: 0 registers whose clock pin can switch and takes no clock of the SDC
+    frozen       pass  ports: 0 changes
+    placement    pass  placed: 0 instances are not placed
+    macros       pass  inside: 0 macros are not placed inside the die
+    grid         pass  nets: 0 kinds of supply net are missing
+    routing      pass  inside: 0 signal nets have a wire or pin wholly outside the die
+    antenna      n/a   the kit has no antenna rules
+    power        pass  annotated: 100 % (at least 95), of 84122 pins
+    ir           pass  drop/VDD: 0.61857 % (at most 1.5), 4.33 mV at output13818 (204.876, 407.7)
+    drc          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    lvs          pass  gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+    corners      pass  typical: a typical corner is needed for power and clock slew
+    parasitics   pass  SS: 0 of 30188 loaded nets have no or partial parasitics (unrouted or open?)
+    slack        pass  setup/func/SS: 0.042215 ns (at least 0), u_config.ki_sel[2]$_SDFF_PP0_/QN to u_loop.frequency[28]$_SDFFE_PP0P_/D
+    clocks       pass  tree/func: 3123 clock pins
+    electrical   pass  slew/func/SS: 0 pins over; worst _25463_/A 0.09729 ns (at most 0.32)
+    sdc          pass  read/func: holds at 3 corners
+    constrained  pass  views: 0 cells or macros on signal nets have no Liberty view
+    exceptions   pass  reasons: 0 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment)
+    rebuilt      n/a   no [[rebuilt]] view is listed
+    levels       pass  cpr_tile: build/low_power/signoff/cpr_tile/report.json says PASS
+    goals        pass  bench_symbols_per_cycle: 16 (at least 16)
+                 pass  die_area_um2: 84214 (at most 84215)
+                 pass  workload_ns: 2771.6 (at least 2600)
+                 pass  power_mw: 164.79 (at most 178)
+    faults       n/a   no [[fault]] is listed for this run
+    record       n/a   15 figures were written to runs/signoff.csv, not compared
+
