@@ -298,8 +298,8 @@ with spare cells in the tile and the top, inserted into the signed-off
 layouts, so that a later fix can be made in the metal layers alone. Release
 1.4 is the first such change: a loop restart that firmware writes after a
 loss of lock, wired from the spares of the Release 1.3 block in its metal and
-via layers. Release 1.5, the power-recovered base of the 15.0 GBd block, is in
-progress and has not been run.
+via layers. Release 1.5 is a new base of the 15.0 GBd block, laid out anew for
+lower power with the Release 1.4 function, in the same outlines and pins.
 
 .. list-table::
    :header-rows: 1
@@ -330,12 +330,12 @@ progress and has not been run.
      - r24, r25
    * - 1.5
      - ``cpr_tile_low_power``, ``gibli_cpr_low_power``
-     - in progress
-     - not yet run
+     - 9b1e38b
+     - r28, r29
 
 The commits of Releases 1.0 and 1.1 are those of their release runs. Every
-release run rebuilds the layouts of the earlier releases too, so r25 is the
-newest sign-off of Releases 1.0 to 1.4.
+release run rebuilds the layouts of the earlier releases too, so r29 is the
+newest sign-off of Releases 1.0 to 1.5.
 
 Targets of each release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1201,14 +1201,98 @@ logic.
    :width: 600
    :alt: the 13 spares that the restart wired in, red over the control band's placement
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new base of the 15.0 GBd block, laid out anew for power at
+937.5 MHz with the Release 1.4 function, the restart synthesized from RTL
+rather than wired from spares. It drops in for Release 1.4: its LEF has the
+same size, 205.2 by 410.4 µm, and the same 1,670 pins, whose shapes, layers,
+directions and order equal those of the Release 1.4 block pin for pin, and
+the tile's LEF equals the Release 1.3 tile's in the same way (301 pins,
+197.424 by 19.44 µm). Firmware sees the registers of Release 1.4, the restart
+at 0x03 among them, and the loop and error-return counts stay 11 and 6
+cycles. ``scan_en`` must stay low in functional operation, as for every
+release, because in Release 1.5 it also opens the clock gates of the tile's
+hold line (Gibli-CPR interface).
+
+The power falls through the tile's clock gates (Gibli-CPR specification, Tile
+pipeline) and a layout priced on each level's test run (Gibli-CPR floorplan,
+Power recovery). The hand-off of ``make handoff`` writes the Release 1.5
+views with their manifest to ``build/low_power/handoff``, beside the earlier
+ones, with ``spares.csv``, the spare list for the next ECO. The new tile and
+block are pictured below.
+
+.. image:: images/gibli_cpr_low_power_route.png
+   :width: 300
+   :alt: routed block of Release 1.5, 16 tiles in a column with the control band at mid-height
+
+.. image:: images/cpr_tile_low_power_route.png
+   :width: 800
+   :alt: routed tile of Release 1.5
+
+The figures that an integrator reads, against Release 1.4, from the record
+runs of both releases (r21 and r24 for Release 1.4, r28 for Release 1.5) and
+the project's checks of r25 and r28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Block power at TT, sign-off's workload, each tile at its own
+       ``tile_random`` figure
+     - 198.16 mW
+     - 164.79 mW
+   * - Block power at full load with every tile in place (idle check)
+     - 182.43 mW
+     - 165.32 mW
+   * - Idle power, subcarrier disabled and clock running
+     - 2.80 mW (1.5%)
+     - 2.85 mW (1.7%)
+   * - Leakage of the block with its tiles at TT and SS
+     - 120.2 µW, 1,255.3 µW
+     - 97.4 µW, 1,047.1 µW
+   * - Setup at SS and hold at FF of the block, sign-off
+     - +66.7 ps, +4.3 ps
+     - +42.2 ps, +12.7 ps
+   * - Flat setup at SS and hold at FF, every tile inside
+     - +28.7 ps, +1.8 ps
+     - +33.6 ps, +10.8 ps
+   * - Clock insertion delay and skew, flat at SS
+     - 489.1 ps, 33.4 ps
+     - 485.9 ps, 58.4 ps
+   * - Static IR drop on VDD, block
+     - 0.64%
+     - 0.62%
+
+The full-load figure misses the project's target of 164.2 mW by 1.1 mW
+(Gibli-CPR run record r28 gives the three attempts and the cause), so the
+chip draws about 4.6 mW more in its four blocks than that target assumed.
+The port timing of the standalone constraints and the Liberty views follow
+the same rules as in the earlier releases, and the views' latencies are
+those of the new layouts, which an integrator takes from the hand-off.
+
 Open items
 ~~~~~~~~~~
 
 The items below stay open or are known weaknesses of the released layouts.
 
-* Release 1.5, the power-recovered base of the 15.0 GBd block
-  (``cpr_tile_low_power``, ``gibli_cpr_low_power``), is in progress. No
-  layout, sign-off or project check of it has been run.
+* Release 1.5 misses the project's full-load target: the idle check gives
+  165.32 mW against 164.2 mW (r28), listed in ``signoff/pending``. At full
+  load every slot is valid, so the tile's enter-only loads save nothing, and
+  the top's own power is mostly the wire between the band and the tiles.
+* Release 1.5's patched tile is not proved against the Release 1.4 RTL: the
+  ring and the moved gates leave 982 registers without a partner, and the run
+  ended undecided after 723 s. The locked cases stand in.
+* Mutants of Release 1.5 that change no output survive: a (c, s) gate kept
+  open or closed after the reset, and a change gate or the offsets gate that
+  opens on every load (Gibli-CPR verification, Clock gates of Release 1.5).
+  An offsets comparator without ``off_cos`` passes every case, and no locked
+  case changes ``off_cos`` alone.
+* In Release 1.5 the ring's read multiplexer moves with its pointer while
+  the tile runs without valids, which costs power at partial load.
 * Hold slack of the restart's block is +4.3 ps at FF (r24, r25), the
   thinnest of the 15.0 GBd releases, and +1.8 ps in the flat timing with
   every tile inside (r25, flat check), on the port path from ``eq_valid`` to
@@ -1229,9 +1313,9 @@ The items below stay open or are known weaknesses of the released layouts.
 * Firmware cannot read back whether a part has the restart, and releases
   before 1.4 and the 16.0 GBd grade ignore the write (finding R40).
 * A reset of one stack instance between a broadcast restart and its sync
-  delays the restart of the instances north of it (finding R45). The
-  interface states the case, and no test covers it, because the stack
-  testbench resets all four instances together.
+  delays the restart of the instances north of it (finding R45), as the
+  interface states. The stack case ``restart_split`` covers it on the
+  Release 1.4 function.
 * The restart's mutant check draws from ``cpr_config`` and ``gibli_cpr``
   alone. The other modules are those of Release 1.3, whose own sign-off
   draws over them. Two survivors of the restart's draw change no output by

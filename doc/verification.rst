@@ -829,8 +829,15 @@ refuses a second run in the same tree.
      - ``signoff run --only lock,design,bench`` on the restart's
        configuration with both patches applied, and the restart's model
        tests, cases and stack case
+   * - Release 1.5
+     - The patched copy with the power patch, ``signoff run --only
+       lock,design,bench`` on both configurations of the power-recovered
+       base, and ``signoff run --early`` on its new tile after the first
+       placement and on its block's netlist
 
-CI was timed once on an idle machine for Release 1.4, within the
+The steps of Release 1.5 were not yet timed on an idle machine. On the
+loaded machine its early checks took 82 s with the tile's layout to
+placement. CI was timed once on an idle machine for Release 1.4, within the
 requirements' 20 minutes. ``.ci/run`` on a fresh clone of d00236f (the
 release commit 819a89c with the picture's scale) with an empty ``HOME`` and a
 bare ``PATH`` gave 21 passed, 0 failed, in 12 minutes 53 seconds, the installs
