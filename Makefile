@@ -784,9 +784,16 @@ $(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
 
 # everything that the two sign-offs of Release 1.5 read, and its hand-off beside the others
 .PHONY: low-power-inputs low-power-handoff
-low-power-inputs: low-power-tree
+low-power-inputs: low-power-tree low-power-frozen-starts
 	$(LOW_POWER_MAKE) low-power-layouts
 	$(LOW_POWER_MAKE) cpr_tile-gds gibli_cpr-gds $(LOW_POWER_ROOT)/cpr_tile/views/cpr_tile_SS.lib
+
+# The [frozen] tables of Release 1.5 start from the routed Release 1.3 levels, made by the spare
+# base's rules.
+.PHONY: low-power-frozen-starts
+low-power-frozen-starts:
+	$(SPARE_MAKE) spare-starts
+	$(SPARE_MAKE) $(BUILD_ROOT)/spare/cpr_tile/final.def $(BUILD_ROOT)/spare/gibli_cpr/final.def
 
 low-power-handoff: low-power-inputs
 	$(LOW_POWER_MAKE) -j $(HANDOFF_JOBS) handoff-views
