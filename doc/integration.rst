@@ -331,11 +331,13 @@ lower power with the Release 1.4 function, in the same outlines and pins.
    * - 1.5
      - ``cpr_tile_low_power``, ``gibli_cpr_low_power``
      - 9b1e38b
-     - r28, r29
+     - r28, r30 (on f411cae)
 
 The commits of Releases 1.0 and 1.1 are those of their release runs. Every
-release run rebuilds the layouts of the earlier releases too, so r29 is the
-newest sign-off of Releases 1.0 to 1.5.
+release run rebuilds the layouts of the earlier releases too. The release run
+r29 on a fresh clone of 9b1e38b rebuilt every layout of Releases 1.0 to 1.5
+and signed Releases 1.0 to 1.3 off again, and r30 applied the release bars to
+Release 1.5 (Gibli-CPR run record r29).
 
 Targets of each release
 ~~~~~~~~~~~~~~~~~~~~~~~
