@@ -90,9 +90,8 @@ restart sign-off. Those
 of Release 1.5 ran in r30 on the fresh clone: scan, four-state, SLVT, idle
 power (2.85 mW against 165.32 mW, 1.7%), flat timing, floorplan, spares,
 Liberty and the proofs of both routed netlists passed, with the figures of
-r28. The hand-off constraints' check of Release 1.5, which follows its
-sign-offs in r30, had not ended when this record was written; in r28 it
-passed 20 of 20.
+r28. The hand-off constraints' check, which follows the sign-offs, passed 20 of
+20, and r30 ended with exit status 0 after 105 minutes.
 
 r29's own restart sign-off waited for the block lock behind the Release 1.5
 block of r30. It was stopped and run again by hand, with the same command
