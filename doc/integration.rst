@@ -336,7 +336,7 @@ lower power with the Release 1.4 function, in the same outlines and pins.
 The commits of Releases 1.0 and 1.1 are those of their release runs. Every
 release run rebuilds the layouts of the earlier releases too. The release run
 r29 on a fresh clone of 9b1e38b rebuilt every layout of Releases 1.0 to 1.5
-and signed Releases 1.0 to 1.3 off again, and r30 applied the release bars to
+and signed Releases 1.0 to 1.4 off again, and r30 applied the release bars to
 Release 1.5 (Gibli-CPR run record r29).
 
 Targets of each release

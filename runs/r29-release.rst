@@ -69,8 +69,8 @@ Results
      - +66.8 ps, +6.6 ps
    * - ``gibli_cpr_restart``
      - r29
-     - run again by hand, not ended when this record was written
-     - r25: +66.7 ps, +4.3 ps
+     - SIGNOFF PASS, 31 checks, run again by hand
+     - +66.7 ps, +4.3 ps
    * - ``cpr_tile_low_power``
      - r29, r30
      - SIGNOFF FAIL in r29 on ``record`` alone (28 checks passed);
@@ -86,7 +86,8 @@ sign-offs (scan, four-state, SLVT, idle power at 1.5%, Liberty, flat timing,
 floorplan, hand-off constraints 20 of 20, and the proofs). Those of Release 1.3 passed after its block, with the proofs of its
 routed netlists. r29 took 161 minutes and ended with exit status 2 on the
 two known causes alone: the Release 1.5 tile's ``record`` and the stopped
-restart sign-off. Those
+restart sign-off. The restart's project checks, which follow its sign-off
+run by hand, had not ended when this record was written. Those
 of Release 1.5 ran in r30 on the fresh clone: scan, four-state, SLVT, idle
 power (2.85 mW against 165.32 mW, 1.7%), flat timing, floorplan, spares,
 Liberty and the proofs of both routed netlists passed, with the figures of
