@@ -400,8 +400,9 @@ clocks stopped.
      - A restart clears Φ and F but not the loop's detector and summing
        registers, so the updates of edges s+1 to s+10 still integrate the
        errors of symbols measured against the old phase. At ``ki`` 16 they
-       can move F by up to 573,440 units, about 2.0 MHz, beyond the tracked
-       range, so a restart need not start the loop from rest.
+       can move F by up to 152,320 units, about 0.53 MHz, near the edge of
+       the lock range, and by twice that at ``ki`` 15, so a restart need not
+       start the loop from rest.
      - medium
      - No design change: clearing those registers takes more flops than
        the spares near the loop hold. The interface states the bound and

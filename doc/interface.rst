@@ -162,7 +162,8 @@ commit edge s.
   draining (edges d+1 to d+24 after a disable committed at edge d) is held.
   It takes effect at edge d+25, when the drain has ended, exactly as an enable
   committed at that edge, and the clocks do not stop in between. A disable
-  that commits while an enable is held cancels it.
+  that commits at any edge up to d+25 cancels a held enable, so nothing is
+  accepted and the clocks stop.
 
 While disabled, the configuration stream and the frame sync still pass
 through, packets are still decoded and committed, and ``eq_*`` is ignored. A

@@ -179,9 +179,9 @@ interval holds it: 70 for y ≥ 60, 50 for 40 ≤ y < 60, 30 for 20 ≤ y < 40,
 Phase detector
 ~~~~~~~~~~~~~~
 
-``pd = y_q·(d_i/10) - y_i·(d_q/10)`` for each polarization, exact in 12 bits
-(its magnitude is at most 1792). It is positive when y lies counterclockwise of
-its decision, so the loop phase must grow.
+``pd = y_q·(d_i/10) - y_i·(d_q/10)`` for each polarization, exact in 12 bits.
+Its magnitude is at most 476, reached at y = (-128, 60). It is positive when y
+lies counterclockwise of its decision, so the loop phase must grow.
 
 Error rotator
 ~~~~~~~~~~~~~
