@@ -2,8 +2,8 @@
 
 # The tests are RTL runs of the patched copy on the two workloads of sign-off; the simulator's
 # dump carries no date, so a copy is replaced only when its content changes.
-LOW_POWER_TILE_BENCH := $(call design_files,cpr_tile) tb/cpr_bench_pkg.sv tb/cpr_tile_tb.sv
-LOW_POWER_BLOCK_BENCH := $(call design_files,gibli_cpr) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
+LOW_POWER_TILE_BENCH = $(call tree_design_files,cpr_tile,$(LOW_POWER_TREE)) tb/cpr_bench_pkg.sv tb/cpr_tile_tb.sv
+LOW_POWER_BLOCK_BENCH = $(call tree_design_files,gibli_cpr,$(LOW_POWER_TREE)) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
 
 $(LOW_POWER_TESTS)/tile_random.vcd: $(LOW_POWER_TREE)/.patched
 	@mkdir -p $(@D)
