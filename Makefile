@@ -10,7 +10,7 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
 # The base layers are chosen here. Empty is each release's own base; spare is the base of Release 1.3,
 # the grade's released levels with spare cells, built in build/spare/ (flow/spare/settings.mk);
-# low_power is the base of Release 1.5, laid out anew for power in build/low_power/layout/ and given
+# low_power is the base of Release 1.6, laid out anew for power in build/low_power/layout/ and given
 # its spares in build/low_power/ (flow/low_power/settings.mk). BASE_PART names such a part.
 BASE ?=
 BASES := spare low_power
@@ -34,6 +34,9 @@ comma := ,
 space := $(subst ,, )
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# the same, read from a patched copy, and empty until the copy is made
+tree_design_files = $(if $(wildcard $(2)/designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(2)/designs/$(1).json))
 
 cpr_tile_RTL := $(call design_files,cpr_tile)
 cpr_tile_BLACKBOX :=
@@ -59,7 +62,7 @@ ECO := $(BUILD_ROOT)/eco
 ECO_BLOCK := $(ECO)/gibli_cpr
 ECO_TREE := $(ECO)/tree
 
-# the Release 1.5 sources, below
+# the Release 1.6 sources, below
 LOW_POWER_ROOT := $(BUILD_ROOT)/low_power
 LOW_POWER_TREE := $(LOW_POWER_ROOT)/tree
 
@@ -442,7 +445,7 @@ CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_t
   cpr_tile_low_power gibli_cpr_low_power
 signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)$(if $(findstring _restart,$(1)),restart/)$(if $(findstring _low_power,$(1)),low_power/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(patsubst %_restart,%,$(patsubst %_low_power,%,$(1)))))
 
-.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 \
+.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 \
   $(addprefix signoff-,$(CONFIGS)) grade-signoff grade-handoff grade-checks grade-designs spare-handoff spare-signoff
 
 signoff: signoff-inputs
@@ -455,7 +458,7 @@ signoff-inputs: cpr_tile-gds gibli_cpr-gds handoff eco-tree
 	$(MAKE) restart-inputs
 	$(MAKE) low-power-inputs
 
-signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.6
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p $(dir $(call signoff_folder,$*))
@@ -484,7 +487,7 @@ release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare
 release-1.4: signoff-gibli_cpr_restart
 	$(CHECKS_LOCK) $(MAKE) -k restart-checks
 
-release-1.5: signoff-cpr_tile_low_power signoff-gibli_cpr_low_power
+release-1.6: signoff-cpr_tile_low_power signoff-gibli_cpr_low_power
 	$(CHECKS_LOCK) $(LOW_POWER_MAKE) low-power-checks
 
 # Release 1.2: the 16.0 GBd grade, the same flow in $(BUILD_ROOT)/16gbd with the settings of
@@ -755,16 +758,17 @@ restart-checks: restart-rtl-checks restart-handoff restart-equivalence
 	  $(restart_make) $$current own-checks liberty-check flat-check floorplan-check handoff-check
 	$(MAKE) restart-spare-check restart-layers
 
-# Release 1.5: the power-recovered base, a new layout of the Release 1.4 function. Its RTL and
-# document change is the patch in eco/, applied after the restart's to a copy. The patch may change
-# rtl/ and doc/ alone, so that the model, the cases and the testbenches stay those of Release 1.4.
+# Release 1.6: the power-recovered base of Release 1.5 with the phase detector's corner decisions.
+# The power patch changes rtl/ and doc/ alone, so that the model, the cases and the testbenches stay
+# those of Release 1.4; the detector's patch, applied after it, changes the model and the cases too.
 LOW_POWER_PATCH := eco/low_power.patch
+DETECTOR_PATCH := eco/corner_detector.patch
 
 .PHONY: low-power-tree
 low-power-tree: $(LOW_POWER_TREE)/.patched
 
 $(LOW_POWER_ROOT)/tree.sum: FORCE
-	$(call inputs_sum,$(RESTART_SOURCES) $(ECO_PATCH) $(RESTART_PATCH) $(LOW_POWER_PATCH),)
+	$(call inputs_sum,$(RESTART_SOURCES) $(ECO_PATCH) $(RESTART_PATCH) $(LOW_POWER_PATCH) $(DETECTOR_PATCH),)
 
 $(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
 	awk '/^diff --git / && $$3 !~ /^a\/(rtl|doc)\// { print FILENAME ": changes " substr($$3, 3) ", outside rtl/ and doc/"; outside = 1 } \
@@ -775,6 +779,7 @@ $(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
 	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(ECO_PATCH)
 	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(RESTART_PATCH)
 	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(LOW_POWER_PATCH)
+	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(DETECTOR_PATCH)
 	touch $(LOW_POWER_TREE).next/.patched
 	if [ -d $(LOW_POWER_TREE) ]; then mv $(LOW_POWER_TREE) $(LOW_POWER_TREE).old; fi
 	mv $(LOW_POWER_TREE).next $(LOW_POWER_TREE)
@@ -782,13 +787,13 @@ $(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
 	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --out $(LOW_POWER_ROOT)/gibli_cpr.json
 	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --level cpr_tile --out $(LOW_POWER_ROOT)/cpr_tile.json
 
-# everything that the two sign-offs of Release 1.5 read, and its hand-off beside the others
+# everything that the two sign-offs of Release 1.6 read, and its hand-off beside the others
 .PHONY: low-power-inputs low-power-handoff
 low-power-inputs: low-power-tree low-power-frozen-starts
 	$(LOW_POWER_MAKE) low-power-layouts
 	$(LOW_POWER_MAKE) cpr_tile-gds gibli_cpr-gds $(LOW_POWER_ROOT)/cpr_tile/views/cpr_tile_SS.lib
 
-# The [frozen] tables of Release 1.5 start from the routed Release 1.3 levels, made by the spare
+# The [frozen] tables of Release 1.6 start from the routed Release 1.3 levels, made by the spare
 # base's rules.
 .PHONY: low-power-frozen-starts
 low-power-frozen-starts:

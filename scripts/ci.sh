@@ -98,8 +98,8 @@ restart_function() {
   signoff_function signoff/gibli_cpr_restart.toml gibli_cpr_restart 2 lock,design,bench
 }
 
-# The power-recovered base holds the Release 1.4 function with its own power patch, on its own patched
-# copy and design files, so its configurations get their lock, design and bench here.
+# Release 1.6 holds the power-recovered base with the phase detector's patch, on its own patched copy
+# and design files, so its configurations get their lock, design and bench here.
 low_power_function() {
   signoff_function signoff/cpr_tile_low_power.toml cpr_tile_low_power 1 lock,design,bench || return 1
   signoff_function signoff/gibli_cpr_low_power.toml gibli_cpr_low_power 2 lock,design,bench
@@ -110,6 +110,14 @@ restart_cases() {
   (cd build/restart/tree && python3 tests/gen_cases.py --check) || return 1
   (cd build/restart/tree && python3 tests/stack/gen_stack_cases.py --check) || return 1
   make -C build/restart/tree GRADE= BASE= CHECKS="$(pwd)/build/restart/checks" stack-check
+}
+
+# Release 1.6's copy has its own model and cases, which are checked as the restart's are.
+low_power_cases() {
+  (cd build/low_power/tree && python3 -m pytest -q -p no:cacheprovider model/test_model.py) || return 1
+  (cd build/low_power/tree && python3 tests/gen_cases.py --check) || return 1
+  (cd build/low_power/tree && python3 tests/stack/gen_stack_cases.py --check) || return 1
+  make -C build/low_power/tree GRADE= BASE= CHECKS="$(pwd)/build/low_power/checks" stack-check
 }
 
 rm -f "$out"/*.status
@@ -145,6 +153,7 @@ step cases-current python3 tests/gen_cases.py --check
 step stack-cases-current python3 tests/stack/gen_stack_cases.py --check
 step check-tests python3 -m pytest -q -p no:cacheprovider tests/spare_check tests/flat_check tests/gds_layers
 step restart-cases restart_cases
+step low-power-cases low_power_cases
 
 # simulations of the RTL
 step stack make stack-check

@@ -1,13 +1,15 @@
-# Power-recovered base: the Release 1.4 function laid out anew for power at 937.5 MHz, in the outlines
-# and with the pins of the 15.0 GBd levels. BASE_PART=layout builds the layouts in $(LOW_POWER_ROOT)/layout,
-# and the base itself puts spare cells into them with the spare base's own stage, as Release 1.3 does.
+# Power-recovered base: the Release 1.4 function with the phase detector's corner levels, laid out
+# anew for power at 937.5 MHz, in the outlines and with the pins of the 15.0 GBd levels. BASE_PART=layout
+# builds the layouts in $(LOW_POWER_ROOT)/layout, and the base itself puts spare cells into them with
+# the spare base's own stage, as Release 1.3 does.
 LOW_POWER_LAYOUT := $(LOW_POWER_ROOT)/layout
 LOW_POWER_TESTS := $(LOW_POWER_ROOT)/tests
 
 # sources
-# Both levels are synthesized from the patched copy of Release 1.5 (the Makefile, Release 1.5).
-override cpr_tile_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call design_files,cpr_tile))
-override gibli_cpr_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call design_files,gibli_cpr))
+# Both levels are synthesized from the patched copy of Release 1.6 (the Makefile, Release 1.6), with
+# the files that its own design files list.
+override cpr_tile_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call tree_design_files,cpr_tile,$(LOW_POWER_TREE)))
+override gibli_cpr_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call tree_design_files,gibli_cpr,$(LOW_POWER_TREE)))
 
 # power tests
 # Each level is priced on the run that sign-off measures it by: the tile on tile_random, the block
