@@ -1,21 +1,21 @@
 # power-recovered base: the power tests and, in the base itself, the spare base's rules
 
-# The tests are RTL runs of the patched copy on the two workloads of sign-off; the simulator's
-# dump carries no date, so a copy is replaced only when its content changes.
-LOW_POWER_TILE_BENCH = $(call tree_design_files,cpr_tile,$(LOW_POWER_TREE)) tb/cpr_bench_pkg.sv tb/cpr_tile_tb.sv
-LOW_POWER_BLOCK_BENCH = $(call tree_design_files,gibli_cpr,$(LOW_POWER_TREE)) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
+# The tests are RTL runs on the two workloads of sign-off; the simulator's dump carries no date, so a
+# copy is replaced only when its content changes.
+LOW_POWER_TILE_BENCH := $(cpr_tile_RTL) tb/cpr_bench_pkg.sv tb/cpr_tile_tb.sv
+LOW_POWER_BLOCK_BENCH := $(gibli_cpr_RTL) tb/cpr_bench_pkg.sv tb/gibli_cpr_tb.sv
 
-$(LOW_POWER_TESTS)/tile_random.vcd: $(LOW_POWER_TREE)/.patched
+$(LOW_POWER_TESTS)/tile_random.vcd: $(LOW_POWER_TILE_BENCH) tests/cases/tile_random.stim tests/cases/tile_random.exp
 	@mkdir -p $(@D)
-	cd $(LOW_POWER_TREE) && $(simulate) $(LOW_POWER_TILE_BENCH) --top cpr_tile_tb +case=tile_random \
-	  -vcd $(abspath $@).next > $(abspath $(@D))/tile_random.log 2>&1 || { tail -20 $(abspath $(@D))/tile_random.log; exit 1; }
+	$(simulate) $(LOW_POWER_TILE_BENCH) --top cpr_tile_tb +case=tile_random \
+	  -vcd $@.next > $(@D)/tile_random.log 2>&1 || { tail -20 $(@D)/tile_random.log; exit 1; }
 	tail -1 $(@D)/tile_random.log | grep -qx 'BENCH PASS'
 	if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
-$(LOW_POWER_TESTS)/workload.vcd: $(LOW_POWER_TREE)/.patched
+$(LOW_POWER_TESTS)/workload.vcd: $(LOW_POWER_BLOCK_BENCH) tests/cases/workload.stim tests/cases/workload.exp
 	@mkdir -p $(@D)
-	cd $(LOW_POWER_TREE) && $(simulate) $(LOW_POWER_BLOCK_BENCH) --top gibli_cpr_tb +case=workload \
-	  -vcd $(abspath $@).next > $(abspath $(@D))/workload.log 2>&1 || { tail -20 $(abspath $(@D))/workload.log; exit 1; }
+	$(simulate) $(LOW_POWER_BLOCK_BENCH) --top gibli_cpr_tb +case=workload \
+	  -vcd $@.next > $(@D)/workload.log 2>&1 || { tail -20 $(@D)/workload.log; exit 1; }
 	tail -1 $(@D)/workload.log | grep -qx 'BENCH PASS'
 	if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
