@@ -1,6 +1,12 @@
-# The speed grade is chosen here. Empty is the 15.0 GBd grade of Releases 1.0 and 1.1, built in
-# build/; 16gbd is the 16.0 GBd grade of Release 1.2, the same flow built in build/16gbd/, with the
-# differences listed under GRADE_SETTINGS below.
+# The sources are those of Release 1.6, which make signoff signs off in the configurations
+# cpr_tile_low_power and gibli_cpr_low_power. The flows of the earlier releases (GRADE=16gbd, BASE=spare,
+# the ECO of Release 1.1 and the restart of Release 1.4) apply their patches to the Release 1.0
+# sources, which these sources replace, so they run at commit c3093e7 and are left out of make
+# signoff and CI here.
+
+# The speed grade is chosen here. Empty is the 15.0 GBd grade, built in build/; 16gbd is the 16.0 GBd
+# grade of Release 1.2, the same flow built in build/16gbd/, with the differences listed under
+# GRADE_SETTINGS below.
 GRADE ?=
 GRADES := 16gbd
 ifneq ($(filter-out $(GRADES),$(GRADE)),)
@@ -35,8 +41,6 @@ space := $(subst ,, )
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# the same, read from a patched copy, and empty until the copy is made
-tree_design_files = $(if $(wildcard $(2)/designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(2)/designs/$(1).json))
 
 cpr_tile_RTL := $(call design_files,cpr_tile)
 cpr_tile_BLACKBOX :=
@@ -62,9 +66,8 @@ ECO := $(BUILD_ROOT)/eco
 ECO_BLOCK := $(ECO)/gibli_cpr
 ECO_TREE := $(ECO)/tree
 
-# the Release 1.6 sources, below
+# Release 1.6's layouts and hand-off, below
 LOW_POWER_ROOT := $(BUILD_ROOT)/low_power
-LOW_POWER_TREE := $(LOW_POWER_ROOT)/tree
 
 GRADE_SETTINGS := flow/grade_$(GRADE)/settings.mk
 ifneq ($(GRADE),)
@@ -337,8 +340,13 @@ LIBERTY_VIEWS ?= $(HANDOFF)
 # each level's standalone constraints take a session of their own, so the views are made four at a time
 HANDOFF_JOBS ?= 4
 
-handoff: $(if $(GRADE)$(BASE),,eco-handoff grade-handoff spare-handoff restart-handoff low-power-handoff)
+# without a grade or base, the hand-off is Release 1.6's, in $(LOW_POWER_ROOT)/handoff
+ifeq ($(GRADE)$(BASE),)
+handoff: low-power-handoff
+else
+handoff:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff-views
+endif
 
 handoff-views: $(HANDOFF)/MANIFEST.csv
 
@@ -434,58 +442,31 @@ signoff_run = $(if $(findstring gibli_cpr,$(1)),$(BLOCK_LOCK)) signoff run signo
   $(SIGNOFF_FLAGS) --out $(2) & run=$$!; \
   python3 scripts/peak_memory.py --pid $$run --label $(1) --out $(2).memory; wait $$run
 
-# The release run takes every configuration of every release: SIGNOFF_LANES sign-offs or checks at
-# a time, the blocks one at a time among them. Each release's checks follow its sign-offs and take
-# a lock of their own, because the checks of the ECO'd sources of 1.1, 1.2 and 1.3 share the ECO's
-# copy of the sources.
+# The release run takes both configurations of Release 1.6, the block after its tile, and then the
+# project's checks of the routed levels.
 CHECKS_LOCK := flock $(BUILD_ROOT)/.release-checks.lock
 SPARE_MAKE := $(MAKE) BASE=spare
 LOW_POWER_MAKE := $(MAKE) BASE=low_power
-CONFIGS := cpr_tile gibli_cpr gibli_cpr_eco cpr_tile_16gbd gibli_cpr_16gbd cpr_tile_spare gibli_cpr_spare gibli_cpr_restart \
-  cpr_tile_low_power gibli_cpr_low_power
+CONFIGS := cpr_tile_low_power gibli_cpr_low_power
 signoff_folder = $(BUILD_ROOT)/$(if $(findstring _16gbd,$(1)),16gbd/)$(if $(findstring _spare,$(1)),spare/)$(if $(findstring _restart,$(1)),restart/)$(if $(findstring _low_power,$(1)),low_power/)signoff/$(patsubst %_16gbd,%,$(patsubst %_spare,%,$(patsubst %_restart,%,$(patsubst %_low_power,%,$(1)))))
 
-.PHONY: signoff signoff-inputs signoff-releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.6 \
-  $(addprefix signoff-,$(CONFIGS)) grade-signoff grade-handoff grade-checks grade-designs spare-handoff spare-signoff
+.PHONY: signoff signoff-inputs signoff-releases release-1.6 $(addprefix signoff-,$(CONFIGS)) \
+  grade-signoff grade-handoff grade-checks grade-designs spare-handoff spare-signoff
 
 signoff: signoff-inputs
 	$(MAKE) -k -j $(SIGNOFF_LANES) signoff-releases
 
-signoff-inputs: cpr_tile-gds gibli_cpr-gds handoff eco-tree
-	$(GRADE_MAKE) cpr_tile-gds gibli_cpr-gds grade-designs grade-frozen-starts
-	$(SPARE_MAKE) spare-starts
-	$(SPARE_MAKE) cpr_tile-gds gibli_cpr-gds
-	$(MAKE) restart-inputs
-	$(MAKE) low-power-inputs
+signoff-inputs: low-power-handoff
 
-signoff-releases: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.6
+signoff-releases: release-1.6
 
 $(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p $(dir $(call signoff_folder,$*))
 	$(call signoff_run,$*,$(call signoff_folder,$*))
 
-# A block's power and levels checks read its tile's own run, which must have ended, so each block
+# A block's power and levels checks read its tile's own run, which must have ended, so the block
 # waits for its tile.
-signoff-gibli_cpr signoff-gibli_cpr_eco: signoff-cpr_tile
-signoff-gibli_cpr_16gbd: signoff-cpr_tile_16gbd
-signoff-gibli_cpr_spare signoff-gibli_cpr_restart: signoff-cpr_tile_spare
 signoff-gibli_cpr_low_power: signoff-cpr_tile_low_power
-
-release-1.0: signoff-cpr_tile signoff-gibli_cpr
-	$(CHECKS_LOCK) $(MAKE) -k LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check handoff-check \
-	  control-checks stack-check
-
-release-1.1: signoff-gibli_cpr_eco
-	$(CHECKS_LOCK) $(MAKE) -k eco-checks eco-equivalence
-
-release-1.2: signoff-cpr_tile_16gbd signoff-gibli_cpr_16gbd
-	$(CHECKS_LOCK) $(GRADE_MAKE) grade-checks
-
-release-1.3: signoff-cpr_tile_spare signoff-gibli_cpr_spare
-	$(CHECKS_LOCK) $(SPARE_MAKE) spare-checks
-
-release-1.4: signoff-gibli_cpr_restart
-	$(CHECKS_LOCK) $(MAKE) -k restart-checks
 
 release-1.6: signoff-cpr_tile_low_power signoff-gibli_cpr_low_power
 	$(CHECKS_LOCK) $(LOW_POWER_MAKE) low-power-checks
@@ -758,47 +739,11 @@ restart-checks: restart-rtl-checks restart-handoff restart-equivalence
 	  $(restart_make) $$current own-checks liberty-check flat-check floorplan-check handoff-check
 	$(MAKE) restart-spare-check restart-layers
 
-# Release 1.6: the power-recovered base of Release 1.5 with the phase detector's corner decisions.
-# The power patch changes rtl/ and doc/ alone, so that the model, the cases and the testbenches stay
-# those of Release 1.4; the detector's patch, applied after it, changes the model and the cases too.
-LOW_POWER_PATCH := eco/low_power.patch
-DETECTOR_PATCH := eco/corner_detector.patch
-
-.PHONY: low-power-tree
-low-power-tree: $(LOW_POWER_TREE)/.patched
-
-$(LOW_POWER_ROOT)/tree.sum: FORCE
-	$(call inputs_sum,$(RESTART_SOURCES) $(ECO_PATCH) $(RESTART_PATCH) $(LOW_POWER_PATCH) $(DETECTOR_PATCH),)
-
-$(LOW_POWER_TREE)/.patched: $(LOW_POWER_ROOT)/tree.sum scripts/eco_design.py
-	awk '/^diff --git / && $$3 !~ /^a\/(rtl|doc)\// { print FILENAME ": changes " substr($$3, 3) ", outside rtl/ and doc/"; outside = 1 } \
-	  END { exit outside }' $(LOW_POWER_PATCH)
-	rm -rf $(LOW_POWER_TREE).next $(LOW_POWER_TREE).old
-	mkdir -p $(LOW_POWER_TREE).next
-	@tar -cf - $(RESTART_SOURCES) | tar -xf - -C $(LOW_POWER_TREE).next
-	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(ECO_PATCH)
-	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(RESTART_PATCH)
-	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(LOW_POWER_PATCH)
-	patch -p1 -s -d $(LOW_POWER_TREE).next --no-backup-if-mismatch < $(DETECTOR_PATCH)
-	touch $(LOW_POWER_TREE).next/.patched
-	if [ -d $(LOW_POWER_TREE) ]; then mv $(LOW_POWER_TREE) $(LOW_POWER_TREE).old; fi
-	mv $(LOW_POWER_TREE).next $(LOW_POWER_TREE)
-	rm -rf $(LOW_POWER_TREE).old
-	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --out $(LOW_POWER_ROOT)/gibli_cpr.json
-	python3 scripts/eco_design.py --tree $(LOW_POWER_TREE) --own-spec --level cpr_tile --out $(LOW_POWER_ROOT)/cpr_tile.json
-
-# everything that the two sign-offs of Release 1.6 read, and its hand-off beside the others
+# Release 1.6: everything that its two sign-offs read, and its hand-off
 .PHONY: low-power-inputs low-power-handoff
-low-power-inputs: low-power-tree low-power-frozen-starts
+low-power-inputs:
 	$(LOW_POWER_MAKE) low-power-layouts
 	$(LOW_POWER_MAKE) cpr_tile-gds gibli_cpr-gds $(LOW_POWER_ROOT)/cpr_tile/views/cpr_tile_SS.lib
-
-# The [frozen] tables of Release 1.6 start from the routed Release 1.3 levels, made by the spare
-# base's rules.
-.PHONY: low-power-frozen-starts
-low-power-frozen-starts:
-	$(SPARE_MAKE) spare-starts
-	$(SPARE_MAKE) $(BUILD_ROOT)/spare/cpr_tile/final.def $(BUILD_ROOT)/spare/gibli_cpr/final.def
 
 low-power-handoff: low-power-inputs
 	$(LOW_POWER_MAKE) -j $(HANDOFF_JOBS) handoff-views

@@ -4,6 +4,7 @@
     "rtl/cpr_pkg.sv",
     "rtl/cpr_candidates.sv",
     "rtl/cpr_clock_gate.sv",
+    "rtl/cpr_detector_level.sv",
     "rtl/cpr_distance.sv",
     "rtl/cpr_hold_line.sv",
     "rtl/cpr_phase_detector.sv",

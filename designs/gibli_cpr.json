@@ -6,6 +6,7 @@
     "rtl/cpr_clock_gate.sv",
     "rtl/cpr_config.sv",
     "rtl/cpr_control.sv",
+    "rtl/cpr_detector_level.sv",
     "rtl/cpr_distance.sv",
     "rtl/cpr_hold_line.sv",
     "rtl/cpr_loop.sv",
@@ -46,16 +47,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=reset,reset_edge",
-      "+case=config,sync_edge",
-      "+case=enable,reenable,drain_enable",
-      "+case=spacing",
+      "+case=reset,reset_edge,restart_reset",
+      "+case=config,sync_edge,restart_sync_edge,restart_packets,restart_writes,restart_rewrite,long_runs",
+      "+case=enable,reenable,drain_enable,restart_enable,restart_drain,restart_disabled",
+      "+case=spacing,restart_gains,spacing_odd",
       "+case=sweep",
-      "+case=locked",
+      "+case=locked,restart,false_lock_start,false_lock_edge",
       "+case=extremes",
       "+case=step",
       "+case=gaps",
-      "+case=search"
+      "+case=search",
+      "+case=hold,hold_enable,hold_reset,restart_hold"
     ]
   },
   "spec": "doc/specification.rst",

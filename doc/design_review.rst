@@ -751,3 +751,108 @@ The findings of the plan's own review are covered as follows.
    * - P5
      - Glitch power is not in either figure
      - None needed
+
+Review of the phase detector (Release 1.6)
+------------------------------------------
+
+The loop of Releases 1.0 to 1.5 settled for good away from a quarter turn:
+at 150 kHz from every carrier phase of 10° to 22.5°, and at ±575 kHz from zero
+phase on 9 of 40 symbol sequences, about 16° off (finding D1). Findings D2 to
+D8 come from two reviews of the change, made from the requirements, the plan
+and the patched specification, with the patched RTL and model for running
+cases. They worked widths and overflow, the ring at its boundary, noise,
+received levels, carrier phases against the 8-bit grid, every gain pair, the
+frequency hold and the restart through the loop-only and the bit-exact
+models. The first form of the change had corner levels of 8, and findings D3
+to D5 were found on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - 150 kHz, noiseless, the carrier 15° from the loop at the first valid
+       symbol: slot 0's theta stands 16.6° from the carrier modulo a quarter
+       turn after 1,500 cycles, and half of the corrected components slice
+       wrong. The slicer's decisions of the outer points go wrong beyond about
+       10°, and the detector's mean crosses zero with a restoring slope there.
+     - high
+     - Symbols outside radius 92, which only the corner points reach, take
+       the corner of their quadrant as the detector's levels (Gibli-CPR
+       specification, Phase detector). Every expected output follows the
+       model.
+     - ``bench/false_lock_start``, ``bench/false_lock_edge``, the model's
+       detector tests and the loop study from every carrier phase
+   * - D2
+     - The frequency hold keeps F at zero after a restart at 150 kHz: from
+       carrier phases of 40°, 60° and 70° the loop settles about 18° off a
+       quarter turn, where the old detector held a static error of 2.8°. With
+       F held, the loop is of first order and the detector's mean must carry
+       the offset, which it also does on its second rise beyond the dip near
+       12°.
+     - high
+     - No design change: a held F away from the carrier's is a loop that
+       cannot lock, and the restart's sequence with the hold releases it at
+       a sync of s+8 or later. The specification (Phase detector) and the
+       interface (Frequency hold) state the hazard and that the hold must be
+       released for the loop to lock.
+     - Documents only. The loop-only model with F held gives about 15° to
+       19° from 37% of carrier phases, with weights of 8 and 12 alike
+   * - D3
+     - Received level 0.2 dB above nominal, noiseless, 12.5° start: the loop
+       stays at -13.1°. 0.7 dB below nominal: -34°. The ring sorts the points
+       only near the nominal level, and with a weight of 8 the mean cleared
+       zero near 12.5° by 1.4.
+     - medium
+     - The weight is 12, which holds the mean positive from -0.5 dB to
+       +1.5 dB. The specification (Number formats) and the interface state
+       the level that the equalizer must deliver.
+     - ``model/test_model.py``, mean at -0.5, 0 and +1.5 dB
+   * - D4
+     - Carrier at 1.8° against the 8-bit grid, error 12.0°: the mean is -2.12
+       with a weight of 8, so the claim of a positive mean at every error
+       held at one carrier phase only.
+     - low
+     - The weight of 12, and the claim restated for errors of 2° to 44° at
+       every carrier phase.
+     - ``model/test_model.py``, carrier phases of 0° to 42°
+   * - D5
+     - The gain near lock was stated to rise by about 3%. It rose by 2.1%
+       with a weight of 8.
+     - low
+     - Restated for the weight of 12: 10%.
+     - The specification, Phase detector
+   * - D6
+     - The restart cases had been cut from 22 changed symbols to 16 with no
+       reason given. With corner points alone and ``kp_sel`` 1, the detector's
+       gain is four times that of random 64QAM, and the hold cases relocked
+       within 19 symbols or went unstable.
+     - low
+     - The restart and reenable cases run at the reset gains, and the 22
+       symbols stand.
+     - ``tests/gen_cases.py``, the restart cases
+   * - D7
+     - The specification still said that the tile's RTL had not changed since
+       the freeze, and the change had no release of its own.
+     - medium
+     - The specification (RTL freeze) lists the changes since the freeze.
+       The change is Release 1.6, and its layouts are new.
+     - This document and the integration notes, Release notes
+   * - D8
+     - The bound of the restart's stale updates followed the old detector.
+     - low
+     - The interface (Loop restart) derives it from the bound of 1,536:
+       491,520 units of F at ``ki`` 16, about 1.72 MHz.
+     - The interface, Loop restart
+
+Both reviews found the RTL equal to the model over all 65,536 inputs of the
+detector, no sum or loop register that a 12-bit detector output can overflow,
+no point that noise of 18 to 30 dB moves across the ring at the nominal
+level, and no gain pair that settles off a quarter turn at 0 and 150 kHz.
+They did not run synthesis or the testbench on the netlists, which the sign-off
+runs of Release 1.6 cover.

@@ -88,12 +88,16 @@ Block ports
      - in
      - 1
      - west
-     - Scan shift enable
+     - Scan shift enable, low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 52 each
      - west
      - Scan chains: tile t chain c is chain 3t+c, the top's are 48 to 51
+
+The equalizer delivers its symbols at the constellation's nominal level,
+within -0.5 dB and +1.5 dB of it (Gibli-CPR specification, Number formats).
+Outside that range the loop can settle away from a quarter turn.
 
 
 Timing at the ports
@@ -223,14 +227,18 @@ commits the values from before the packet.
      - ``SEARCH_SPACING``
      - bits 11 to 0: Δ in units of 2^-16 turn
      - 128
+   * - 0x03
+     - ``RESTART``
+     - bit 0: loop restart (from Release 1.4)
+     - 0
 
 Unlisted bits and the header's bits 6 to 2 are ignored, and firmware must
 write unlisted data bits as zero, because a later release can give them a
 meaning. At every frame sync
 the shadow registers are copied to the active ones, whether or not they
-changed. The proportional shift is ``kp = 4 + kp_sel`` (4 to 7) and the
-integral shift ``ki = 15 + ki_sel`` (15 to 22), so the reset values give
-kp = 6 and ki = 16.
+changed. ``RESTART`` has no active register (Loop restart). The
+proportional shift is ``kp = 4 + kp_sel`` (4 to 7) and the integral shift
+``ki = 15 + ki_sel`` (15 to 22), so the reset values give kp = 6 and ki = 16.
 
 Frequency hold
 ~~~~~~~~~~~~~~
@@ -256,6 +264,168 @@ Firmware written for Release 1.0 that sets ``CTRL`` bit 1, which Release 1.0
 ignored, holds the integrator from Release 1.1. Written with an enable, it
 keeps F at zero, so a loop that must pull in a frequency offset never locks.
 Such firmware must clear the bit.
+
+While the hold keeps F away from the carrier's frequency, only the
+proportional path follows the carrier, so the loop settles with a static
+error and, from some carrier phases, away from a quarter turn (at 150 kHz
+with F at zero, about 15° to 19° from it). The hold must be released for the
+loop to lock (Gibli-CPR specification, Phase detector).
+
+Loop restart
+~~~~~~~~~~~~
+
+From Release 1.4 a write of 1 to ``RESTART`` bit 0 restarts the loop at the
+next frame sync while the symbols keep flowing. Firmware uses it when the loop
+has lost lock (a burst of cycle slips after a large frequency step), in place of a disable and an enable, which drop symbols and stop the
+clocks. Releases before 1.4 ignore address 0x03 as an unknown address, so
+firmware may write it to any release and gets no restart before 1.4. Only the
+15.0 GBd block of Release 1.4 has the register. The 16.0 GBd grade keeps its
+Release 1.2 layout and ignores the address. The configuration stream cannot
+be read back, so firmware cannot see whether a part restarted, and must choose
+between a restart and a disable followed by an enable from the release that
+it knows the part to be.
+
+Firmware written for an earlier release that wrote 0x03 with bit 0 set, which
+those releases ignored, restarts the loop at every sync that commits such a
+write from Release 1.4 on. Such firmware must not write the address.
+
+The write lands in a shadow bit like every other register, but ``RESTART``
+has no active register. The frame sync that commits at edge s reads the shadow
+bit, restarts the loop if it is set and clears it, so one write gives at
+most one restart. A write that a reset clears, or that a sync commits while
+the loop's clocks are stopped, gives none. The restart clears Φ and F at edge s exactly as an enable does. It
+changes nothing else: the enable, the drain, the clocks, the valids, the
+gains, the spacing, the hold and the search go on as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event of a restart committed at edge s
+     - Edge
+   * - Its frame sync, sampled on ``sync_in``
+     - s-2
+   * - Φ and F cleared
+     - s
+   * - Last symbol derotated with the phase from before the restart, sampled
+     - s+2
+   * - Symbol derotated with Φ = F = 0 (``theta`` 0 in every slot), sampled
+     - s+3
+   * - Last loop update that uses the phase error of a symbol derotated
+       before the restart
+     - s+10
+   * - First loop update that uses the phase error of the symbol sampled at
+       s+3
+     - s+11
+
+No symbol is dropped and no valid changes. The phase reaches the tiles three
+edges after the loop, so the symbols sampled up to edge s+2 are derotated with
+the phase of the loop from before the restart. Their errors, up to the symbol
+sampled at edge s+2, and their corrected symbols, up to the one sampled at
+edge s+1, equal those of a block without the restart. The corrected symbol
+of edge s+2 can differ, because its search window holds the distances of the
+block sampled at edge s+3. The symbol sampled at edge s+3 is the first
+derotated with the cleared phase, and the later ones follow the restarted
+loop. Its error leaves after edge s+8 and its corrected symbol after edge
+s+19. The loop's input and
+summing registers are not cleared. The update of edge s is replaced by the
+clear, and the updates of edges s+1 to s+10 still carry the phase errors of
+the symbols sampled from edge s-7 to s+2, which were measured against the old
+phase, so Φ and F move away from zero from edge s+1. The phase search is not
+cleared either, and the windows of the blocks sampled at edges s+2 and s+3
+each hold distances of both phases. The outputs after a restart are therefore
+not those of a block that has just left reset, as they are after an enable.
+
+The ten stale updates can move F. Each adds at most 32 × 1,536 phase detector
+units (Gibli-CPR specification, Phase detector), scaled by the integral
+shift, so at the reset gains (``ki`` 16) F can reach 491,520 units of 2^-32
+turn a slot, about 1.72 MHz, beyond the lock range of the Gibli-CPR
+specification, Loop performance, and 983,040 units (3.43 MHz) at ``ki`` 15.
+A restart
+that must start the loop from rest is written together with the hold: the
+packet that writes ``RESTART`` is followed, before the same sync, by a
+``CTRL`` packet that keeps the enable and sets ``freq_hold``, and a later
+``CTRL`` packet releases the hold at a sync sampled at edge s+8 or later.
+F then stays zero through the stale updates and integrates from the first
+error of a symbol derotated with the cleared phase, the update of edge s+11.
+The proportional term still moves Φ in the stale updates, by at most 10 ×
+32 × 1,536 × 2^(16-kp) units.
+
+From edge s+3 until the loop has locked again, ``err_*`` and ``dm_*`` come
+from an unlocked loop while ``err_valid`` and ``dm_valid`` stay high. The
+decision-directed loop locks at any multiple of a quarter turn, so after it
+has locked again the constellation can stand a quarter, a half or three
+quarters of a turn from where it stood before the restart. The equalizer
+should hold its adaptation over the time to lock again after a restart, which
+the Gibli-CPR specification gives in Loop performance, and the demapper
+resolve the quadrant again.
+
+A later write before the sync replaces an earlier one, so a write of 0 cancels
+a restart that has not yet been committed. The rule of the Configuration
+section applies to ``RESTART`` as to every register. A packet whose fourth
+byte is sampled at edge k restarts the loop at the first frame sync sampled at
+edge k+1 or later. A sync sampled at edge k commits the shadow bit from before
+the packet, and the write stands for the next sync. A 1 written in this way
+restarts the loop at the next sync, and a 0 does not cancel a restart that was
+already set, which this sync commits. If a restart was already set and the
+packet writes 1 again, the loop restarts at this sync and again at the next.
+
+Every instance of a stack registers the stream and the sync twice, in its
+south and north strips, and passes both on, whether or not a packet is
+addressed to it. A packet and a sync therefore reach every instance with the
+same spacing in cycles, and a broadcast packet to ``RESTART`` restarts every
+instance at the same frame sync, as long as no instance is reset between the
+packet and the sync. For a sync sampled at edge k by the instance
+at the south end of the chain, the instance n places north of it (n = 0 to 3)
+samples the sync at edge k+2n and commits at edge k+2n+2, so its restart, and
+its first symbol derotated with the cleared phase at edge k+2n+5, come 2n
+cycles after those of the first instance. An instance in reset passes on
+neither the stream nor the sync (Reset). If an instance is reset after a
+broadcast restart has reached it and before the sync, it loses its armed
+bit, the instances south of it restart at the sync, and those north of it
+keep theirs and restart at the first sync that passes it after its reset.
+Firmware that resets an instance between a broadcast restart and its sync
+writes ``RESTART`` = 0 by broadcast before the next sync.
+
+A reset clears the shadow bit, so a restart that is set when the reset comes
+is lost, and a reset in the middle of a ``RESTART`` packet drops the packet
+(Reset). Let ``rst_n`` be first sampled low at edge r, so the block clears
+its registers at edge r+2. A restart that commits at any edge from r-6 to
+r+2 leaves the block as the reset alone does: its first cleared error would
+leave after edge r+2, when every output is already zero, and the reset
+clears Φ, F and the shadow bit at edge r+2. No restart commits later while
+the reset lasts, since the commit strobe is held clear. After a reset the
+bit is clear until it is written again.
+
+A restart and an enable committed by the same sync, with the subcarrier
+disabled and drained, clear Φ and F once at edge s, as the enable alone
+does. If the enable is held because a disable still drains, the restart
+clears Φ and F at edge s and the enable clears them again when the drain ends.
+With the subcarrier enabled, an enable written with the restart changes
+nothing, and the restart acts as above.
+
+The loop's clock runs until the drain ends. A restart committed by the same
+sync as a disable (edge d) or during its drain (edges d+1 to d+24) therefore
+clears Φ and F. The symbols that the disable still accepts, sampled up to edge
+d+2, were derotated before the cleared phase could reach them, so the outputs
+are those of the disable alone. The top's datapath clock gate, which clocks
+the loop, passes an edge while the enable, the drain, an enable commit or the
+reset calls for it, without a register in between, so its last edge after a
+disable is d+24. The tiles' gates follow two registers later, and their last
+edge is d+26. From edge d+25 until the next enable the loop's clocks are
+stopped. A ``RESTART`` write is still taken, because the shadow
+bit is on the free-running clock with the other configuration registers, and
+the next sync commits and clears it, but Φ and F do not move. The enable that
+follows clears them anyway.
+
+The clear wins over the frequency hold. A restart with the hold kept leaves F
+at zero until the hold is released, while Φ follows P alone. A hold or a
+release committed by the same sync acts from edge s+1, the first update after
+the clear, so a release lets F integrate from zero. A gain change committed by
+the same sync also acts from edge s+1, so the phase errors of the symbols in
+flight are already weighted with the new gains. A spacing change committed by
+the same sync applies from the symbol sampled at edge s, as without the
+restart, so the symbols sampled at edges s to s+2 use the new spacing with
+the old phase.
 
 Concurrent events
 -----------------
@@ -349,6 +519,57 @@ From Release 1.1 the frequency hold meets the same events as follows.
      - The shadow and active holds are cleared at the second edge after
        ``rst_n`` is sampled low, with Φ and F.
 
+From Release 1.4 the loop restart meets the same events as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events that meet a restart
+     - Outcome
+   * - A frame sync is sampled in the idle cycle that completes a packet to
+       ``RESTART``
+     - The sync commits the write, and a 1 restarts the loop at the commit.
+   * - A frame sync is sampled with the fourth byte of a packet to
+       ``RESTART``
+     - The sync commits the shadow bit from before the write, and the write
+       stands for the next sync (Loop restart).
+   * - Frame syncs in consecutive cycles
+     - The first commits the restart and clears the shadow bit, so the second
+       restarts the loop only if a write was taken at the first commit edge.
+   * - A packet to ``RESTART`` arrives during reset, or reset is released in
+       the middle of one
+     - Nothing is written, and the shadow bit keeps its reset value 0.
+   * - Two packets write ``RESTART`` before one sync
+     - The later write stands, so a 0 cancels an earlier 1.
+   * - A restart is written while the subcarrier is disabled and drained
+     - The next sync commits and clears it, and Φ and F do not move while
+       the clocks are stopped.
+   * - An enable commits with a restart
+     - One clear at the commit edge, as the enable alone. A held enable
+       clears Φ and F again when the drain ends.
+   * - A disable commits with a restart, or a restart commits during the
+       drain
+     - Φ and F are cleared, and the outputs are those of the disable alone.
+   * - A restart commits with a hold active, or with a hold or release in the
+       same sync
+     - Φ and F are cleared. The hold that the sync commits acts from the edge
+       after the commit, and F stays at zero for as long as it is set.
+   * - A gain or spacing change commits with a restart
+     - The gains act from the edge after the commit, the first update after
+       the clear. The spacing applies from the symbol sampled at the commit
+       edge, three cycles ahead of the cleared phase.
+   * - A restart commits while symbols are in flight
+     - No symbol is dropped. Symbols sampled up to two edges after the commit
+       keep the old phase, and their phase errors still reach the cleared
+       loop.
+   * - A frame sync is sampled at the edge that first sees ``rst_n`` high,
+       or at the next one
+     - The first is dropped, and the second commits the reset value 0, so
+       the loop is not restarted.
+   * - ``rst_n`` first sampled low at edge r, and a restart that commits at
+       an edge from r-6 to r+2
+     - The outcome is that of the reset alone.
+
 Tile ports
 ----------
 
@@ -432,7 +653,7 @@ rotated by the ``choice_cos`` and ``choice_sin`` captured at edge 14.
      - in
      - 1
      - control
-     - Scan shift enable
+     - Scan shift enable, low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 3 each

@@ -14,7 +14,8 @@ From Release 1.2 the same design is also built for 16.0 GBd, with the clock at
 1.0 GHz in the same outlines and with the same pins (Gibli-CPR floorplan,
 16.0 GBd grade). Release 1.3 is the 15.0 GBd block with the function of
 Release 1.1 and spare cells for later fixes in the metal layers (Gibli-CPR
-floorplan, Spare cells).
+floorplan, Spare cells). Release 1.4 adds a loop restart to that block in its
+metal layers alone (Gibli-CPR interface, Loop restart).
 
 The bit-exact reference is the Python model in ``model/``. Where this text and
 the model disagree, the disagreement is a defect of one of them and is
@@ -50,13 +51,21 @@ Parameters
    * - ``SCAN_CHAINS`` (K)
      - 52
      - 16 x ``TILE_CHAINS`` + ``TOP_CHAINS``
+   * - ``CORNER_RING``
+     - 8,464 (92²)
+     - Squared radius from which the phase detector takes corner levels
+   * - ``CORNER_LEVEL``
+     - 12
+     - Magnitude of the phase detector's corner levels
 
 Number formats
 --------------
 
 Symbols are 8-bit two's complement I and Q values. The 64QAM levels are
 -70, -50, -30, -10, 10, 30, 50 and 70, so the corner point's radius of 99
-stays 2.2 dB inside full scale at any carrier phase.
+stays 2.2 dB inside full scale at any carrier phase. The equalizer delivers
+the constellation at this nominal level, within -0.5 dB and +1.5 dB, the
+range over which the phase detector restores toward a quarter turn only.
 
 Phase is an unsigned 16-bit fraction of a turn at the tiles (one LSB is
 2^-16 turn) and wraps modulo one turn. The loop holds the phase accumulator Φ
@@ -148,7 +157,8 @@ in reset.
    * - 2
      - y = rot(x, c, s)
    * - 3
-     - Decision d = slice(y) and error e = y - d per polarization
+     - Decision d = slice(y), error e = y - d and the phase detector's levels
+       per polarization
    * - 4
      - ``pd_x``, ``pd_y``
    * - 4, 5
@@ -168,6 +178,21 @@ in reset.
      - Final rotation: products, then ``dm = rot(y, choice_cos, choice_sin)``
        into the corrected output register at edge 16
 
+The pipeline's clock gates follow the valid. A register loads at its edge
+only when the valid of the symbol that enters its stage is set, because what
+it would take as a valid leaves the stage is never read. The output registers
+and the phase detectors' registers also load as a valid leaves their stage, so
+that they clear behind the last valid. The offsets register, the four registers
+of (c, s) and the choice input register load only when the value to load
+differs from what they hold, and the ``theta`` input register only when bits
+15 to 5 of ``theta`` do, because at full load the offsets come from
+configuration and the loop's phase and the choice hold still for long runs. The registers of (c, s) also load at every edge
+for four clocks after the reset, so that a short reset still fills them from
+``theta``. Edges 5 to 14 of the hold line are a ring of ten rows. A
+row pointer advances at every edge of the tile's clock, the row that it names
+takes y as y leaves edge 4 with its valid set, and the final rotation reads the
+same row ten edges later, so only one row is clocked for each symbol.
+
 Slicer
 ~~~~~~
 
@@ -179,9 +204,43 @@ interval holds it: 70 for y ≥ 60, 50 for 40 ≤ y < 60, 30 for 20 ≤ y < 40,
 Phase detector
 ~~~~~~~~~~~~~~
 
-``pd = y_q·(d_i/10) - y_i·(d_q/10)`` for each polarization, exact in 12 bits.
-Its magnitude is at most 476, reached at y = (-128, 60). It is positive when y
-lies counterclockwise of its decision, so the loop phase must grow.
+``pd = y_q·l_i - y_i·l_q`` for each polarization, where the levels (l_i, l_q)
+are registered at edge 3 beside the decision:
+
+* (±12, ±12) with the signs of y_i and y_q (+12 for a component of zero) when
+  y_i² + y_q² ≥ 8,464, which is the corner ring outside radius 92;
+* (d_i/10, d_q/10) otherwise.
+
+pd is exact in 12 bits, and its magnitude is at most 1,536, reached at
+y = (0, -128) and (-128, 0). It is positive when y lies counterclockwise of
+its levels, so the loop phase must grow.
+
+At the nominal level only the corner points (radius 99) lie outside radius
+92, at any phase error, and the nearest other points (radius 86) lie inside
+it, so the ring holds the same points whatever the loop's phase. Each corner
+point is then measured against the corner of its quadrant, which is its own
+point for any error under 45°. The slicer's decisions of the outer points go
+wrong from about 10°, and with them alone the mean of pd over the
+constellation crosses zero with a restoring slope at several errors from 10°
+to 45°, among them about 11°, 16°, 29° and 36°, where the loop would settle.
+With the corner levels the mean restores toward the nearest quarter turn at
+every error from 2° to 44°, at every carrier phase against the 8-bit grid of
+the received symbols, for received levels from -0.5 dB to +1.5 dB of the
+nominal one. Below 2° the rounding of y decides its sign at some carrier
+phases, which shows as the static error of Loop performance. A weight of 8
+left the mean within 1.4 of zero near 12.5° at the nominal level and below
+zero at some carrier phases, so the weight is 12. Near lock the detector's
+gain is 10% above that of the slicer's levels alone.
+
+The ring is fixed in size, so a constellation received more than 0.5 dB below
+its nominal level loses its corners into the ring, and the loop can settle
+away from a quarter turn again. The equalizer must therefore deliver the
+nominal level (Number formats). While the frequency hold keeps F away from
+the carrier's offset, the loop is of first order and the detector's mean
+must carry the difference. It then settles with a static error, and at
+150 kHz with F at zero it can also settle about 15° to 19° from a quarter
+turn, because the mean rises again there after the dip near 12°. The hold
+must be released for the loop to lock.
 
 Error rotator
 ~~~~~~~~~~~~~
@@ -279,6 +338,14 @@ interface, Configuration. The north registers are cleared while the top is
 in reset, and the north data register takes zero in a cycle whose byte is
 not valid.
 
+From Release 1.4 a write to ``RESTART`` sets or clears the shadow bit
+``shadow_restart``, which has no active register. While ``sync_commit`` is
+high, ``restart_commit = sync_commit & shadow_restart`` is raised, and the
+commit edge clears the bit. A write taken at the commit edge wins over that
+clear, so it stands for the next sync. Like the other configuration
+registers the bit is on the ungated branch of the clock and is cleared in
+reset.
+
 Loop
 ~~~~
 
@@ -306,6 +373,14 @@ stays set. A reset also clears the shadow and the active hold. Slot s receives
 which follows Φ by one edge. The loop counts 11 registers from Φ back to Φ:
 Φ, top output, tile input, sine and cosine, two derotator stages, slicer,
 phase detector output, top input and two summing stages.
+
+From Release 1.4 the loop's clear is ``enable_commit | restart_commit``, so a
+restart clears Φ and F in the same way while the symbols keep flowing, and
+also wins over the hold. Nothing else reads ``restart_commit``. The input and
+summing registers are not cleared, so the phase errors of the symbols in
+flight still reach the cleared loop, and a restart that commits while the
+datapath clock is stopped leaves Φ and F as they are. The resulting timing is
+given in Gibli-CPR interface, Loop restart.
 
 Offsets
 ~~~~~~~
@@ -335,10 +410,15 @@ Loop performance
 The loop is characterized with random 64QAM symbols in both polarizations at
 15.0 GBd and the default gains (kp 6, ki 16). The study runs a model of the
 loop alone, which it first checks against the bit-exact model in Φ and F after
-every edge of the workload channel. The phase error is that of slot 0's theta
-against the carrier phase. The workload case uses the same channel: a
-frequency offset of 150 kHz, a combined laser linewidth of 5 kHz and an SNR of
-26 dB.
+every edge of the workload channel, once as it is and once with a restart in
+it. The phase error is that of slot 0's theta against the carrier phase, taken
+modulo a quarter turn, because the loop can lock at any of them. The carrier
+phase at the first valid symbol, or at the restart, is swept from 0° to 89°
+in steps of 1° with 16 runs at each phase, and every run has its own symbols.
+The workload case uses a frequency offset of 150 kHz, a combined laser
+linewidth of 5 kHz and an SNR of 26 dB. Every figure comes from
+``python3 model/loop_study.py`` except the last, which comes from
+``python3 tests/gen_cases.py workload``.
 
 .. list-table::
    :header-rows: 1
@@ -346,30 +426,49 @@ frequency offset of 150 kHz, a combined laser linewidth of 5 kHz and an SNR of
    * - Figure
      - Condition
      - Value
-     - Command
-   * - Frequency offset that locks from zero frequency without a slip
-     - Noiseless, zero initial phase
+   * - Lock range: offsets from which the loop locks at a quarter turn from
+       zero frequency and every carrier phase
+     - Noiseless
      - ±575 kHz
-     - ``python3 model/loop_study.py``
-   * - Time to lock (error within 0.5°)
+   * - Time to lock, after which the error stays within 0.5° of a quarter
+       turn
+     - Every carrier phase, noiseless, offsets up to ±575 kHz
+     - At most 1,000 cycles (1.07 µs). The worst of the study's runs are
+       822 cycles at 150 kHz and 876 cycles at ±575 kHz.
+   * - Time to lock from zero phase
      - 150 kHz, noiseless
-     - 149 cycles (0.16 µs)
-     - ``python3 model/loop_study.py``
+     - 138 cycles (0.15 µs)
+   * - Time to lock again after a restart, within 0.5° of a quarter turn
+     - Every carrier phase at the restart, noiseless, offsets up to ±575 kHz
+     - At most 1,000 cycles (1.07 µs). The worst of the study's runs are
+       844 cycles at 150 kHz and 882 cycles at ±575 kHz.
+   * - Time to lock again after a restart, within 15° of a quarter turn
+     - Every carrier phase at the restart, workload channel
+     - 823 cycles (0.88 µs), the worst of the study's runs
    * - Static phase error
-     - 150 kHz, noiseless
-     - under 0.01° (jitter 0.02° rms)
-     - ``python3 model/loop_study.py``
+     - Every carrier phase, noiseless, offsets up to ±575 kHz, the last 500
+       of 2,500 cycles
+     - Under 0.03° (jitter under 0.04° rms)
    * - Phase error
-     - 150 kHz, 5 kHz linewidth, 26 dB
-     - 2.1° rms
-     - ``python3 model/loop_study.py``
+     - 150 kHz, 5 kHz linewidth, 26 dB, 16 runs from carrier phases of 0° to
+       84.4°, after 2,000 cycles
+     - 1.9° rms
    * - Corrected components sliced wrong after lock
      - Workload case
-     - 62 of 165,056
-     - ``python3 tests/gen_cases.py workload``
+     - 19 of 165,056
+
+The time to lock is longest from carrier phases near 45°, where the detector's
+mean output is zero but unstable, and the loop leaves that point only as
+fast as the symbols' own scatter moves it. In the workload channel the phase
+noise takes the error past 10° now and then, so the time to lock again there
+is counted within 15°. Beyond the lock range the study's scan of ±600 to
+±1,500 kHz in steps of 100 kHz, one run at each carrier phase, found every run
+locked at a quarter turn, the slowest after 1,865 cycles (1.99 µs), so the
+lock range is the span within which the time to lock above holds.
 
 The loop delay of 176 symbols limits the linewidth that can be tracked. At
-10 kHz the phase error grows to 4.7° rms, and at 20 kHz half of the runs slip.
+10 kHz the phase error grows to 2.9° rms and at 20 kHz to 5.2° rms, with no
+slip in 16 runs of 6,000 cycles.
 
 A gain pair is taken as stable when a noiseless run of 30,000 cycles with a
 5 kHz offset neither slips nor leaves an error above 5° in its last quarter.
@@ -401,7 +500,12 @@ are fixed with it:
        twice as tall as wide
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The tile's RTL is unchanged since 1926bc1.
-The top's configuration and control changed after it for findings R11, R13
-and R14 of the design review, which added two registers to the top and
-left the outlines as they were.
+failing test, named in its commit. The top's configuration and control
+changed after it for findings R11, R13 and R14 of the design review, which
+added two registers to the top, then for the frequency hold of Release 1.1
+and the loop restart of Release 1.4. The tile changed for the clock gates of
+Release 1.5 and the phase detector's corner levels of Release 1.6, which adds
+two detector level units to each tile and widens its four level registers from 4 to 5 bits. Every
+change left the outlines as they were. Release 1.6's tile is placed at 67%
+utilization after repair, inside the same outline, so the frozen outline is
+kept and its 60% starting figure is that of Release 1.0.

@@ -9,7 +9,7 @@ port in every cycle with the expected values, valid or not, and print
 ``BENCH PASS`` as their last line when nothing differed. A run of the block
 testbench plays the cases named in its ``+case`` argument one after another
 (``+case=enable,reenable,drain_enable``), each from its own reset, so that the
-18 block cases fit the sign-off command's limit of twelve runs. A name that
+33 block cases fit the sign-off command's limit of twelve runs. A name that
 has no case files fails the run.
 
 Case files
@@ -124,7 +124,8 @@ Frequency hold cases
 
 From Release 1.1 three block cases cover the frequency hold (``CTRL`` bit 1,
 Gibli-CPR interface, Frequency hold). They play in one run of the block
-testbench, ``+case=hold,hold_enable,hold_reset``, the twelfth. In each the
+testbench, ``+case=hold,hold_enable,hold_reset``, the twelfth, which Release
+1.4 extends by ``restart_hold``. In each the
 carrier is 300 kHz off, with no linewidth and an SNR of 30 dB, so the loop
 integrates to F of about 85,900 (units of 2^-32 turn a slot) and every
 derotated symbol shows whether F was held. Beside the outputs of every cycle,
@@ -225,6 +226,146 @@ that enables again at edge 462 clears the bit, so the case's files are the
 same as in Release 1.0. No other
 case of Release 1.0 writes bit 1.
 
+Loop restart cases
+~~~~~~~~~~~~~~~~~~
+
+From Release 1.4 eleven block cases cover the loop restart (``RESTART``,
+Gibli-CPR interface, Loop restart). Sign-off's bench takes at most 12 runs,
+which the Release 1.1 cases already fill, so each restart case joins the run
+of the cases nearest to it: ``restart_reset`` the reset run,
+``restart_sync_edge``, ``restart_packets``, ``restart_writes`` and
+``restart_rewrite`` the configuration run, ``restart_enable``,
+``restart_drain`` and ``restart_disabled`` the enable run, ``restart_gains``
+the spacing run, ``restart`` the locked run and ``restart_hold`` the hold
+run. Every case sends
+corner points on a carrier 100 kHz off, starting at 25°, with the reset gains
+(``kp_sel`` 2 and ``ki_sel`` 1) written again, so that the loop phase stands
+well off a quarter turn and a cleared phase shows in every derotated symbol.
+With corner points alone the detector's gain is four times that of random
+64QAM (Gibli-CPR specification, Phase detector), which ``kp_sel`` 1 would
+make unstable. The generator runs each case
+again without each of its episodes. For a restart it asserts that every error
+and every corrected symbol up to two before the first cleared one equal that
+run, and that the 22 symbols from the first cleared one differ from it in
+both error and corrected output. Every other episode must change no output in
+any cycle. Below, s is the commit edge of a restart, and the first symbol
+derotated with the cleared phase is the one sampled at edge s+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Case
+     - Cycles
+     - Asserted
+   * - ``restart``
+     - 330
+     - The loop locked at 19.3° is restarted at edge 162, and the symbol of
+       row 165 is the first derotated with the cleared phase. A sync in the
+       next cycle and a later sync restart nothing, and the loop locks again.
+   * - ``restart_enable``
+     - 350
+     - A restart and an enable in one sync while drained, and in one sync
+       while a disable drains, where the enable is held. A restart written
+       before the held enable acts stands for the next sync.
+   * - ``restart_drain``
+     - 330
+     - A restart one edge before a disable, seen only by the last accepted
+       symbol, a restart in the drain and a restart with a disable.
+   * - ``restart_disabled``
+     - 260
+     - Restarts written in the drain and while the clocks are stopped, each
+       consumed by a sync with the gate closed. The enable and the traffic
+       after it equal the run without them.
+   * - ``restart_hold``
+     - 330
+     - A restart with the hold set, and a hold and a restart in one sync. F
+       stays zero until the release and then integrates.
+   * - ``restart_gains``
+     - 230
+     - A gain change and a spacing change committed in the same sync as a
+       restart.
+   * - ``restart_writes``
+     - 230
+     - Two writes before one sync: 1 then 0 cancels, 0 then 1 restarts.
+   * - ``restart_rewrite``
+     - 280
+     - With a restart armed, a write of 1 whose packet meets a sync restarts
+       at that sync and again at the next, and a write of 0 beside a sync
+       does not cancel the armed restart.
+   * - ``restart_sync_edge``
+     - 300
+     - The fourth byte sampled at edge k with the sync at k (the restart
+       waits for the next sync), at k+1 and at k+2.
+   * - ``restart_reset``
+     - 350
+     - A reset that starts or ends inside a restart packet, a reset at the
+       commit edge and at the edge after it, and a restart as the first
+       packet after a reset.
+   * - ``restart_packets``
+     - 300
+     - With ``cfg_id`` 2: a packet for another instance, data 0xFFFE and
+       addresses 0x13, 0x43 and 0x83 restart nothing; a broadcast packet
+       for another ID and data 0xFFFF restart.
+
+The stack testbench's ``restart`` case (200 cycles) sends one broadcast
+restart and one sync up the column of four instances. Instance n, counted
+from the south, commits at edge k+2n+2 for a sync sampled by the first
+instance at edge k, so the first cleared symbols are those of rows 125, 127,
+129 and 131.
+
+The stack's ``restart_split`` case (330 cycles) resets one instance between a
+broadcast restart and its sync, so that the reset instance drops the sync.
+Instance 1 is reset across the sync of row 120. Instance 0 restarts at edge
+122, instance 1 loses its armed bit, and instances 2 and 3 keep theirs and
+restart at the next sync (row 170), at edges 176 and 178. Instance 2 is then
+reset across the sync of row 250, and a broadcast write of 0 follows its
+reset. Instances 0 and 1 restart at edges 252 and 254, and instance 3 does not
+restart. The generator asserts that the reset instance, and an instance that
+the write of 0 disarms, equal the run without the restart packets in every
+row. In scratch copies of the RTL, an armed bit that the reset leaves set
+fails the case in instance 1, which then restarts at the next sync, and a
+loop clear taken from the enable alone fails it in all four instances. With
+it the stack testbench holds six cases of 2,320 cycles.
+
+Ten of the eleven cases fail on the Release 1.1 RTL with the same testbench
+and case files; ``restart_disabled`` passes there, because a restart
+committed while the clocks are stopped changes no output. Faults planted in
+scratch copies of the RTL and of the model fail these cases as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cases that fail
+   * - The commit clears the armed bit ahead of a write at the same edge
+     - ``restart_rewrite``, ``restart_sync_edge``
+   * - The commit never clears the armed bit
+     - ``restart``, ``restart_disabled``, ``restart_hold``,
+       ``restart_sync_edge``
+   * - The loop's clear takes the enable alone
+     - every restart case but ``restart_disabled``, and the stack case in
+       all four instances
+   * - In the model: a restart one edge early, a clear of Φ or F alone, an
+       armed bit without reset, any data bit restarting, a partial address
+       decode, the instance ID or the broadcast bit ignored, a held enable
+       clearing the armed bit, the hold blocking the clear, a restart that
+       drops a symbol, reloads the drain, closes the gate, or clears the
+       loop's summing registers or the search window
+     - at least one case each
+
+Some rules of the restart show at no port, so no case can check them. A
+restart committed while the gate is closed leaves Φ and F as they are, and
+the enable that follows clears them anyway. The armed bit on a gated clock
+leaf gives the same outputs in every case, because every way out of the
+stopped state clears or consumes it, so its clock leaf is checked on the
+layout instead (Gibli-CPR floorplan, Loop restart). A restart that opened a
+clock gate while disabled would show only in idle power. Restarts in the
+drain, with a disable or with an enable have no effect at the ports by
+design, and the generator alone sees that the model clears the loop there.
+No case sends a sync at the release of a reset with a restart pending from
+before it.
+
 Surviving mutants
 -----------------
 
@@ -284,6 +425,140 @@ sign-off (r14) caught 27 of 30 (all) and 18 of 20 (control). Two control draws f
 register, its reset value and its value after a commit, and both were
 caught. Every survivor was of a kind listed above. Coverage of the same
 runs was 100% of the lines and of the branches.
+
+From Release 1.4 the restart's sign-off draws its mutants from ``cpr_config``
+and ``gibli_cpr`` alone, the two modules that the restart changes. Its draw
+caught 28 of 30 (all, three more proved equivalent by the tool) and 20 of 20
+(control, two more proved equivalent) in r25. One mutant fell in the restart's own
+logic, the armed bit loaded at every edge (``write_restart`` stuck at 1 as
+the condition of its load), and the ``restart`` case caught it. Three mutants
+that had survived the restart cases are caught by two cases added for them.
+Each case fails with that mutant's change made in a scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case, run
+     - First difference with the mutant
+   * - The byte count's stop at 5 stuck open, so the count wraps after
+       eight bytes (two draws, the comparison and the condition of the
+       increment)
+     - ``long_runs``, configuration run
+     - ``cycle 166 err_valid: got 0x0, expected 0x1``
+   * - Bit 0 of a written spacing inverted
+     - ``spacing_odd``, spacing run
+     - ``cycle 117 dm_xi[0]: got 0x46, expected 0x47``
+
+``long_runs`` (420 cycles) sends runs of 6, 7, 9, 12 and 20 bytes made of
+disable packets with no idle cycle between them, and a run of which seven
+bytes follow the end of a reset, each followed by a sync. The interface takes
+none of them, so the block must stay enabled, while a count that wraps takes
+the last packet of the 12- and 20-byte runs and of the run across the reset.
+The sine table rounds a phase to steps of 64 units, so bit 0 of the spacing
+moves a table entry only at the outer offset, and only for a spacing of 11
+modulo 64. No earlier case used one. ``spacing_odd`` (300 cycles) sets 75,
+whose outer offset of 225 rounds to step 4 where 222 rounds to step 3, under
+traffic whose search picks the outer offsets in 88 rows, and the generator
+asserts that 89 rows of ``dm_*`` differ from those of the same case at 74.
+
+Two survivors change no output, so no test can catch them. The first is
+``scan_in[26]`` stuck at 0 at the pin of tile 8. The tile's RTL leaves its
+scan inputs unconnected and ties ``scan_out`` to zero, because the chains are
+stitched in the layout. The second is the ``!enable`` term of the enable
+commit stuck at 1. It looks as if the loop's clear then stayed asserted while
+enabled, but the drain counter is reloaded at every enabled edge, so
+``draining`` is high and masks the term in every enabled cycle except the
+first after an enable's commit edge. The extra clear at the next edge
+replaces an update of zero. The enable waited for a drain of 24 cycles with
+no symbol accepted, which leaves the loop's detector, summing and
+proportional registers at zero and the rounded integral at its rounding bias
+alone, which the integral shift takes to zero. Printed in a scratch copy, the
+update was zero in all 48 such cycles of the twelve runs. The tool's proof
+cuts out instances, so the tiles' detector outputs are free there and the
+drain need not leave the loop's registers at zero.
+
+Clock gates of Release 1.5
+--------------------------
+
+Release 1.5 changes only the tile's clock gates (Gibli-CPR specification,
+Tile pipeline), and every output keeps its Release 1.4 value in every cycle,
+so the cases, the model and the testbenches are those of Release 1.4 and
+stand in for a proof of the patched RTL against Release 1.4's, which the
+moved registers keep from closing. Faults of the new gates were run in a
+scratch copy against the tile cases and the block runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - A row gate of the hold line's ring held open
+     - All four tile cases
+   * - A register without a clear moved back onto a gate that opens as a
+       valid leaves
+     - None, since the stale load that it takes is never read
+   * - A change gate without its comparison, so that it opens at every load
+     - None, since it loads the value that it holds
+   * - A ring row gate without its write term
+     - None, since a row is read only after a valid has written it
+   * - The offsets' comparator without ``off_cos``
+     - None. The block never changes ``off_cos`` without ``off_sin``, and the
+       tile cases, which drive the tile's ports at random, change both
+       together.
+
+The last fault would pass a tile whose ``off_cos`` changes alone, which only
+a tile driven on its own ports can see, and the locked cases do not hold
+such a change. The ring's read multiplexer follows a pointer that runs with
+the tile's clock, so with the tile enabled and no valids it still moves the
+final rotation's products. The idle figure of 12.3% with every root gate held
+open is that of Releases 1.0 to 1.4. Raising ``scan_en`` outside scan opens
+the ring's row gates and changes the corrected outputs, so it must stay low
+in functional operation (Gibli-CPR interface).
+
+Phase detector of Release 1.6
+-----------------------------
+
+Release 1.6 gives the phase detector its corner levels (Gibli-CPR
+specification, Phase detector). Every expected output follows the patched
+model, and the locked stimulus of ``workload`` and ``tile_random`` is
+unchanged. The model's tests check the detector against the specification's
+rule over every 8-bit symbol, its bound of 1,536, and that its mean over the
+noiseless constellation restores toward the nearest quarter turn at every
+error of ±2° to ±44° in steps of 1°, at carrier phases of 0° to 42° in steps
+of 3° against the 8-bit grid, and at received levels of -0.5, 0 and +1.5 dB.
+Of those 1,290 points at each level, the detector of Release 1.5 fails 305,
+229 and 145, and the corner levels with a weight of 8 fail one at the nominal
+level.
+
+Two block cases, played in the locked run, check the lock from a phase at
+which the detector of Release 1.5 settles elsewhere. Both are noiseless, and
+their generator asserts that the loop locks within 0.5° of a quarter turn in
+no more than the 1,000 cycles that Loop performance gives, and that every
+corrected component from then on slices to its point after the best quarter
+turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Case
+     - Cycles
+     - Traffic and result
+   * - ``false_lock_start``
+     - 1,600
+     - 150 kHz with the carrier 15° from the loop at the first valid symbol.
+       Locked after 450 cycles, and 72,320 components sliced right after it
+   * - ``false_lock_edge``
+     - 1,000
+     - +575 kHz, the edge of the lock range, from zero phase, with a symbol
+       sequence on which the loop of Release 1.5 settles at -16.4°. Locked
+       after 293 cycles, and 43,968 components sliced right after it
+
+With the model of Release 1.5 the generator stops on both, the loop standing
+16.0° and 16.2° from a quarter turn at the last row. The Release 1.5 RTL with
+the same testbench and case files fails both, with 187,115 and 112,098
+differences reported.
 
 Project checks
 --------------

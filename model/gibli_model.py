@@ -23,7 +23,7 @@ def read_package(path=PACKAGE_PATH):
     required = [
         "TEST_ANGLES", "SLOTS", "SYMBOL_BITS", "PHASE_BITS", "TRIG_BITS", "PD_BITS",
         "DIST_BITS", "LOOP_BITS", "KP_BASE", "KI_BASE", "KP_SEL_BITS", "KI_SEL_BITS", "KP_SEL_RESET", "KI_SEL_RESET",
-        "SPACING_RESET", "DRAIN_CYCLES",
+        "SPACING_RESET", "DRAIN_CYCLES", "CORNER_RING", "CORNER_LEVEL",
     ]
     missing = [name for name in required if name not in values]
     if missing:
@@ -49,6 +49,8 @@ KI_SEL_MASK = (1 << PACKAGE["KI_SEL_BITS"]) - 1
 KI_SEL_RESET = PACKAGE["KI_SEL_RESET"]
 SPACING_RESET = PACKAGE["SPACING_RESET"]
 DRAIN_CYCLES = PACKAGE["DRAIN_CYCLES"]
+CORNER_RING = PACKAGE["CORNER_RING"]
+CORNER_LEVEL = PACKAGE["CORNER_LEVEL"]
 LOOP_MASK = (1 << PACKAGE["LOOP_BITS"]) - 1
 PHASE_MASK = (1 << PACKAGE["PHASE_BITS"]) - 1
 
@@ -60,6 +62,7 @@ LEVELS = (-70, -50, -30, -10, 10, 30, 50, 70)
 ADDRESS_CTRL = 0x00
 ADDRESS_LOOP_GAIN = 0x01
 ADDRESS_SEARCH_SPACING = 0x02
+ADDRESS_RESTART = 0x03
 RESET_CONFIG = (1, KP_SEL_RESET, KI_SEL_RESET, SPACING_RESET)
 
 
@@ -90,6 +93,18 @@ def slice_level(value):
     if value < -60:
         return -70
     return (value + 80) // 20 * 20 - 70
+
+
+def detector_levels(y_i, y_q, d_i, d_q):
+    """Levels of the phase detector: a symbol outside the corner ring takes the corner of its quadrant."""
+    if y_i * y_i + y_q * y_q >= CORNER_RING:
+        return (-CORNER_LEVEL if y_i < 0 else CORNER_LEVEL, -CORNER_LEVEL if y_q < 0 else CORNER_LEVEL)
+    return d_i // 10, d_q // 10
+
+
+def phase_detector(y_i, y_q, d_i, d_q):
+    level_i, level_q = detector_levels(y_i, y_q, d_i, d_q)
+    return y_q * level_i - y_i * level_q
 
 
 def signed(value, bits):
@@ -194,8 +209,8 @@ class Tile:
             self.pd = (0, 0)
         else:
             y, d, e, (c, s), products = stage
-            self.pd = (y[1] * (d[0] // 10) - y[0] * (d[1] // 10),
-                       y[3] * (d[2] // 10) - y[2] * (d[3] // 10))
+            self.pd = (phase_detector(y[0], y[1], d[0], d[1]),
+                       phase_detector(y[2], y[3], d[2], d[3]))
             error_products = (e[0] * c, e[1] * s, e[1] * c, e[0] * s,
                               e[2] * c, e[3] * s, e[3] * c, e[2] * s)
             candidates = []
@@ -295,6 +310,9 @@ class Block:
         self.packet = (0, 0, 0, 0)
         self.shadow = RESET_CONFIG
         self.active = RESET_CONFIG
+        self.shadow_hold = 0
+        self.hold = 0
+        self.shadow_restart = 0
         self.sync_commit = 0
         self.requested = 1
 
@@ -338,7 +356,10 @@ class Block:
     def edge(self, rst_n, eq_valid, symbols, cfg_in_valid, cfg_in_data, sync_in, cfg_id):
         in_reset = self.rst_q2 is True
         enable, kp_sel, ki_sel, spacing = self.active
+        hold = self.hold
         shadow = self.shadow
+        shadow_hold = self.shadow_hold
+        restart_commit = bool(self.sync_commit and self.shadow_restart)
         south_valid, south_data, south_sync = self.south
         valid_q1 = self.valid_q1
 
@@ -361,7 +382,8 @@ class Block:
         # an enable requested during a drain waits for its end
         request = shadow[0] if self.sync_commit else self.requested
         enable_commit = bool(request and not enable and self.drain == 0 and not in_reset)
-        self.gate_q1 = self.rst_q1 is not False or bool(enable) or self.drain != 0 or enable_commit
+        gate_open = self.rst_q1 is not False or bool(enable) or self.drain != 0 or enable_commit
+        self.gate_q1 = gate_open
         self.valid_q1 = int(bool(eq_valid) and bool(self.en_d2))
         self.offsets = tuple(zip(*(sincos(m * spacing & PHASE_MASK) for m in range(1, OFFSET_MAGNITUDES + 1))))
         self.rst_q2 = self.rst_q1
@@ -383,6 +405,8 @@ class Block:
         if self.sync_commit:
             self.requested = shadow[0]
             self.active = (int(bool(shadow[0]) and (bool(enable) or enable_commit)),) + shadow[1:]
+            self.hold = shadow_hold
+            self.shadow_restart = 0
         elif enable_commit:
             self.active = (1,) + self.active[1:]
         self.sync_commit = south_sync
@@ -394,7 +418,8 @@ class Block:
             self.count = min(self.count + 1, 5)
         else:
             if self.count == 4:
-                self.shadow = write_register(shadow, self.packet, cfg_id)
+                self.shadow, self.shadow_hold = write_register(shadow, shadow_hold, self.packet, cfg_id)
+                self.shadow_restart = write_restart(self.shadow_restart, self.packet, cfg_id)
             self.count = 0
 
         # loop
@@ -402,14 +427,19 @@ class Block:
         frequency = signed(self.frequency, 32)
         self.theta = [((phase + slot * frequency + 0x8000) & LOOP_MASK) >> 16 for slot in range(SLOTS)]
         loop_sum = self.loop_sum
-        if enable_commit:
+
+        # a restart committed while the datapath clock is stopped leaves φ and f,
+        # which an enable or a reset clears before they are used again
+        if enable_commit or restart_commit and gate_open:
             self.phase = 0
             self.frequency = 0
         else:
             proportional = loop_sum << (16 - KP_BASE - kp_sel)
             integral = rnd(loop_sum << 16, KI_BASE + ki_sel)
             self.phase = (phase + 16 * frequency + proportional) & LOOP_MASK
-            self.frequency = (frequency + integral) & LOOP_MASK
+            # a hold committed at this edge acts from the next one, as the gains do
+            if not hold:
+                self.frequency = (frequency + integral) & LOOP_MASK
         self.loop_sum = sum(self.pd_partial)
         pd_regs = self.pd_regs
         self.pd_partial = [sum(pd_regs[8 * group:8 * group + 8]) for group in range(4)]
@@ -438,6 +468,9 @@ class Block:
         self.packet = (0, 0, 0, 0)
         self.shadow = RESET_CONFIG
         self.active = RESET_CONFIG
+        self.shadow_hold = 0
+        self.hold = 0
+        self.shadow_restart = 0
         self.sync_commit = 0
         self.requested = 1
         self.pd_regs = [0] * (2 * SLOTS)
@@ -456,16 +489,27 @@ class Block:
         self.choice = (511, 0)
 
 
-def write_register(shadow, packet, cfg_id):
+def addressed(packet, cfg_id):
+    header = packet[0]
+    return bool(header >> 7 or (header & 3) == cfg_id)
+
+
+def write_register(shadow, hold, packet, cfg_id):
     header, address, data_high, data_low = packet
-    if not (header >> 7 or (header & 3) == cfg_id):
-        return shadow
+    if not addressed(packet, cfg_id):
+        return shadow, hold
     data = data_high << 8 | data_low
     enable, kp_sel, ki_sel, spacing = shadow
     if address == ADDRESS_CTRL:
-        return (data & 1, kp_sel, ki_sel, spacing)
+        return (data & 1, kp_sel, ki_sel, spacing), data >> 1 & 1
     if address == ADDRESS_LOOP_GAIN:
-        return (enable, data & KP_SEL_MASK, data >> 8 & KI_SEL_MASK, spacing)
+        return (enable, data & KP_SEL_MASK, data >> 8 & KI_SEL_MASK, spacing), hold
     if address == ADDRESS_SEARCH_SPACING:
-        return (enable, kp_sel, ki_sel, data & 0xFFF)
-    return shadow
+        return (enable, kp_sel, ki_sel, data & 0xFFF), hold
+    return shadow, hold
+
+
+def write_restart(restart, packet, cfg_id):
+    if addressed(packet, cfg_id) and packet[1] == ADDRESS_RESTART:
+        return packet[3] & 1
+    return restart

@@ -27,6 +27,9 @@ SNR_DB = 26.0
 WORKLOAD_SEED = 11
 TRAFFIC_ROW = 5
 STABILITY_OFFSET_HZ = 5e3
+LOCK_RANGE_HZ = 575e3
+RESTART_EDGE = 1400
+WORKLOAD_LOCK_DEGREES = 15.0
 
 
 def transmit(cycles, seed, offset_hz=0.0, linewidth_hz=0.0, snr_db=None, phase=0.0, points=None):
@@ -107,13 +110,15 @@ def round_sat8_array(value):
     return np.clip((value + 256 - (value < 0)) >> 9, -128, 127)
 
 
-def run_loop(source, cycles, kp_sel, ki_sel, batch):
+def run_loop(source, cycles, kp_sel, ki_sel, batch, restart_edge=None):
     """Loop-only model of Φ and F, with the loop's registers folded into delays.
 
     source(edge) gives the symbols sampled at that edge, shaped (batch, 16, 4)
     or (16, 4). As after the reset at the start of every case, Φ and F are zero
-    up to edge FIRST_VALID and the symbols from that edge on are valid. Returns
-    the slot thetas that each edge's symbols use, and Φ and F after each edge.
+    up to edge FIRST_VALID and the symbols from that edge on are valid. A
+    restart committed at restart_edge clears Φ and F there, and the updates
+    after it still take the phase errors in flight. Returns the slot thetas
+    that each edge's symbols use, and Φ and F after each edge.
     """
     kp = np.broadcast_to(model.KP_BASE + np.asarray(kp_sel, dtype=np.int64), (batch,))
     ki = np.broadcast_to(model.KI_BASE + np.asarray(ki_sel, dtype=np.int64), (batch,))
@@ -132,6 +137,9 @@ def run_loop(source, cycles, kp_sel, ki_sel, batch):
             integral = (shifted + half - (shifted < 0)) >> ki
             phase[edge] = (phase[edge - 1] + 16 * frequency[edge - 1] + (loop_sum << (16 - kp))) & mask
             frequency[edge] = ((frequency[edge - 1] + integral + (1 << 31)) & mask) - (1 << 31)
+        if edge == restart_edge:
+            phase[edge] = 0
+            frequency[edge] = 0
 
         # symbols of this edge use Φ and F of edge - 3
         theta = ((phase[edge - 3][:, None] + SLOT_INDEX * frequency[edge - 3][:, None] + 0x8000) & mask) >> 16
@@ -144,7 +152,12 @@ def run_loop(source, cycles, kp_sel, ki_sel, batch):
         x_q = symbols[:, :, 1::2]
         y_i = round_sat8_array(x_i * cos_value + x_q * sin_value)
         y_q = round_sat8_array(x_q * cos_value - x_i * sin_value)
-        detector = y_q * (SLICE_ARRAY[y_i + 128] // 10) - y_i * (SLICE_ARRAY[y_q + 128] // 10)
+        corner = y_i * y_i + y_q * y_q >= model.CORNER_RING
+        level_i = np.where(corner, np.where(y_i < 0, -model.CORNER_LEVEL, model.CORNER_LEVEL),
+                           SLICE_ARRAY[y_i + 128] // 10)
+        level_q = np.where(corner, np.where(y_q < 0, -model.CORNER_LEVEL, model.CORNER_LEVEL),
+                           SLICE_ARRAY[y_q + 128] // 10)
+        detector = y_q * level_i - y_i * level_q
         sums[edge] = detector.sum(axis=(1, 2))
     return thetas, phase, frequency
 
@@ -156,8 +169,12 @@ def phase_error(thetas, carrier):
     return np.unwrap(error * 2 * math.pi, axis=0) / (2 * math.pi)
 
 
-def numpy_channel(cycles, batch, seed, offset_hz, linewidth_hz=0.0, snr_db=None):
-    """Received symbols (cycles + 1, batch, 16, 4) and slot-0 carrier phase in turns per edge."""
+def numpy_channel(cycles, batch, seed, offset_hz, linewidth_hz=0.0, snr_db=None, phase=0.0):
+    """Received symbols (cycles + 1, batch, 16, 4) and slot-0 carrier phase in turns per edge.
+
+    phase is the carrier phase in turns of slot 0 of the first cycle, one for
+    every run or one for all. Every run has its own symbols.
+    """
     rng = np.random.default_rng(seed)
     offset = np.broadcast_to(np.asarray(offset_hz, dtype=float), (batch,)) / SYMBOL_RATE
     steps = np.broadcast_to(offset[None, :, None], (cycles, batch, model.SLOTS)).copy()
@@ -165,6 +182,7 @@ def numpy_channel(cycles, batch, seed, offset_hz, linewidth_hz=0.0, snr_db=None)
         steps += rng.normal(0.0, math.sqrt(linewidth_hz / SYMBOL_RATE / (2 * math.pi)), steps.shape)
     carrier = np.cumsum(steps.reshape(cycles, batch, model.SLOTS).transpose(1, 0, 2).reshape(batch, -1), axis=1)
     carrier = carrier.reshape(batch, cycles, model.SLOTS).transpose(1, 0, 2) - offset[None, :, None]
+    carrier += np.broadcast_to(np.asarray(phase, dtype=float), (batch,))[None, :, None]
     levels = np.array(model.LEVELS)
     points = levels[rng.integers(0, 8, (cycles, batch, model.SLOTS, 4))]
     angle = 2 * math.pi * carrier
@@ -212,28 +230,69 @@ def check_agreement(rows):
             raise SystemExit(f"loop-only model differs from the block model after edge {row}")
 
 
-def lock_range(cycles, step_hz, top_hz):
-    offsets = np.arange(step_hz, top_hz + step_hz / 2, step_hz)
-    offsets = np.concatenate([-offsets, offsets])
-    received, carrier = numpy_channel(cycles, len(offsets), 1, offsets)
-    thetas, _, frequency = run_loop(lambda edge: received[edge], cycles, model.KP_SEL_RESET,
-                                    model.KI_SEL_RESET, len(offsets))
-    error = phase_error(thetas, carrier[FIRST_VALID:cycles + 1]) * 360
-    tail = error[-500:]
-    quarter = np.round(tail[-1] / 90) * 90
-    clean = (np.abs(error).max(axis=0) < 45) & (np.abs(tail).max(axis=0) < 1)
-    slipped = np.abs(tail - quarter).max(axis=0) < 1
-    return offsets, clean, slipped
+def check_restart_agreement(rows, sync_row):
+    """The loop-only model's restart against the block model's, with a restart packet in the workload."""
+    received, _, _ = workload(rows)
+    idle = [(0, 0, 0, 0)] * model.SLOTS
+    stream = dict(enumerate([0x80, model.ADDRESS_RESTART, 0x00, 0x01], start=sync_row - 8))
+    block = model.Block()
+    block_phase = [0]
+    block_frequency = [0]
+    for row in range(1, rows + 1):
+        traffic = row >= TRAFFIC_ROW
+        byte = stream.get(row)
+        block.edge(row > 4, traffic, received[row - TRAFFIC_ROW] if traffic else idle,
+                   int(byte is not None), byte or 0, int(row == sync_row), 0)
+        block_phase.append(block.phase)
+        block_frequency.append(model.signed(block.frequency, 32))
+    cleared = [row for row in range(sync_row, sync_row + 8) if block_phase[row] == block_frequency[row] == 0]
+    if not cleared:
+        raise SystemExit("the restart packet did not clear the block model's loop")
+    restart_edge = cleared[0]
+    _, phase, frequency = run_loop(lambda edge: received[edge - TRAFFIC_ROW], rows,
+                                   model.KP_SEL_RESET, model.KI_SEL_RESET, 1, restart_edge)
+    for row in range(rows + 1):
+        if (block_phase[row], block_frequency[row]) != (phase[row, 0], frequency[row, 0]):
+            raise SystemExit(f"loop-only model differs from the block model after edge {row} with a restart")
+    return restart_edge
 
 
-def widest(offsets, good):
-    """Largest offset magnitude up to which both signs pass."""
-    reach = 0.0
-    for magnitude in sorted(set(np.abs(offsets))):
-        if not good[np.abs(offsets) == magnitude].all():
-            break
-        reach = magnitude
-    return reach
+def quarter_error(error):
+    """Phase error in degrees taken modulo a quarter turn, which decisions do not see."""
+    return (error + 45.0) % 90.0 - 45.0
+
+
+def lock_from_any_phase(cycles, offsets_hz, runs, seed, restart_edge=None, linewidth_hz=0.0, snr_db=None,
+                        limit=0.5):
+    """Cycles to lock at a quarter turn from carrier phases of 0 to 89 degrees, each run with its own symbols.
+
+    Without a restart the phase is that of the first symbol, and with one it is
+    the carrier's phase at the restart. Returns the lock cycles per run, None
+    where a run does not stay within limit of a quarter turn to its end, and
+    the errors from a quarter turn in degrees from the first valid symbol or
+    the restart on.
+    """
+    starts = np.arange(90.0)
+    offsets = np.repeat(np.asarray(offsets_hz, dtype=float), len(starts) * runs)
+    start = np.tile(np.repeat(starts, runs), len(offsets_hz)) / 360
+    first = FIRST_VALID
+    if restart_edge is not None:
+        start -= offsets / SYMBOL_RATE * model.SLOTS * (restart_edge - FIRST_VALID)
+        first = restart_edge
+    received, carrier = numpy_channel(cycles, len(offsets), seed, offsets, linewidth_hz, snr_db, start)
+    thetas, _, _ = run_loop(lambda edge: received[edge], cycles, model.KP_SEL_RESET, model.KI_SEL_RESET,
+                            len(offsets), restart_edge)
+    error = quarter_error(phase_error(thetas, carrier[FIRST_VALID:cycles + 1]) * 360)[first - FIRST_VALID:]
+    settle = [settle_cycle(error[:, run], limit) for run in range(len(offsets))]
+    return offsets, settle, error
+
+
+def lock_report(label, offsets, settle):
+    missed = sum(cycle is None for cycle in settle)
+    worst = max((cycle for cycle in settle if cycle is not None), default=0)
+    print(f"  {label}: {len(settle) - missed} of {len(settle)} runs locked, "
+          f"worst {worst} cycles ({worst * model.SLOTS / SYMBOL_RATE * 1e6:.2f} us)")
+    return missed, worst
 
 
 def stability(cycles):
@@ -277,11 +336,40 @@ def main():
     check_agreement(rows)
     print(f"loop-only model equals the block model in Φ and F after all {rows} edges of the workload channel")
 
-    cycles = 3000 // scale
-    offsets, clean, slipped = lock_range(cycles, 25e3, 1000e3)
-    print(f"lock from zero frequency and phase, noiseless, {cycles} cycles: "
-          f"without slip up to ±{widest(offsets, clean) / 1e3:.0f} kHz, "
-          f"after quarter-turn slips up to ±{widest(offsets, slipped) / 1e3:.0f} kHz")
+    restart_edge = check_restart_agreement(rows, 1000)
+    print(f"and with a restart packet that clears the loop at edge {restart_edge}")
+
+    cycles = 2500 // scale
+    runs = 16 // scale
+    print(f"lock from every carrier phase of 0 to 89 degrees in 1 degree steps and zero frequency, noiseless, "
+          f"{runs} runs at each phase, every run with its own symbols, {cycles} cycles:")
+    missed = 0
+    for offsets in ((OFFSET_HZ,), (LOCK_RANGE_HZ, -LOCK_RANGE_HZ)):
+        found, settle, error = lock_from_any_phase(cycles, offsets, runs, 21)
+        label = " and ".join(f"{offset / 1e3:+.0f} kHz" for offset in offsets)
+        missed += lock_report(label, found, settle)[0]
+        tail = error[-500 // scale:]
+        print(f"    last {500 // scale} cycles: static error at most {np.abs(tail.mean(axis=0)).max():.3f} deg, "
+              f"jitter at most {tail.std(axis=0).max():.3f} deg rms")
+    cycles = 4000 // scale
+    offsets = [sign * offset for offset in np.arange(600e3, 1500e3 + 1, 100e3) for sign in (1, -1)]
+    found, settle, _ = lock_from_any_phase(cycles, offsets, 1, 22)
+    missed += lock_report(f"beyond the lock range, ±600 to ±1500 kHz in 100 kHz steps, one run at each phase, "
+                          f"{cycles} cycles", found, settle)[0]
+
+    cycles = (RESTART_EDGE + 2500) // scale
+    restart = RESTART_EDGE // scale
+    print(f"lock again after a restart at edge {restart}, from every carrier phase at the restart of 0 to "
+          f"89 degrees in 1 degree steps, {runs} runs at each phase, {cycles} cycles:")
+    for offsets in ((OFFSET_HZ,), (LOCK_RANGE_HZ, -LOCK_RANGE_HZ)):
+        found, settle, _ = lock_from_any_phase(cycles, offsets, runs, 23, restart)
+        label = " and ".join(f"{offset / 1e3:+.0f} kHz" for offset in offsets)
+        missed += lock_report(f"{label}, noiseless, within 0.5 deg", found, settle)[0]
+    found, settle, _ = lock_from_any_phase(cycles, (OFFSET_HZ,), runs, 24, restart, LINEWIDTH_HZ, SNR_DB,
+                                           WORKLOAD_LOCK_DEGREES)
+    missed += lock_report(f"workload channel, within {WORKLOAD_LOCK_DEGREES:.0f} deg", found, settle)[0]
+    if missed:
+        print(f"{missed} runs did not lock at a quarter turn")
 
     cycles = 4000 // scale
     offsets = np.array([OFFSET_HZ, 300e3, 500e3])
@@ -296,15 +384,18 @@ def main():
               f"within 0.5 deg after {settle} cycles ({settle * model.SLOTS / SYMBOL_RATE * 1e6:.2f} us), "
               f"static error {tail.mean():+.3f} deg, jitter {tail.std():.3f} deg rms")
 
-    cycles = 4000 // scale
-    seeds = 8
-    print(f"phase error with laser phase noise, {OFFSET_HZ / 1e3:.0f} kHz, SNR {SNR_DB:.0f} dB, "
-          f"{seeds} runs of {cycles} cycles, first {cycles // 4} dropped:")
+    cycles = 6000 // scale
+    dropped = 2000 // scale
+    seeds = 16
+    starts = np.arange(seeds) * 90 / seeds
+    print(f"phase error with laser phase noise, {OFFSET_HZ / 1e3:.0f} kHz, SNR {SNR_DB:.0f} dB, {seeds} runs of "
+          f"{cycles} cycles from carrier phases of 0 to {starts[-1]:.1f} degrees, first {dropped} dropped:")
     for linewidth in (1e3, 2e3, LINEWIDTH_HZ, 10e3, 20e3):
-        received, carrier = numpy_channel(cycles, seeds, 3, OFFSET_HZ, linewidth, SNR_DB)
+        received, carrier = numpy_channel(cycles, seeds, 3, OFFSET_HZ, linewidth, SNR_DB, starts / 360)
         thetas, _, _ = run_loop(lambda edge: received[edge], cycles, model.KP_SEL_RESET, model.KI_SEL_RESET,
                                 seeds)
-        error = phase_error(thetas, carrier[FIRST_VALID:cycles + 1])[cycles // 4:] * 360
+        error = phase_error(thetas, carrier[FIRST_VALID:cycles + 1])[dropped:] * 360
+        error -= np.round(error[0] / 90) * 90
         slips = int((np.abs(error).max(axis=0) >= 45).sum())
         print(f"  combined linewidth {linewidth / 1e3:4.0f} kHz: {np.sqrt((error ** 2).mean()):6.2f} deg rms, "
               f"peak {np.abs(error).max():6.2f} deg, {slips} of {seeds} runs slipped")

@@ -15,6 +15,8 @@ module cpr_config
 
   output logic        enable,
   output logic        enable_commit,
+  output logic        restart_commit,
+  output logic        freq_hold,
   output logic [KP_SEL_BITS-1:0] kp_sel_next,
   output logic [KI_SEL_BITS-1:0] ki_sel_next,
   output logic [KI_SEL_BITS-1:0] ki_sel,
@@ -24,6 +26,7 @@ module cpr_config
   localparam logic [7:0] ADDRESS_CTRL = 8'h00;
   localparam logic [7:0] ADDRESS_LOOP_GAIN = 8'h01;
   localparam logic [7:0] ADDRESS_SEARCH_SPACING = 8'h02;
+  localparam logic [7:0] ADDRESS_RESTART = 8'h03;
   localparam logic [2:0] PACKET_BYTES = 3'd4;
   localparam logic [2:0] COUNT_OVERRUN = 3'd5;
 
@@ -97,14 +100,17 @@ module cpr_config
   logic write_ctrl;
   logic write_loop_gain;
   logic write_search_spacing;
+  logic write_restart;
 
   assign packet_taken = !rst && !stream_valid && byte_count == PACKET_BYTES && (header_broadcast || header_id == cfg_id);
   assign write_ctrl = packet_taken && address == ADDRESS_CTRL;
   assign write_loop_gain = packet_taken && address == ADDRESS_LOOP_GAIN;
   assign write_search_spacing = packet_taken && address == ADDRESS_SEARCH_SPACING;
+  assign write_restart = packet_taken && address == ADDRESS_RESTART;
 
   // shadow registers
   logic        shadow_enable;
+  logic        shadow_freq_hold;
   logic [KP_SEL_BITS-1:0] shadow_kp_sel;
   logic [KI_SEL_BITS-1:0] shadow_ki_sel;
   logic [11:0] shadow_spacing;
@@ -112,12 +118,14 @@ module cpr_config
   always_ff @(posedge core_clk) begin
     if (rst) begin
       shadow_enable <= 1'b1;
+      shadow_freq_hold <= 1'b0;
       shadow_kp_sel <= KP_SEL_RESET;
       shadow_ki_sel <= KI_SEL_RESET;
       shadow_spacing <= SPACING_RESET;
     end else begin
       if (write_ctrl) begin
         shadow_enable <= data_low[0];
+        shadow_freq_hold <= data_low[1];
       end
       if (write_loop_gain) begin
         shadow_kp_sel <= data_low[KP_SEL_BITS-1:0];
@@ -141,6 +149,23 @@ module cpr_config
       sync_commit <= sync_q;
     end
   end
+
+  // restart request
+  // the commit clears the armed restart so that one write gives one restart,
+  // and a write at the commit edge still stands for the next sync
+  logic shadow_restart;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      shadow_restart <= 1'b0;
+    end else if (write_restart) begin
+      shadow_restart <= data_low[0];
+    end else if (sync_commit) begin
+      shadow_restart <= 1'b0;
+    end
+  end
+
+  assign restart_commit = sync_commit && shadow_restart;
 
   // enable request
   // an enable that commits while a disable drains is held until the drain ends
@@ -170,6 +195,14 @@ module cpr_config
       enable <= 1'b0;
     end else if (enable_commit) begin
       enable <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      freq_hold <= 1'b0;
+    end else if (sync_commit) begin
+      freq_hold <= shadow_freq_hold;
     end
   end
 

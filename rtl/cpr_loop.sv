@@ -4,6 +4,7 @@ module cpr_loop
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          clear,
+  input  logic                          hold,
   input  logic [KP_SEL_BITS-1:0]        kp_sel_next,
   input  logic [KI_SEL_BITS-1:0]        ki_sel_next,
   input  logic [KI_SEL_BITS-1:0]        ki_sel,
@@ -104,7 +105,8 @@ module cpr_loop
 
   // loop update
   // phase holds the loop phase plus the 2^15 rounding offset of theta, so the
-  // slot adders need no constant
+  // slot adders need no constant; a held integrator keeps its frequency and the
+  // clear still wins over the hold
   logic signed [SUM_BITS+EXACT_SHIFT:0] integral_wide;
   logic [LOOP_BITS-1:0]       integral;
   logic [LOOP_BITS-1:0]       phase;
@@ -119,7 +121,7 @@ module cpr_loop
       frequency <= '0;
     end else begin
       phase <= phase + (frequency << 4) + LOOP_BITS'(proportional_q);
-      frequency <= frequency + integral;
+      frequency <= hold ? frequency : frequency + integral;
     end
   end
 

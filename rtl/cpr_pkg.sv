@@ -27,6 +27,10 @@ package cpr_pkg;
   localparam logic [11:0] SPACING_RESET = 12'd128;
   localparam int DRAIN_CYCLES = 24;
 
+  // phase detector levels outside the corner ring, radius 92
+  localparam int CORNER_RING = 8464;
+  localparam int CORNER_LEVEL = 12;
+
   // round to nearest, ties away from zero, then saturate to 8 bits
   function automatic logic signed [7:0] round_sat8(input logic signed [23:0] value, input int shift);
     logic signed [23:0] bias;

@@ -48,6 +48,8 @@ module gibli_cpr
   logic gated_clk;
   logic enable;
   logic enable_commit;
+  logic restart_commit;
+  logic freq_hold;
   logic [KP_SEL_BITS-1:0] kp_sel_next;
   logic [KI_SEL_BITS-1:0] ki_sel_next;
   logic [KI_SEL_BITS-1:0] ki_sel;
@@ -92,6 +94,8 @@ module gibli_cpr
     .sync_out(sync_out),
     .enable(enable),
     .enable_commit(enable_commit),
+    .restart_commit(restart_commit),
+    .freq_hold(freq_hold),
     .kp_sel_next(kp_sel_next),
     .ki_sel_next(ki_sel_next),
     .ki_sel(ki_sel),
@@ -102,11 +106,15 @@ module gibli_cpr
   logic [SLOTS*PD_BITS-1:0] pd_x;
   logic [SLOTS*PD_BITS-1:0] pd_y;
   logic [SLOTS*PHASE_BITS-1:0] theta;
+  logic loop_clear;
+
+  assign loop_clear = enable_commit || restart_commit;
 
   cpr_loop u_loop (
     .clk(gated_clk),
     .rst(rst_q2),
-    .clear(enable_commit),
+    .clear(loop_clear),
+    .hold(freq_hold),
     .kp_sel_next(kp_sel_next),
     .ki_sel_next(ki_sel_next),
     .ki_sel(ki_sel),

@@ -73,51 +73,11 @@ if report["verdict"] not in ("PASS", "PARTIAL") or failing:
 EOF
 }
 
-eco_function() {
-  signoff_function signoff/gibli_cpr_eco.toml gibli_cpr_eco "$@"
-}
-
-# The 16.0 GBd grade's benches are those of the 15.0 GBd tile and of the ECO'd block, which run
-# above on the same design files, so here the grade's configurations get their lock and design.
-grade_function() {
-  make GRADE=16gbd grade-designs || return 1
-  signoff_function signoff/cpr_tile_16gbd.toml cpr_tile_16gbd 1 lock,design || return 1
-  signoff_function signoff/gibli_cpr_16gbd.toml gibli_cpr_16gbd 1 lock,design
-}
-
-# The spare base's levels hold the benches and design files of the 1.0 tile and the ECO'd block, which
-# run above, so here its configurations get their lock and design, and the early checks below.
-spare_function() {
-  signoff_function signoff/cpr_tile_spare.toml cpr_tile_spare 1 lock,design || return 1
-  signoff_function signoff/gibli_cpr_spare.toml gibli_cpr_spare 1 lock,design
-}
-
-# The block with the restart holds the spare tile and its own bench, the Release 1.1 cases and the
-# restart's, on the patched copy; its lock and design run here, and its model, cases and stack below.
-restart_function() {
-  signoff_function signoff/gibli_cpr_restart.toml gibli_cpr_restart 2 lock,design,bench
-}
-
-# Release 1.6 holds the power-recovered base with the phase detector's patch, on its own patched copy
-# and design files, so its configurations get their lock, design and bench here.
+# Release 1.6's configurations take the same design files as the two above, whose benches run there,
+# so here they get their lock and design.
 low_power_function() {
-  signoff_function signoff/cpr_tile_low_power.toml cpr_tile_low_power 1 lock,design,bench || return 1
-  signoff_function signoff/gibli_cpr_low_power.toml gibli_cpr_low_power 2 lock,design,bench
-}
-
-restart_cases() {
-  (cd build/restart/tree && python3 -m pytest -q -p no:cacheprovider model/test_model.py) || return 1
-  (cd build/restart/tree && python3 tests/gen_cases.py --check) || return 1
-  (cd build/restart/tree && python3 tests/stack/gen_stack_cases.py --check) || return 1
-  make -C build/restart/tree GRADE= BASE= CHECKS="$(pwd)/build/restart/checks" stack-check
-}
-
-# Release 1.6's copy has its own model and cases, which are checked as the restart's are.
-low_power_cases() {
-  (cd build/low_power/tree && python3 -m pytest -q -p no:cacheprovider model/test_model.py) || return 1
-  (cd build/low_power/tree && python3 tests/gen_cases.py --check) || return 1
-  (cd build/low_power/tree && python3 tests/stack/gen_stack_cases.py --check) || return 1
-  make -C build/low_power/tree GRADE= BASE= CHECKS="$(pwd)/build/low_power/checks" stack-check
+  signoff_function signoff/cpr_tile_low_power.toml cpr_tile_low_power 1 lock,design || return 1
+  signoff_function signoff/gibli_cpr_low_power.toml gibli_cpr_low_power 1 lock,design
 }
 
 rm -f "$out"/*.status
@@ -133,17 +93,6 @@ block_job=$!
 renice -n 10 -p $$ > /dev/null
 run_step tile-function signoff_function signoff/cpr_tile.toml cpr_tile 2 "$function_checks" &
 tile_job=$!
-step eco-tree make eco-tree
-run_step eco-function eco_function 2 lock,design,bench &
-eco_job=$!
-run_step grade-function grade_function &
-grade_job=$!
-run_step spare-function spare_function &
-spare_job=$!
-step restart-tree make restart-tree
-run_step restart-function restart_function &
-restart_job=$!
-step low-power-tree make low-power-tree
 run_step low-power-function low_power_function &
 low_power_job=$!
 
@@ -152,8 +101,6 @@ step model-tests python3 -m pytest -q model/test_model.py
 step cases-current python3 tests/gen_cases.py --check
 step stack-cases-current python3 tests/stack/gen_stack_cases.py --check
 step check-tests python3 -m pytest -q -p no:cacheprovider tests/spare_check tests/flat_check tests/gds_layers
-step restart-cases restart_cases
-step low-power-cases low_power_cases
 
 # simulations of the RTL
 step stack make stack-check
@@ -165,16 +112,10 @@ step control-checks make control-checks
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early make early
-step grade-early make GRADE=16gbd early
-step spare-early make BASE=spare early
 step low-power-early make BASE=low_power early
 step floorplan make floorplan-check TILE_VIEW_STAGE=place
 
-wait "$eco_job" "$grade_job" "$spare_job" "$restart_job" "$low_power_job" "$tile_job" "$block_job"
-report_step eco-function
-report_step grade-function
-report_step spare-function
-report_step restart-function
+wait "$low_power_job" "$tile_job" "$block_job"
 report_step low-power-function
 report_step tile-function
 report_step block-function

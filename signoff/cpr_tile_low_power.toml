@@ -1,5 +1,5 @@
 include = "signoff/cpr_tile_low_power.limits.toml"
-design = "build/low_power/cpr_tile.json"
+design = "designs/cpr_tile.json"
 
 [files]
 synth = "build/low_power/layout/cpr_tile/synth.v"
@@ -65,6 +65,6 @@ load_ff = 10
 
 # drop-in: a new layout in place of the routed Release 1.3 tile
 [frozen]
-start = "build/spare/cpr_tile/final.def"
+start = "signoff/frozen/cpr_tile_release_1_3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the tile is laid out anew for power and takes the place of the Release 1.3 tile in the block, so its ports, pin shapes, pin order and outline stay"
+reason = "the tile is laid out anew and takes the place of the Release 1.3 tile in the block, so its ports, pin shapes, pin order and outline stay those of the routed Release 1.3 tile, whose outline and pins signoff/frozen holds"

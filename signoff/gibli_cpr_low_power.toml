@@ -1,5 +1,5 @@
 include = "signoff/gibli_cpr_low_power.limits.toml"
-design = "build/low_power/gibli_cpr.json"
+design = "designs/gibli_cpr.json"
 
 [files]
 synth = "build/low_power/layout/gibli_cpr/synth.v"
@@ -29,6 +29,6 @@ report = "build/low_power/signoff/cpr_tile/report.json"
 
 # drop-in: a new layout in place of the routed Release 1.3 block
 [frozen]
-start = "build/spare/gibli_cpr/final.def"
+start = "signoff/frozen/gibli_cpr_release_1_3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the block is laid out anew for power with the Release 1.4 function and takes the place of the Release 1.4 block in the chip, so its ports, pin shapes, pin order and outline stay"
+reason = "the block is laid out anew and takes the place of the Release 1.4 block in the chip, so its ports, pin shapes, pin order and outline stay those of the routed Release 1.3 block, which Release 1.4 kept and whose outline and pins signoff/frozen holds"

@@ -42,6 +42,12 @@ LAST_AFTER_DISABLE = 2
 FIRST_AFTER_ENABLE = 3
 DRAIN_END = 25
 
+# lock from any carrier phase, as the specification states it
+LOCK_LIMIT_DEGREES = 0.5
+LOCK_CYCLES = 1000
+LOCK_RANGE_HZ = 575e3
+FALSE_LOCK_EDGE_SEED = 3
+
 BLOCK_STIM_BITS = 526
 BLOCK_EXP_BITS = 1037
 TILE_STIM_BITS = 3 + 32 + 16 + 2 * 10 * model.OFFSET_MAGNITUDES + 20
@@ -162,11 +168,17 @@ class Trace:
         self.choice = []
         self.phase = []
         self.active = []
+        self.hold = []
+        self.shadow_hold = []
+        self.shadow_restart = []
+        self.gate = []
+        self.frequency = []
+        self.loop_sum = []
         self.tile_ports = []
         self.tile_outputs = []
 
 
-def run_block(case, probe_slot=None):
+def run_block(case, probe_slot=None, write=True):
     case.fill_idle()
     block = model.Block()
     trace = Trace()
@@ -189,6 +201,12 @@ def run_block(case, probe_slot=None):
         trace.choice.append(block.choice)
         trace.phase.append(block.phase)
         trace.active.append(block.active)
+        trace.hold.append(block.hold)
+        trace.shadow_hold.append(block.shadow_hold)
+        trace.shadow_restart.append(block.shadow_restart)
+        trace.gate.append(block.gate_q1)
+        trace.frequency.append(model.signed(block.frequency, 32))
+        trace.loop_sum.append(block.loop_sum)
         if probe_slot is not None:
             tile = block.tiles[probe_slot]
             trace.tile_ports.append(block.ports[probe_slot])
@@ -210,8 +228,9 @@ def run_block(case, probe_slot=None):
             fields += bus([values[component] for values in dm], 8)
         fields += [(cfg_valid, 1), (cfg_data, 8), (block.sync_out, 1)]
         exp_rows.append(pack(fields))
-    write_case(case.name, [case.stim_row(row) for row in range(1, case.rows + 1)], exp_rows,
-               BLOCK_STIM_BITS, BLOCK_EXP_BITS)
+    if write:
+        write_case(case.name, [case.stim_row(row) for row in range(1, case.rows + 1)], exp_rows,
+                   BLOCK_STIM_BITS, BLOCK_EXP_BITS)
     return trace
 
 
@@ -468,6 +487,43 @@ def config_case():
     return case, trace, "packets, fragments, long runs, unknown addresses and resets at every byte"
 
 
+def long_runs_case():
+    rows = 420
+    case = BlockCase("long_runs", rows)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 191, 50e3, snr_db=30.0))
+
+    # back-to-back disable packets with no idle cycle between them; a count that
+    # wrapped after eight bytes would take the last packet of the 12- and 20-byte runs
+    disable = packet(model.ADDRESS_CTRL, 0)
+    syncs = []
+    row = 30
+    for length in (6, 7, 9, 12, 20):
+        end = case.send(row, (disable * 5)[-length:])
+        case.sync[end + 2] = 1
+        syncs.append(end + 2)
+        row = end + 30
+
+    # run going on when a reset ends, with seven bytes counted after it
+    case.reset(row, RESET_ROWS)
+    first_counted = row + RESET_ROWS + 1
+    end = case.send(first_counted - 3, (disable * 3)[-10:])
+    case.sync[end + 2] = 1
+    syncs.append(end + 2)
+
+    # a packet after the last run is framed afresh
+    spacing = 192
+    end = case.send(end + 30, packet(model.ADDRESS_SEARCH_SPACING, spacing))
+    case.sync[end + 2] = 1
+    trace = run_block(case)
+
+    for row in range(TRAFFIC_ROW, rows + 1):
+        if case.rst_n[row - 2] and case.rst_n[row - 1]:
+            require(row_of(trace, row, "active")[0] == 1, f"long_runs: block disabled at row {row}")
+    require(row_of(trace, end + 2 + SYNC_COMMIT, "active")[3] == spacing,
+            "long_runs: the packet after the runs was not taken")
+    return case, trace, f"runs of 6 to 20 bytes and one across a reset, none taken, syncs at rows {syncs}"
+
+
 def enable_case():
     rows = 1100
     case = BlockCase("enable", rows)
@@ -588,7 +644,7 @@ def reenable_case():
     rows = 800
     case = BlockCase("reenable", rows)
     case.traffic(TRAFFIC_ROW, corner_channel(rows, 161, 30.0))
-    config = (1, 1, 2, 200)
+    config = (1, 2, 2, 200)
     case.send(6, packet(model.ADDRESS_LOOP_GAIN, gain_data(*config[1:3])))
     case.send(11, packet(model.ADDRESS_SEARCH_SPACING, config[3]))
     case.sync[16] = 1
@@ -744,6 +800,31 @@ def spacing_case():
     return case, trace, f"offsets chosen {sorted(chosen)}"
 
 
+SPACING_ODD = 75
+
+
+def spacing_odd_case():
+    rows = 300
+
+    # 3 x 75 lands on the rounding edge of the sine table, so the outer offsets
+    # move by one table step when bit 0 of the spacing is lost
+    def build(spacing):
+        case = BlockCase("spacing_odd", rows)
+        case.traffic(TRAFFIC_ROW, study.transmit(rows, 61, 50e3, study.LINEWIDTH_HZ, study.SNR_DB))
+        case.send(20, packet(model.ADDRESS_SEARCH_SPACING, spacing))
+        case.sync[40] = 1
+        return case
+
+    case = build(SPACING_ODD)
+    trace = run_block(case)
+    even = run_block(build(SPACING_ODD & ~1), write=False)
+    outer = sum(abs(model.OFFSET_INDEX[index]) == model.OFFSET_MAGNITUDES for index in trace.selected[60:])
+    differ = sum(ours != theirs for ours, theirs in zip(trace.dm, even.dm))
+    require(outer >= 10, f"spacing_odd: outer offsets chosen in only {outer} rows")
+    require(differ >= 10, f"spacing_odd: only {differ} dm rows differ from spacing {SPACING_ODD & ~1}")
+    return case, trace, f"spacing {SPACING_ODD}, outer offsets in {outer} rows, {differ} dm rows differ at {SPACING_ODD & ~1}"
+
+
 def sweep_points(cycle, slot):
     index = cycle * model.SLOTS + slot
     x_point = ALL_POINTS[index % 64]
@@ -787,6 +868,64 @@ def locked_case():
                 checked += 1
     require(checked > 0, "locked: no corrected symbol")
     return case, trace, f"{checked} corrected symbols exact, zero offset throughout"
+
+
+def quarter_error_degrees(case, trace, row):
+    """Loop phase of slot 0 against the carrier, taken modulo a quarter turn."""
+    return (loop_error_degrees(case, trace, row) + 45.0) % 90.0 - 45.0
+
+
+def quarter_turned_errors(case, trace, first_row):
+    """Corrected components from first_row on that slice away from their points after the best quarter turn."""
+    counts = [0] * 4
+    total = 0
+    for row in range(first_row, case.rows + 1):
+        if not row_of(trace, row, "dm_valid"):
+            continue
+        for symbol, point in zip(row_of(trace, row, "dm"), case.points[row - DM_LATENCY]):
+            sliced = [model.slice_level(value) for value in symbol]
+            turned = list(point)
+            total += 4
+            for turn in range(4):
+                counts[turn] += sum(value != level for value, level in zip(sliced, turned))
+                turned = [-turned[1], turned[0], -turned[3], turned[2]]
+    return min(counts), total
+
+
+def require_quarter_lock(case, trace):
+    """Lock within the stated time at some quarter turn, and every component sliced right after it."""
+    locked = None
+    for row in range(TRAFFIC_ROW, case.rows + 1):
+        if abs(quarter_error_degrees(case, trace, row)) > LOCK_LIMIT_DEGREES:
+            locked = None
+        elif locked is None:
+            locked = row
+    require(locked is not None, f"{case.name}: loop {quarter_error_degrees(case, trace, case.rows):.1f} degrees "
+                                f"from a quarter turn at the last row")
+    cycles = locked - TRAFFIC_ROW
+    require(cycles <= LOCK_CYCLES, f"{case.name}: locked after {cycles} cycles, more than {LOCK_CYCLES}")
+    errors, total = quarter_turned_errors(case, trace, locked + DM_LATENCY)
+    require(errors == 0, f"{case.name}: {errors} of {total} corrected components sliced wrong after the lock")
+    return cycles, total
+
+
+def false_lock_start_case():
+    rows = 1600
+    case = BlockCase("false_lock_start", rows)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 131, study.OFFSET_HZ, phase=15.0 / 360))
+    trace = run_block(case)
+    cycles, total = require_quarter_lock(case, trace)
+    return case, trace, f"carrier 15 degrees from the loop, locked after {cycles} cycles, {total} components right"
+
+
+def false_lock_edge_case():
+    rows = 1000
+    case = BlockCase("false_lock_edge", rows)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, FALSE_LOCK_EDGE_SEED, LOCK_RANGE_HZ))
+    trace = run_block(case)
+    cycles, total = require_quarter_lock(case, trace)
+    return case, trace, (f"{LOCK_RANGE_HZ / 1e3:.0f} kHz from zero phase, locked after {cycles} cycles, "
+                         f"{total} components right")
 
 
 def extremes_case():
@@ -863,6 +1002,807 @@ def gaps_case():
     return case, trace, f"{idle:.0%} idle, longest idle run {longest}"
 
 
+# frequency hold cases: the carrier runs 300 kHz off, so the loop holds a large
+# F that the bench sees in every derotated symbol. each hold is checked against
+# the loop registers of the model, edge by edge.
+
+HOLD_OFFSET_HZ = 300e3
+
+
+def ctrl_data(enable, hold):
+    return hold << 1 | enable
+
+
+def send_ctrl(case, sync, enable, hold, lead=12):
+    case.send(sync - lead, packet(model.ADDRESS_CTRL, ctrl_data(enable, hold), case.cfg_id))
+    case.sync[sync] = 1
+    return sync + SYNC_COMMIT
+
+
+def require_active_hold(case, trace, commit, hold, episode):
+    before = row_of(trace, commit - 1, "hold")
+    require(before != hold and row_of(trace, commit, "hold") == hold,
+            f"{case.name}: {episode}: hold {before} to {row_of(trace, commit, 'hold')} at edge {commit}, expected {hold}")
+
+
+def require_phase_steps(case, trace, first, last, episode):
+    """Φ advances by 16·F + P at every edge from first to last."""
+    for row in range(first, last + 1):
+        kp_sel = row_of(trace, row - 1, "active")[1]
+        proportional = row_of(trace, row - 1, "loop_sum") << (16 - model.KP_BASE - kp_sel)
+        expected = (trace.phase[row - 1] + 16 * row_of(trace, row - 1, "frequency") + proportional) & model.LOOP_MASK
+        require(trace.phase[row] == expected, f"{case.name}: {episode}: Φ at edge {row} is not Φ + 16·F + P")
+
+
+def integral_at(trace, row):
+    """The integral that the update at edge row adds unless held."""
+    ki_sel = row_of(trace, row - 1, "active")[2]
+    return model.rnd(row_of(trace, row - 1, "loop_sum") << 16, model.KI_BASE + ki_sel)
+
+
+def require_integrating(case, trace, row, episode):
+    frequency = row_of(trace, row - 1, "frequency")
+    integral = integral_at(trace, row)
+    require(integral != 0 and row_of(trace, row, "frequency") == frequency + integral,
+            f"{case.name}: {episode}: integrator not running at edge {row}")
+
+
+def require_held(case, trace, first, last, episode, least=None):
+    """F keeps its value of edge first - 1 at every edge from first to last.
+
+    By default more than half of those edges must have a nonzero integral, so
+    that the hold is what keeps F.
+    """
+    frequency = row_of(trace, first - 1, "frequency")
+    for row in range(first, last + 1):
+        require(row_of(trace, row, "frequency") == frequency, f"{case.name}: {episode}: F moved at edge {row}")
+    moving = sum(integral_at(trace, row) != 0 for row in range(first, last + 1))
+    least = (last - first + 1) // 2 + 1 if least is None else least
+    require(moving >= least, f"{case.name}: {episode}: only {moving} nonzero integrals while held")
+    return frequency
+
+
+def offset_frequency(offset_hz):
+    return offset_hz / study.SYMBOL_RATE * 2 ** 32
+
+
+def hold_case():
+    rows = 1100
+    case = BlockCase("hold", rows)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 191, HOLD_OFFSET_HZ, snr_db=30.0))
+
+    # hold and release alone, then with the gains changed in the same syncs
+    gains = (1, 3)
+    case.send(680, packet(model.ADDRESS_LOOP_GAIN, gain_data(*gains)))
+    case.send(880, packet(model.ADDRESS_LOOP_GAIN, gain_data(model.KP_SEL_RESET, model.KI_SEL_RESET)))
+    episodes = []
+    for hold_sync, release_sync, changed in ((400, 560, False), (700, 900, True)):
+        episodes.append((send_ctrl(case, hold_sync, 1, 1), send_ctrl(case, release_sync, 1, 0), changed))
+    trace = run_block(case)
+
+    locked = lock_row(case, trace, TRAFFIC_ROW + 1, 10.0)
+    require(locked is not None and locked < 300, f"hold: loop not locked before the first hold (row {locked})")
+    expected = offset_frequency(HOLD_OFFSET_HZ)
+    for commit, release, changed in episodes:
+        episode = f"hold committed at edge {commit}{' with new gains' if changed else ''}"
+        require_active_hold(case, trace, commit, 1, episode)
+        require_active_hold(case, trace, release, 0, episode)
+
+        # the update of the commit edge still integrates, the hold acts from the next
+        require_integrating(case, trace, commit, episode)
+        frequency = require_held(case, trace, commit + 1, release, episode)
+        require_phase_steps(case, trace, commit + 1, release + 1, episode)
+        require(abs(frequency / expected - 1) < 0.1,
+                f"hold: {episode}: F held at {frequency}, {expected:.0f} for the offset")
+        for row in range(commit + 1, release - 3):
+            error = loop_error_degrees(case, trace, row)
+            require(abs(error) < 10.0, f"hold: {episode}: loop error {error:.1f} degrees at row {row}")
+
+        # the release resumes from the held F, at the edge after its commit
+        require_integrating(case, trace, release + 1, episode)
+
+        # new gains act on the same edge as the hold
+        if changed:
+            require(row_of(trace, commit - 1, "active")[1:3] == (model.KP_SEL_RESET, model.KI_SEL_RESET)
+                    and row_of(trace, commit, "active")[1:3] == gains, f"hold: {episode}: gains not committed")
+            require(row_of(trace, commit, "loop_sum") != 0, f"hold: {episode}: no proportional step to compare")
+    errors, total = decision_errors(case, trace, locked + DM_LATENCY)
+    require(errors == 0, f"hold: {errors} decision errors after lock")
+    return case, trace, f"{HOLD_OFFSET_HZ / 1e3:.0f} kHz, two holds, F held at {frequency} against {expected:.0f}"
+
+
+def hold_enable_case():
+    rows = 1300
+    case = BlockCase("hold_enable", rows)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 201, HOLD_OFFSET_HZ, snr_db=30.0))
+
+    # held through a disable and an enable
+    held = send_ctrl(case, 300, 1, 1)
+    disable = send_ctrl(case, 360, 0, 1)
+    enable = send_ctrl(case, 440, 1, 1)
+    release = send_ctrl(case, 560, 1, 0)
+
+    # hold written and committed while disabled, then an enable with the hold
+    send_ctrl(case, 640, 0, 0)
+    written = send_ctrl(case, 700, 0, 1)
+    second_enable = send_ctrl(case, 760, 1, 1)
+    second_release = send_ctrl(case, 840, 1, 0)
+
+    # hold committed during a drain, while the enable waits for its end; the
+    # second packet ends with the first sync, so that the hold commits while
+    # the last symbols still reach the loop
+    drain = send_ctrl(case, 940, 0, 0, lead=10)
+    waiting = send_ctrl(case, 942, 1, 1, lead=5)
+    third_release = send_ctrl(case, 1100, 1, 0)
+    trace = run_block(case)
+
+    # F is cleared by the enable and stays zero while held
+    for commit, stop, episode in ((enable, release, "enable with the hold"),
+                                  (second_enable, second_release, "enable after a hold written while disabled"),
+                                  (drain + DRAIN_END, third_release, "enable after a hold committed in the drain")):
+        require(row_of(trace, commit - 1, "active")[0] == 0 and row_of(trace, commit, "active")[0] == 1,
+                f"hold_enable: {episode}: not enabled at edge {commit}")
+        require(row_of(trace, commit, "hold") == 1, f"hold_enable: {episode}: hold not active at edge {commit}")
+        require(trace.phase[commit] == 0 and row_of(trace, commit, "frequency") == 0,
+                f"hold_enable: {episode}: loop not cleared at edge {commit}")
+        require_held(case, trace, commit + 1, stop, episode)
+        require_phase_steps(case, trace, commit + 1, stop + 1, episode)
+        require(accepted(case, trace, commit + FIRST_AFTER_ENABLE),
+                f"hold_enable: {episode}: first symbol after the enable dropped")
+        require_active_hold(case, trace, stop, 0, episode)
+        require_integrating(case, trace, stop + 1, episode)
+
+    # the first hold was taken under traffic and kept through the disable
+    frequency = require_held(case, trace, held + 1, disable, "hold before the disable")
+    require(frequency != 0, "hold_enable: F zero before the disable")
+    require(all(row_of(trace, row, "hold") for row in range(held, release)), "hold_enable: hold lost while disabled")
+
+    # the hold written while disabled commits at its sync
+    require_active_hold(case, trace, written, 1, "hold written while disabled")
+    require(row_of(trace, written, "active")[0] == 0, "hold_enable: enabled by the hold written while disabled")
+
+    # in the drain the hold acts at once, and the waiting enable clears F later
+    require(row_of(trace, waiting, "active")[0] == 0, "hold_enable: enable not held in the drain")
+    require_active_hold(case, trace, waiting, 1, "hold committed in the drain")
+    require_held(case, trace, waiting + 1, drain + DRAIN_END - 1, "hold committed in the drain", least=3)
+    return case, trace, "held through a disable and an enable, written while disabled, committed in a drain"
+
+
+def hold_reset_case():
+    rows = 1100
+    case = BlockCase("hold_reset", rows, cfg_id=1)
+    case.traffic(TRAFFIC_ROW, study.transmit(rows, 211, HOLD_OFFSET_HZ, snr_db=30.0))
+    own = case.cfg_id
+    hold = packet(model.ADDRESS_CTRL, ctrl_data(1, 1), own)
+
+    # a held loop reset, with no sync for a hundred cycles after it
+    held = send_ctrl(case, 100, 1, 1)
+    reset_row = 200
+    case.reset(reset_row, RESET_ROWS)
+
+    # a held loop reset, and a sync in the first accepted cycle after it
+    send_ctrl(case, 300, 1, 1)
+    case.reset(400, RESET_ROWS)
+    first_sync = 400 + RESET_ROWS + 1
+    case.sync[first_sync] = 1
+
+    # a hold packet taken whole, then a reset before the sync that would commit it
+    case.send(440, hold)
+    case.reset(450, RESET_ROWS)
+    late_sync = 470
+    case.sync[late_sync] = 1
+
+    # reset released at every byte position of a hold packet, and a reset in the middle of one
+    released = []
+    row = 520
+    for position in range(4):
+        case.reset(row, RESET_ROWS)
+        first_counted = row + RESET_ROWS + 1
+        case.send(first_counted - position, hold)
+        case.sync[first_counted + 20] = 1
+        released.append((position, first_counted + 20 + SYNC_COMMIT))
+        if position == 0:
+            send_ctrl(case, first_counted + 40, 1, 0)
+        row += 100
+    case.send(row, hold)
+    case.reset(row + 2, RESET_ROWS)
+    cut_sync = row + 30
+    case.sync[cut_sync] = 1
+    trace = run_block(case)
+
+    # the reset acts at the second edge after rst_n is sampled low
+    cleared = reset_row + 2
+    require(row_of(trace, cleared - 1, "hold") == 1 and row_of(trace, cleared, "hold") == 0,
+            f"hold_reset: reset did not clear the hold at edge {cleared}")
+    require(row_of(trace, cleared - 1, "shadow_hold") == 1 and row_of(trace, cleared, "shadow_hold") == 0,
+            "hold_reset: reset did not clear the shadow hold")
+    require(row_of(trace, held + 1, "frequency") == row_of(trace, cleared - 1, "frequency"),
+            "hold_reset: F moved before the reset")
+    require(row_of(trace, first_sync - 10, "hold") == 1, "hold_reset: no hold before the second reset")
+    for first, last, episode in ((cleared, 300, "reset of a held loop"),
+                                 (first_sync + SYNC_COMMIT, 450, "sync in the first accepted cycle"),
+                                 (late_sync + SYNC_COMMIT, 520, "sync after a reset that follows a hold packet"),
+                                 (cut_sync + SYNC_COMMIT, rows, "packet cut by a reset")):
+        require(not any(row_of(trace, row, "hold") for row in range(first, last)),
+                f"hold_reset: {episode}: hold active")
+        moving = sum(row_of(trace, row, "frequency") != row_of(trace, row - 1, "frequency") for row in range(first, last))
+        require(moving * 2 > last - first, f"hold_reset: {episode}: F moved at {moving} of {last - first} edges")
+    require(row_of(trace, 451, "shadow_hold") == 1, "hold_reset: hold packet before the reset not taken")
+    for position, commit in released:
+        expected = int(position == 0)
+        require(row_of(trace, commit, "hold") == expected,
+                f"hold_reset: reset released at byte {position} gave hold {row_of(trace, commit, 'hold')}")
+    return case, trace, "resets of a held loop, syncs after resets, packets cut at every byte"
+
+
+# loop restart cases: corner points on a carrier 100 kHz off, with fast gains,
+# so that the loop holds a large phase and F when a restart clears them. each
+# case is run again without each of its episodes. a restart must show from its
+# first symbol on, any other episode nowhere.
+
+RESTART_OFFSET_HZ = -100e3
+RESTART_DEGREES = 25.0
+RESTART_GAINS = (2, 1)
+RESTART_CONFIG = (1, *RESTART_GAINS, model.SPACING_RESET)
+FIRST_AFTER_RESTART = 3
+RESTART_SHOWN = 2 * LOOP_DELAY
+RESTART_MARGIN_DEGREES = 5.0
+
+
+def restart_base(name, rows, seed, cfg_id=0):
+    case = BlockCase(name, rows, cfg_id)
+    rng = random.Random(seed)
+    channel = study.transmit(rows, seed, RESTART_OFFSET_HZ, snr_db=30.0, phase=RESTART_DEGREES / 360,
+                             points=lambda cycle, slot: tuple(rng.choice((-70, 70)) for _ in range(4)))
+    case.traffic(TRAFFIC_ROW, channel)
+    case.send(6, packet(model.ADDRESS_LOOP_GAIN, gain_data(*RESTART_GAINS), cfg_id))
+    case.sync[11] = 1
+    return case
+
+
+def write_restart(case, fourth, data=1, instance=None, broadcast=False, ignored=0, address=model.ADDRESS_RESTART):
+    instance = case.cfg_id if instance is None else instance
+    case.send(fourth - 3, packet(address, data, instance, broadcast, ignored))
+
+
+def write_ctrl(case, fourth, enable, hold=0):
+    case.send(fourth - 3, packet(model.ADDRESS_CTRL, ctrl_data(enable, hold), case.cfg_id))
+
+
+def run_restart(build, episodes):
+    """The case, and the case without each of its episodes."""
+    case = build(None)
+    trace = run_block(case)
+    twins = {episode: run_block(build(episode), write=False) for episode in episodes}
+    return case, trace, twins
+
+
+def quarter_degrees(phase):
+    """Distance of a phase from the nearest quarter turn, which the errors do not see."""
+    return abs((degrees(phase) + 45.0) % 90.0 - 45.0)
+
+
+def require_away(case, trace, row, episode):
+    phase = trace.phase[row]
+    require(quarter_degrees(phase) > RESTART_MARGIN_DEGREES and row_of(trace, row, "frequency") != 0,
+            f"{case.name}: {episode}: loop at {degrees(phase):.1f} degrees after edge {row}, a restart would not show")
+
+
+def require_cleared(case, trace, row, episode):
+    require(trace.phase[row] == 0 and row_of(trace, row, "frequency") == 0,
+            f"{case.name}: {episode}: loop not cleared at edge {row}")
+
+
+def require_locked(case, trace, first, last, episode):
+    for row in range(first, last + 1):
+        error = abs((loop_error_degrees(case, trace, row) + 45.0) % 90.0 - 45.0)
+        require(error < RESTART_MARGIN_DEGREES, f"{case.name}: {episode}: loop error {error:.1f} degrees at row {row}")
+
+
+def require_unchanged(case, trace, twin, episode):
+    for row in range(1, case.rows + 1):
+        for name in ("err_valid", "err", "dm_valid", "dm"):
+            require(row_of(trace, row, name) == row_of(twin, row, name),
+                    f"{case.name}: {episode}: {name} of row {row} differs from the run without it")
+
+
+def require_restart(case, trace, twin, commit, episode, last=None, rejoin=None):
+    """Symbols sampled before edge commit + 3 leave as in the run without the restart, later ones otherwise.
+
+    The window of the symbol just before the first holds the distances of the
+    first, so that its corrected symbol may change too. From the symbol of row
+    rejoin on, after an enable, the outputs are those of the run without it.
+    """
+    first = commit + FIRST_AFTER_RESTART
+    last = first + RESTART_SHOWN - 1 if last is None else last
+    require_away(case, twin, commit, episode)
+    require_cleared(case, trace, commit, episode)
+    require(accepted(case, trace, first - 1) and accepted(case, trace, first),
+            f"{case.name}: {episode}: symbols of rows {first - 1} and {first} not both accepted")
+    for row in range(1, case.rows + 1):
+        for name, latency, before in (("err", ERROR_LATENCY, first), ("dm", DM_LATENCY, first - 1)):
+            require(row_of(trace, row, f"{name}_valid") == row_of(twin, row, f"{name}_valid"),
+                    f"{case.name}: {episode}: {name}_valid of row {row} differs from the run without it")
+            symbol = row - latency
+            if symbol < before or rejoin is not None and symbol >= rejoin:
+                require(row_of(trace, row, name) == row_of(twin, row, name),
+                        f"{case.name}: {episode}: {name} of the symbol of row {symbol} changed")
+    shown = 0
+    for symbol in range(first, last + 1):
+        if not accepted(case, trace, symbol):
+            continue
+        for name, latency in (("err", ERROR_LATENCY), ("dm", DM_LATENCY)):
+            require(row_of(trace, symbol + latency, name) != row_of(twin, symbol + latency, name),
+                    f"{case.name}: {episode}: {name} of the symbol of row {symbol} unchanged")
+        shown += 1
+    return first, shown
+
+
+def restart_mid_case():
+    rows = 330
+    restart_sync = 160
+    later_sync = 250
+
+    def build(omitted):
+        case = restart_base("restart", rows, 221)
+        if omitted != "restart":
+            write_restart(case, restart_sync - 8)
+        case.sync[restart_sync] = 1
+        if omitted != "sync after":
+            case.sync[restart_sync + 1] = 1
+        if omitted != "later sync":
+            case.sync[later_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("restart", "sync after", "later sync"))
+    commit = restart_sync + SYNC_COMMIT
+    require_locked(case, trace, commit - 40, commit, "before the restart")
+    require(all(row_of(trace, row, "active") == RESTART_CONFIG for row in range(20, rows + 1)),
+            "restart: active registers moved")
+    first, shown = require_restart(case, trace, twins["restart"], commit, "restart")
+    for episode in ("sync after", "later sync"):
+        require_unchanged(case, trace, twins[episode], episode)
+    require_away(case, trace, later_sync + SYNC_COMMIT, "later sync")
+    require_locked(case, trace, rows - 40, rows, "after the restart")
+    phase = degrees(twins["restart"].phase[commit])
+    return case, trace, (f"loop at {phase:.1f} degrees cleared at edge {commit}, first symbol with the cleared phase "
+                         f"at row {first}, {shown} symbols changed")
+
+
+def restart_enable_case():
+    rows = 350
+    first_disable = 130
+    first_enable = 180
+    second_disable = 228
+    drain_sync = 234
+    later_sync = 300
+
+    def build(omitted):
+        case = restart_base("restart_enable", rows, 231)
+
+        # disabled and drained, then an enable and a restart in one sync
+        write_ctrl(case, first_disable - 10, 0)
+        case.sync[first_disable] = 1
+        write_ctrl(case, first_enable - 10, 1)
+        if omitted != "with the enable":
+            write_restart(case, first_enable - 5)
+        case.sync[first_enable] = 1
+
+        # a restart and an enable in one sync while a disable drains, and a
+        # restart written before the held enable acts
+        write_ctrl(case, second_disable - 10, 0)
+        case.sync[second_disable] = 1
+        if omitted != "in the drain":
+            write_restart(case, drain_sync - 6)
+        write_ctrl(case, drain_sync - 1, 1)
+        case.sync[drain_sync] = 1
+        if omitted != "across the held enable":
+            write_restart(case, second_disable + SYNC_COMMIT + 15)
+        case.sync[later_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("with the enable", "in the drain", "across the held enable"))
+    enable = first_enable + SYNC_COMMIT
+    drain = second_disable + SYNC_COMMIT
+    restart = drain_sync + SYNC_COMMIT
+    held = drain + DRAIN_END
+    later = later_sync + SYNC_COMMIT
+    require(row_of(trace, enable - 1, "active")[0] == 0 and row_of(trace, enable, "active")[0] == 1,
+            "restart_enable: enable not committed with the restart")
+    require(row_of(trace, held - 1, "active")[0] == 0 and row_of(trace, held, "active")[0] == 1,
+            f"restart_enable: held enable not taken at edge {held}")
+
+    for episode in ("with the enable", "in the drain"):
+        require_unchanged(case, trace, twins[episode], episode)
+    require_cleared(case, trace, enable, "with the enable")
+    require_away(case, twins["in the drain"], restart, "in the drain")
+    require_cleared(case, trace, restart, "in the drain")
+    require_fresh(case, trace, enable + FIRST_AFTER_ENABLE, drain + LAST_AFTER_DISABLE + ERROR_LATENCY, RESTART_CONFIG,
+                  "with the enable")
+    require_gap(case, trace, drain + LAST_AFTER_DISABLE, held + FIRST_AFTER_ENABLE, "in the drain")
+    require_fresh(case, trace, held + FIRST_AFTER_ENABLE, later + FIRST_AFTER_RESTART + ERROR_LATENCY - 1,
+                  RESTART_CONFIG, "in the drain")
+    first, _ = require_restart(case, trace, twins["across the held enable"], later, "across the held enable")
+    return case, trace, (f"restart with the enable at edge {enable}, in the drain at {restart}, after the held "
+                         f"enable at {later}, first symbol with the cleared phase at row {first}")
+
+
+def restart_drain_case():
+    rows = 330
+    restart_sync = 150
+    drain_sync = 161
+    first_enable = 185
+    second_disable = 220
+    second_enable = 260
+
+    def build(omitted):
+        case = restart_base("restart_drain", rows, 241)
+
+        # restart one edge before the disable, and another in its drain
+        if omitted != "before the disable":
+            write_restart(case, restart_sync - 9)
+        case.sync[restart_sync] = 1
+        write_ctrl(case, restart_sync, 0)
+        case.sync[restart_sync + 1] = 1
+        if omitted != "in the drain":
+            write_restart(case, drain_sync - 3)
+        case.sync[drain_sync] = 1
+        write_ctrl(case, first_enable - 7, 1)
+        case.sync[first_enable] = 1
+
+        # restart with the disable
+        write_ctrl(case, second_disable - 10, 0)
+        if omitted != "with the disable":
+            write_restart(case, second_disable - 5)
+        case.sync[second_disable] = 1
+        write_ctrl(case, second_enable - 10, 1)
+        case.sync[second_enable] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("before the disable", "in the drain", "with the disable"))
+    restart = restart_sync + SYNC_COMMIT
+    disable = restart + 1
+    enable = first_enable + SYNC_COMMIT
+    drain_restart = drain_sync + SYNC_COMMIT
+    second = second_disable + SYNC_COMMIT
+    require(row_of(trace, disable - 1, "active")[0] == 1 and row_of(trace, disable, "active")[0] == 0,
+            f"restart_drain: disable not committed at edge {disable}")
+    require(row_of(trace, second - 1, "active")[0] == 1 and row_of(trace, second, "active")[0] == 0,
+            f"restart_drain: disable not committed at edge {second}")
+    require_gap(case, trace, disable + LAST_AFTER_DISABLE, enable + FIRST_AFTER_ENABLE, "before the disable")
+    first, shown = require_restart(case, trace, twins["before the disable"], restart, "before the disable",
+                                   last=disable + LAST_AFTER_DISABLE, rejoin=enable + FIRST_AFTER_ENABLE)
+    require(first == disable + LAST_AFTER_DISABLE and shown == 1,
+            f"restart_drain: {shown} symbols from row {first} show the restart before the disable")
+
+    for episode, commit in (("in the drain", drain_restart), ("with the disable", second)):
+        require_unchanged(case, trace, twins[episode], episode)
+        require_cleared(case, trace, commit, episode)
+        require(twins[episode].phase[commit] != 0, f"restart_drain: {episode}: loop at zero without the restart")
+    require_gap(case, trace, second + LAST_AFTER_DISABLE, second_enable + SYNC_COMMIT + FIRST_AFTER_ENABLE,
+                "with the disable")
+    require_fresh(case, trace, second_enable + SYNC_COMMIT + FIRST_AFTER_ENABLE, rows, RESTART_CONFIG,
+                  "with the disable")
+    return case, trace, (f"restart at edge {restart} shown only by the symbol of row {first}, the last before the "
+                         f"disable, restarts in the drain at {drain_restart} and with a disable at {second}")
+
+
+def restart_disabled_case():
+    rows = 260
+    disable_sync = 60
+    drain_sync = 100
+    stopped_sync = 130
+    enable_sync = 160
+    later_sync = 220
+
+    def build(omitted):
+        case = restart_base("restart_disabled", rows, 251)
+        write_ctrl(case, disable_sync - 10, 0)
+        case.sync[disable_sync] = 1
+
+        # written while the drain runs, and while the clocks are stopped
+        if omitted != "written in the drain":
+            write_restart(case, disable_sync + SYNC_COMMIT + 12)
+        case.sync[drain_sync] = 1
+        if omitted != "written while stopped":
+            write_restart(case, stopped_sync - 10)
+        case.sync[stopped_sync] = 1
+        write_ctrl(case, enable_sync - 10, 1)
+        case.sync[enable_sync] = 1
+        case.sync[later_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("written in the drain", "written while stopped"))
+    disable = disable_sync + SYNC_COMMIT
+    enable = enable_sync + SYNC_COMMIT
+    for episode, commit in (("written in the drain", drain_sync + SYNC_COMMIT),
+                            ("written while stopped", stopped_sync + SYNC_COMMIT)):
+        require_unchanged(case, trace, twins[episode], episode)
+        require(not row_of(trace, commit, "gate") and row_of(trace, commit - 1, "shadow_restart")
+                and not row_of(trace, commit, "shadow_restart"),
+                f"restart_disabled: {episode}: shadow not consumed at edge {commit} with the clocks stopped")
+    require(row_of(trace, disable + DRAIN_END, "active")[0] == 0, "restart_disabled: enabled in the drain")
+    require_gap(case, trace, disable + LAST_AFTER_DISABLE, enable + FIRST_AFTER_ENABLE, "enable")
+    require_fresh(case, trace, enable + FIRST_AFTER_ENABLE, rows, RESTART_CONFIG, "enable")
+    require_away(case, trace, later_sync + SYNC_COMMIT, "later sync")
+    return case, trace, (f"restarts committed at edges {drain_sync + SYNC_COMMIT} and {stopped_sync + SYNC_COMMIT} "
+                         f"with the clocks stopped, enable at {enable}")
+
+
+def restart_hold_case():
+    rows = 330
+    hold_sync = 130
+    restart_sync = 160
+    release_sync = 210
+    both_sync = 260
+    second_release_sync = 300
+
+    def build(omitted):
+        case = restart_base("restart_hold", rows, 261)
+        write_ctrl(case, hold_sync - 10, 1, 1)
+        case.sync[hold_sync] = 1
+        if omitted != "with the hold set":
+            write_restart(case, restart_sync - 10)
+        case.sync[restart_sync] = 1
+        write_ctrl(case, release_sync - 10, 1)
+        case.sync[release_sync] = 1
+
+        # hold and restart in one sync
+        write_ctrl(case, both_sync - 15, 1, 1)
+        if omitted != "with the hold":
+            write_restart(case, both_sync - 10)
+        case.sync[both_sync] = 1
+        write_ctrl(case, second_release_sync - 10, 1)
+        case.sync[second_release_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("with the hold set", "with the hold"))
+    notes = []
+    for episode, hold, commit, release in (("with the hold set", hold_sync, restart_sync, release_sync),
+                                           ("with the hold", both_sync, both_sync, second_release_sync)):
+        hold += SYNC_COMMIT
+        commit += SYNC_COMMIT
+        release += SYNC_COMMIT
+        require_active_hold(case, trace, hold, 1, episode)
+        require(row_of(trace, commit, "hold") == 1, f"restart_hold: {episode}: hold not active at edge {commit}")
+        first, _ = require_restart(case, trace, twins[episode], commit, episode)
+        require_held(case, trace, commit + 1, release, episode)
+        require_phase_steps(case, trace, commit + 1, release + 1, episode)
+        require_active_hold(case, trace, release, 0, episode)
+        require_integrating(case, trace, release + 1, episode)
+        twin_frequency = row_of(twins[episode], commit, "frequency")
+        notes.append(f"F {twin_frequency} cleared at edge {commit}")
+    return case, trace, ", ".join(notes) + ", held at zero until the release"
+
+
+def restart_gains_case():
+    rows = 230
+    gains = (2, 3)
+    spacing = 300
+    fourth = 150
+    restart_sync = fourth + 1
+
+    def build(omitted):
+        case = restart_base("restart_gains", rows, 271)
+        case.send(fourth - 13, packet(model.ADDRESS_LOOP_GAIN, gain_data(*gains)))
+        case.send(fourth - 8, packet(model.ADDRESS_SEARCH_SPACING, spacing))
+        if omitted != "with gains and spacing":
+            write_restart(case, fourth)
+        case.sync[restart_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("with gains and spacing",))
+    commit = restart_sync + SYNC_COMMIT
+    require(row_of(trace, commit - 1, "active") == RESTART_CONFIG
+            and row_of(trace, commit, "active") == (1, *gains, spacing),
+            f"restart_gains: gains and spacing not committed at edge {commit}")
+    first, _ = require_restart(case, trace, twins["with gains and spacing"], commit, "with gains and spacing")
+    require_phase_steps(case, trace, commit + 1, rows, "with gains and spacing")
+    return case, trace, (f"gains {gains} and spacing {spacing} committed with the restart at edge {commit}, "
+                         f"first symbol with the cleared phase at row {first}")
+
+
+def restart_writes_case():
+    rows = 230
+    cancel_sync = 135
+    restart_sync = 160
+
+    def build(omitted):
+        case = restart_base("restart_writes", rows, 281)
+        if omitted != "1 then 0":
+            write_restart(case, cancel_sync - 10, 1)
+            write_restart(case, cancel_sync - 5, 0)
+        case.sync[cancel_sync] = 1
+        if omitted != "0 then 1":
+            write_restart(case, restart_sync - 10, 0)
+            write_restart(case, restart_sync - 5, 1)
+        case.sync[restart_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("1 then 0", "0 then 1"))
+    cancel = cancel_sync + SYNC_COMMIT
+    require_unchanged(case, trace, twins["1 then 0"], "1 then 0")
+    require_away(case, trace, cancel, "1 then 0")
+    require(row_of(trace, cancel_sync - 7, "shadow_restart") == 1, "restart_writes: first write of 1 not taken")
+    first, _ = require_restart(case, trace, twins["0 then 1"], restart_sync + SYNC_COMMIT, "0 then 1")
+    return case, trace, f"1 then 0 cancelled, 0 then 1 restarts, first symbol with the cleared phase at row {first}"
+
+
+def restart_sync_edge_case():
+    rows = 300
+    episodes = {
+        "sync at k": (130, (130, 150)),
+        "syncs at k and k + 1": (200, (200, 201)),
+        "sync at k + 2": (250, (252,)),
+    }
+
+    def build(omitted):
+        case = restart_base("restart_sync_edge", rows, 291)
+        for episode, (fourth, syncs) in episodes.items():
+            if omitted != episode:
+                write_restart(case, fourth)
+            for sync in syncs:
+                case.sync[sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, tuple(episodes))
+    notes = []
+    for episode, (fourth, syncs) in episodes.items():
+        # the first sync sampled from the idle cycle on takes the packet
+        commit = min(sync for sync in syncs if sync > fourth) + SYNC_COMMIT
+        if fourth in syncs:
+            require(row_of(trace, fourth + SYNC_COMMIT, "shadow_restart") == 1,
+                    f"restart_sync_edge: {episode}: write lost at the commit it met")
+        first, _ = require_restart(case, trace, twins[episode], commit, episode)
+        notes.append(f"{episode} from row {first}")
+    return case, trace, "fourth byte at k, first symbol with the cleared phase for " + ", ".join(notes)
+
+
+def restart_rewrite_case():
+    rows = 280
+    again = 110
+    again_sync = 160
+    cancel = 210
+    cancel_sync = 255
+
+    def build(omitted):
+        case = restart_base("restart_rewrite", rows, 321)
+
+        # set, then written again with the fourth byte beside a sync
+        if omitted != "set before k":
+            write_restart(case, again - 10)
+        if omitted != "written again at k":
+            write_restart(case, again)
+        case.sync[again] = 1
+        case.sync[again_sync] = 1
+
+        # set, then 0 written with the fourth byte beside a sync
+        if omitted != "set before a 0 at k":
+            write_restart(case, cancel - 10)
+        if omitted != "0 at k":
+            write_restart(case, cancel, data=0)
+        case.sync[cancel] = 1
+        case.sync[cancel_sync] = 1
+        return case
+
+    case, trace, twins = run_restart(build, ("set before k", "written again at k", "set before a 0 at k", "0 at k"))
+    firsts = []
+    for episode, sync in (("set before k", again), ("written again at k", again_sync), ("set before a 0 at k", cancel)):
+        first, _ = require_restart(case, trace, twins[episode], sync + SYNC_COMMIT, episode)
+        firsts.append(first)
+    require_unchanged(case, trace, twins["0 at k"], "0 at k")
+    require_away(case, trace, cancel_sync + SYNC_COMMIT, "0 at k")
+    return case, trace, (f"1 written again beside a sync restarts at it and at the next, first symbols with the "
+                         f"cleared phase at rows {firsts[0]} and {firsts[1]}, 0 beside a sync restarts only at it, "
+                         f"from row {firsts[2]}")
+
+
+def restart_reset_case():
+    rows = 350
+    cut_reset = 62
+    cut_sync = 100
+    late_reset = 120
+    late_sync = 150
+    before_sync = 180
+    commit_sync = 195
+    after_sync = 230
+    first_reset = 260
+    first_sync = 300
+
+    def build(omitted):
+        case = restart_base("restart_reset", rows, 301)
+
+        # a reset that starts inside a restart packet, and one that ends inside it
+        if omitted != "reset in the packet":
+            write_restart(case, cut_reset + 1)
+        case.reset(cut_reset, RESET_ROWS)
+        case.sync[cut_sync] = 1
+        if omitted != "reset ends in the packet":
+            write_restart(case, late_reset + RESET_ROWS + 2)
+        case.reset(late_reset, RESET_ROWS)
+        case.sync[late_sync] = 1
+
+        # reset from the edge after the commit on, and from the commit edge on, then a sync
+        if omitted != "reset after the commit":
+            write_restart(case, before_sync - 10)
+        case.sync[before_sync] = 1
+        case.reset(before_sync + 1, RESET_ROWS)
+        if omitted != "reset at the commit":
+            write_restart(case, commit_sync - 5)
+        case.sync[commit_sync] = 1
+        case.reset(commit_sync, RESET_ROWS)
+        case.sync[after_sync] = 1
+
+        # restart as the first packet after a reset
+        if omitted != "first packet after a reset":
+            write_restart(case, first_reset + RESET_ROWS + 4)
+        case.reset(first_reset, RESET_ROWS)
+        case.sync[first_sync] = 1
+        return case
+
+    hidden = ("reset in the packet", "reset ends in the packet", "reset at the commit", "reset after the commit")
+    case, trace, twins = run_restart(build, hidden + ("first packet after a reset",))
+    for episode in hidden:
+        require_unchanged(case, trace, twins[episode], episode)
+    for episode, start, sync in (("reset in the packet", cut_reset - 3, cut_sync),
+                                 ("reset ends in the packet", late_reset, late_sync),
+                                 ("reset at the commit", commit_sync + SYNC_COMMIT, after_sync)):
+        require_away(case, trace, sync + SYNC_COMMIT, episode)
+        require(not any(row_of(trace, row, "shadow_restart") for row in range(start, sync + SYNC_COMMIT + 1)),
+                f"restart_reset: {episode}: shadow set")
+    for sync in (before_sync, commit_sync):
+        require(row_of(trace, sync + 1, "shadow_restart") and not row_of(trace, sync + SYNC_COMMIT, "shadow_restart"),
+                f"restart_reset: shadow not cleared at edge {sync + SYNC_COMMIT}")
+    released = first_reset + RESET_ROWS
+    require(row_of(trace, released + 6, "shadow_restart"), "restart_reset: first packet after a reset not taken")
+    first, _ = require_restart(case, trace, twins["first packet after a reset"], first_sync + SYNC_COMMIT,
+                                   "first packet after a reset")
+    return case, trace, (f"resets cutting a restart packet and meeting its commit, a restart as the first packet "
+                         f"after a reset, first symbol with the cleared phase at row {first}")
+
+
+def restart_packets_case():
+    rows = 300
+    own = 2
+
+    def build(omitted):
+        case = restart_base("restart_packets", rows, 311, cfg_id=own)
+
+        # not for this instance, or not a restart
+        if omitted != "other instance":
+            write_restart(case, 125, instance=1)
+        case.sync[130] = 1
+        if omitted != "bit 0 clear":
+            write_restart(case, 135, data=0xFFFE)
+        case.sync[140] = 1
+        if omitted != "other addresses":
+            for fourth, address in ((145, 0x13), (150, 0x43), (155, 0x83)):
+                write_restart(case, fourth, address=address)
+        case.sync[160] = 1
+
+        # broadcast to another ID, and own ID with every ignored bit set
+        if omitted != "broadcast":
+            write_restart(case, 170, data=0x8001, instance=3, broadcast=True, ignored=0x15)
+        case.sync[175] = 1
+        if omitted != "ignored bits":
+            write_restart(case, 240, data=0xFFFF, ignored=0x1F)
+        case.sync[250] = 1
+        return case
+
+    hidden = {"other instance": 130, "bit 0 clear": 140, "other addresses": 160}
+    case, trace, twins = run_restart(build, tuple(hidden) + ("broadcast", "ignored bits"))
+    for episode, sync in hidden.items():
+        require_unchanged(case, trace, twins[episode], episode)
+        require_away(case, trace, sync + SYNC_COMMIT, episode)
+    firsts = []
+    for episode, sync in (("broadcast", 175), ("ignored bits", 250)):
+        first, _ = require_restart(case, trace, twins[episode], sync + SYNC_COMMIT, episode)
+        firsts.append(str(first))
+    return case, trace, ("no restart from another ID, data 0xfffe or addresses 0x13, 0x43, 0x83, restarts from a "
+                         f"broadcast and from data 0xffff, first symbols with the cleared phase at rows "
+                         f"{' and '.join(firsts)}")
+
+
 # search case: every tile carries a pair of symbols whose phase detector outputs
 # cancel, so the loop phase stays at zero and each derotated symbol equals its
 # input. every pair of a row ties two angles for the smallest distance, so a
@@ -890,8 +1830,8 @@ class SymbolGrid:
         levels = np.arange(-128, 128)
         self.i, self.q = (values.ravel() for values in np.meshgrid(levels, levels, indexing="ij"))
         self.term = np.array([model.DIST_TERM[value] for value in range(-128, 128)])
-        decision = np.array([model.slice_level(value) // 10 for value in range(-128, 128)])
-        self.pd = self.q * decision[self.i + 128] - self.i * decision[self.q + 128]
+        self.pd = np.array([model.phase_detector(i, q, model.slice_level(i), model.slice_level(q))
+                            for i, q in zip(self.i.tolist(), self.q.tolist())])
         order = np.argsort(self.pd, kind="stable")
         values, starts = np.unique(self.pd[order], return_index=True)
         self.by_pd = dict(zip(values.tolist(), np.split(order, starts[1:])))
@@ -1143,7 +2083,15 @@ BLOCK_CASES = {
     "workload": workload_case, "reset": reset_case, "config": config_case, "enable": enable_case,
     "spacing": spacing_case, "sweep": sweep_case, "locked": locked_case, "extremes": extremes_case,
     "step": step_case, "gaps": gaps_case, "search": search_case, "reset_edge": reset_edge_case,
+    "false_lock_start": false_lock_start_case, "false_lock_edge": false_lock_edge_case,
     "reenable": reenable_case, "drain_enable": drain_enable_case, "sync_edge": sync_edge_case,
+    "hold": hold_case, "hold_enable": hold_enable_case, "hold_reset": hold_reset_case,
+    "restart": restart_mid_case, "restart_enable": restart_enable_case, "restart_drain": restart_drain_case,
+    "restart_disabled": restart_disabled_case, "restart_hold": restart_hold_case, "restart_gains": restart_gains_case,
+    "restart_writes": restart_writes_case, "restart_sync_edge": restart_sync_edge_case,
+    "restart_rewrite": restart_rewrite_case,
+    "restart_reset": restart_reset_case, "restart_packets": restart_packets_case,
+    "long_runs": long_runs_case, "spacing_odd": spacing_odd_case,
 }
 
 TILE_CASES = {

@@ -14,15 +14,14 @@ low-power-early-starts:
 ifneq ($(BASE_PART),layout)
 include flow/spare/rules.mk
 
-# The project's checks of the routed levels with their spares. The RTL checks run in the patched
-# copy on its own benches, as the restart's do.
+# The project's checks of the routed levels with their spares, and of the RTL: the model's tests,
+# the currency of the cases and of the stack cases, the stack testbench and the control assertions.
 .PHONY: low-power-rtl-checks low-power-checks
-low-power-rtl-checks: $(LOW_POWER_TREE)/.patched
-	cd $(LOW_POWER_TREE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	cd $(LOW_POWER_TREE) && python3 tests/gen_cases.py --check
-	cd $(LOW_POWER_TREE) && python3 tests/stack/gen_stack_cases.py --check
-	$(MAKE) -C $(LOW_POWER_TREE) -k GRADE= BASE= CHECKS=$(CURDIR)/$(CHECKS) stack-check control-checks \
-	  $(CURDIR)/$(CHECKS)/xprop_rtl.log
+low-power-rtl-checks:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 tests/gen_cases.py --check
+	python3 tests/stack/gen_stack_cases.py --check
+	$(MAKE) -k GRADE= BASE= CHECKS=$(CURDIR)/$(CHECKS) stack-check control-checks $(CURDIR)/$(CHECKS)/xprop_rtl.log
 
 low-power-checks: low-power-rtl-checks
 	$(MAKE) -k -o $(CHECKS)/xprop_rtl.log LAYOUT_STAGE=final own-checks liberty-check flat-check floorplan-check \

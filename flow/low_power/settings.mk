@@ -5,15 +5,9 @@
 LOW_POWER_LAYOUT := $(LOW_POWER_ROOT)/layout
 LOW_POWER_TESTS := $(LOW_POWER_ROOT)/tests
 
-# sources
-# Both levels are synthesized from the patched copy of Release 1.6 (the Makefile, Release 1.6), with
-# the files that its own design files list.
-override cpr_tile_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call tree_design_files,cpr_tile,$(LOW_POWER_TREE)))
-override gibli_cpr_RTL := $(addprefix $(LOW_POWER_TREE)/,$(call tree_design_files,gibli_cpr,$(LOW_POWER_TREE)))
-
 # power tests
 # Each level is priced on the run that sign-off measures it by: the tile on tile_random, the block
-# on workload. The dumps are of the RTL in the patched copy, whose ports act as those of 1.4.
+# on workload. The dumps are of the RTL.
 cpr_tile_POWER_TEST := $(LOW_POWER_TESTS)/tile_random.vcd
 cpr_tile_POWER_SCOPE := cpr_tile_tb/dut
 gibli_cpr_POWER_TEST := $(LOW_POWER_TESTS)/workload.vcd
@@ -29,8 +23,8 @@ cpr_tile_SYNTH_ENV := $(call synth_power_env,cpr_tile)
 gibli_cpr_SYNTH_ENV := $(call synth_power_env,gibli_cpr)
 cpr_tile_SYNTH_INPUTS := $(cpr_tile_POWER_TEST)
 gibli_cpr_SYNTH_INPUTS := $(gibli_cpr_POWER_TEST)
-$(BUILD)/cpr_tile/synth.sum: $(LOW_POWER_TREE)/.patched $(cpr_tile_POWER_TEST)
-$(BUILD)/gibli_cpr/synth.sum: $(LOW_POWER_TREE)/.patched $(gibli_cpr_POWER_TEST)
+$(BUILD)/cpr_tile/synth.sum: $(cpr_tile_POWER_TEST)
+$(BUILD)/gibli_cpr/synth.sum: $(gibli_cpr_POWER_TEST)
 
 ifeq ($(BASE_PART),layout)
 
@@ -54,17 +48,15 @@ gibli_cpr_ROUTE_INPUTS := $(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS) f
 
 # tile pins
 # The tile's pin placer follows the first placement, so the supply grid stage fixes each pin where
-# the 15.0 GBd tile has it, as the 16.0 GBd grade does.
-PIN_SOURCE := $(BUILD_ROOT)/cpr_tile/place.def
+# the released 15.0 GBd tile has it, as the 16.0 GBd grade does. The pins are read from the outline
+# and pins of the Release 1.3 tile that signoff/frozen holds.
+PIN_SOURCE := signoff/frozen/cpr_tile_release_1_3.def
 cpr_tile_PDN_SCRIPT := flow/grade_16gbd/pins.tcl
 cpr_tile_PDN_INPUTS := flow/cpr_tile/pdn.tcl $(BUILD)/cpr_tile/pins.tcl
 
 $(BUILD)/cpr_tile/pins.tcl: $(PIN_SOURCE) scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@
-
-$(PIN_SOURCE): FORCE
-	$(MAKE) BASE= BASE_PART= $@
 
 else
 

@@ -113,9 +113,13 @@ class StackCase:
         for index in range(row, row + length):
             self.rst_n[instance][index] = 0
 
-    def traffic(self, instance, rows=None):
+    def traffic(self, instance, rows=None, degrees=0.0, corners=False):
         offset_hz, linewidth_hz, snr_db = CHANNELS[instance]
-        received, _, _ = study.transmit(self.rows + 1, 10 * self.seed + instance, offset_hz, linewidth_hz, snr_db)
+        seed = 10 * self.seed + instance
+        rng = random.Random(seed)
+        points = (lambda cycle, slot: tuple(rng.choice((-70, 70)) for _ in range(4))) if corners else None
+        received, _, _ = study.transmit(self.rows + 1, seed, offset_hz, linewidth_hz, snr_db, phase=degrees / 360,
+                                        points=points)
         for row in range(TRAFFIC_ROW, self.rows + 1) if rows is None else rows:
             self.symbols[instance][row] = received[row]
             self.valid[instance][row] = 1
@@ -161,6 +165,9 @@ class Trace:
             "cfg_out": (*block.cfg_out, block.sync_out),
             "active": block.active,
             "shadow": block.shadow,
+            "shadow_restart": block.shadow_restart,
+            "phase": block.phase,
+            "frequency": model.signed(block.frequency, 32),
         }
         self.rows.append(state)
         if not state["check"]:
@@ -229,6 +236,7 @@ REGISTER_FIELDS = {
     model.ADDRESS_CTRL: lambda data: {0: data & 1},
     model.ADDRESS_LOOP_GAIN: lambda data: {1: data & model.KP_SEL_MASK, 2: data >> 8 & model.KI_SEL_MASK},
     model.ADDRESS_SEARCH_SPACING: lambda data: {3: data & 0xFFF},
+    model.ADDRESS_RESTART: lambda data: {},
 }
 
 
@@ -576,7 +584,171 @@ def reset_case():
     return case, "packets taken by " + ", ".join(notes)
 
 
-CASES = {"packets": packets_case, "disable": disable_case, "rate": rate_case, "reset": reset_case}
+# one broadcast restart, committed by each instance as the sync passes up the
+# column. corner points on carriers 15 to 25 degrees off give every loop a
+# phase that the restart visibly clears.
+
+RESTART_DEGREES = (20.0, -20.0, 15.0, -25.0)
+FIRST_AFTER_RESTART = 3
+RESTART_SHOWN = 22
+RESTART_MARGIN_DEGREES = 5.0
+
+
+def quarter_degrees(phase):
+    """Distance of a loop phase from the nearest quarter turn, which the errors do not see."""
+    degrees = (phase / 2 ** 32 * 360 + 45.0) % 90.0 - 45.0
+    return abs(degrees)
+
+
+def restart_case():
+    rows = 200
+    restart_sync = 120
+
+    def build(restart):
+        case = StackCase("restart", rows, 5)
+        for instance in range(INSTANCES):
+            case.traffic(instance, degrees=RESTART_DEGREES[instance], corners=True)
+        if restart:
+            case.write(restart_sync - 10, model.ADDRESS_RESTART, 1, 2, broadcast=True)
+        case.frame_sync(restart_sync)
+        return case
+
+    case = build(True)
+    traces = run_stack(case)
+    twins = run_stack(build(False))
+    require_documented(case, traces)
+    require_zero_when_invalid(case, traces)
+
+    firsts = []
+    for instance, (trace, twin) in enumerate(zip(traces, twins)):
+        commit = restart_sync + SYNC_COMMIT + STAGGER * instance
+        first = commit + FIRST_AFTER_RESTART
+        episode = f"{case.name}: instance {instance}"
+        require(quarter_degrees(twin.at(commit, "phase")) > RESTART_MARGIN_DEGREES and twin.at(commit, "frequency"),
+                f"{episode}: loop too near a quarter turn at edge {commit} for the restart to show")
+        require(trace.at(commit, "phase") == 0 and trace.at(commit, "frequency") == 0
+                and trace.at(commit - 1, "phase") != 0, f"{episode}: loop not cleared at edge {commit}")
+        require(trace.at(commit - 1, "shadow_restart") and not trace.at(commit, "shadow_restart"),
+                f"{episode}: restart not consumed at edge {commit}")
+
+        # the window of the symbol before the first holds the first's distances
+        for row in range(1, rows + 1):
+            for name, latency, before in (("err", ERROR_LATENCY, first), ("dm", DM_LATENCY, first - 1)):
+                require(trace.at(row, f"{name}_valid") == twin.at(row, f"{name}_valid"),
+                        f"{episode}: {name}_valid of row {row} differs from the run without the restart")
+                if row - latency < before:
+                    require(trace.at(row, name) == twin.at(row, name),
+                            f"{episode}: {name} of the symbol of row {row - latency} changed before the restart")
+        for symbol in range(first, first + RESTART_SHOWN):
+            require(accepted(case, traces, instance, symbol), f"{episode}: symbol of row {symbol} dropped")
+            for name, latency in (("err", ERROR_LATENCY), ("dm", DM_LATENCY)):
+                require(trace.at(symbol + latency, name) != twin.at(symbol + latency, name),
+                        f"{episode}: {name} of the symbol of row {symbol} unchanged by the restart")
+        firsts.append(first)
+    return case, f"first symbols with the cleared phase at rows {firsts}"
+
+
+# a broadcast restart split by a reset of one instance before its sync. the
+# instance loses its armed bit and drops the sync, so the instances north of it
+# restart at the next sync, unless a broadcast write of 0 disarms them first.
+
+SPLIT_PACKET_LEAD = 20
+SPLIT_RESET_LEAD = 4
+SPLIT_RESET_ROWS = 8
+SPLIT_FRAME = 50
+SPLIT_CANCEL_DELAY = 20
+
+# instance reset, restart sync, and whether firmware cancels before the next sync
+SPLITS = ((1, 120, False), (2, 250, True))
+
+
+def require_restarted(case, traces, twins, instance, commit):
+    """Loop cleared at edge commit, outputs changed from the first cleared symbol and unchanged before it."""
+    trace = traces[instance]
+    twin = twins[instance]
+    episode = f"{case.name}: instance {instance} at edge {commit}"
+    require(quarter_degrees(twin.at(commit, "phase")) > RESTART_MARGIN_DEGREES,
+            f"{episode}: loop too near a quarter turn for the restart to show")
+    require(trace.at(commit - 1, "shadow_restart") and not trace.at(commit, "shadow_restart"),
+            f"{episode}: armed bit not consumed")
+    require(trace.at(commit, "phase") == 0 and trace.at(commit, "frequency") == 0 and trace.at(commit - 1, "phase"),
+            f"{episode}: loop not cleared")
+
+    # the corrected symbol before the first cleared one can differ
+    first = commit + FIRST_AFTER_RESTART
+    shown = range(first, first + RESTART_SHOWN)
+    for name, latency, unchanged in (("err", ERROR_LATENCY, first), ("dm", DM_LATENCY, first - 1)):
+        changed = [row - latency for row in range(1, case.rows + 1) if trace.at(row, name) != twin.at(row, name)]
+        require(min(changed, default=case.rows) >= unchanged, f"{episode}: {name} changed before the restart")
+        require(set(shown) <= set(changed),
+                f"{episode}: {name} unchanged in the {RESTART_SHOWN} symbols from row {first}")
+    require(all(trace.at(row, f"{name}_valid") == twin.at(row, f"{name}_valid")
+                for row in range(1, case.rows + 1) for name in ("err", "dm")), f"{episode}: valids changed")
+
+
+def restart_split_case():
+    rows = 330
+
+    def build(restarts):
+        case = StackCase("restart_split", rows, 6)
+        for instance in range(INSTANCES):
+            case.traffic(instance, degrees=RESTART_DEGREES[instance], corners=True)
+        for split, (reset, sync, cancel) in enumerate(SPLITS):
+            if split in restarts:
+                case.write(sync - SPLIT_PACKET_LEAD, model.ADDRESS_RESTART, 1, case.rng.randrange(INSTANCES),
+                           broadcast=True)
+                if cancel:
+                    case.write(sync + SPLIT_CANCEL_DELAY, model.ADDRESS_RESTART, 0, case.rng.randrange(INSTANCES),
+                               broadcast=True)
+            case.reset(reset, sync + STAGGER * reset - SPLIT_RESET_LEAD, SPLIT_RESET_ROWS)
+            case.frame_sync(sync)
+            case.frame_sync(sync + SPLIT_FRAME)
+        return case
+
+    case = build({0, 1})
+    traces = run_stack(case)
+    require_zero_when_invalid(case, traces)
+
+    notes = []
+    for split, (reset, sync, cancel) in enumerate(SPLITS):
+        twins = run_stack(build({0, 1} - {split}))
+        episode = f"{case.name}: instance {reset} reset across the sync of row {sync}"
+        cleared = sync + STAGGER * reset - SPLIT_RESET_LEAD + SYNC_COMMIT
+        require(traces[reset].at(cleared - 1, "shadow_restart") and not traces[reset].at(cleared, "shadow_restart"),
+                f"{episode}: armed bit not cleared by the reset at edge {cleared}")
+        same_outputs(case, traces, twins, [reset])
+
+        # sync held back at the reset instance
+        held = sync + STAGGER * reset + 1
+        require(traces[reset - 1].at(held - STAGGER, "cfg_out")[2], f"{episode}: sync not passed to it")
+        require(not any(traces[reset].at(row, "cfg_out")[2] for row in range(cleared, held + SPLIT_FRAME)),
+                f"{episode}: sync passed on from reset")
+
+        restarts = []
+        for instance in range(INSTANCES):
+            commit = sync + SYNC_COMMIT + STAGGER * instance
+            later = commit + SPLIT_FRAME
+            armed = instance > reset and not cancel
+            require(traces[instance].at(later - 1, "shadow_restart") == armed
+                    and not traces[instance].at(later, "shadow_restart"),
+                    f"{episode}: instance {instance} {'not ' if armed else ''}armed at the next sync")
+            if instance < reset:
+                require_restarted(case, traces, twins, instance, commit)
+                restarts.append(f"{instance} at {commit}")
+            elif instance > reset and cancel:
+                require(traces[instance].at(commit, "shadow_restart"),
+                        f"{episode}: instance {instance} disarmed by the sync")
+                same_outputs(case, traces, twins, [instance])
+                restarts.append(f"{instance} none")
+            elif instance > reset:
+                require_restarted(case, traces, twins, instance, later)
+                restarts.append(f"{instance} at {later}")
+        notes.append(f"instance {reset} reset, restarts {', '.join(restarts)}")
+    return case, "; ".join(notes)
+
+
+CASES = {"packets": packets_case, "disable": disable_case, "rate": rate_case, "reset": reset_case,
+         "restart": restart_case, "restart_split": restart_split_case}
 
 
 def main():
