@@ -740,10 +740,24 @@ restart-checks: restart-rtl-checks restart-handoff restart-equivalence
 	$(MAKE) restart-spare-check restart-layers
 
 # Release 1.6: everything that its two sign-offs read, and its hand-off
-.PHONY: low-power-inputs low-power-handoff
-low-power-inputs:
+.PHONY: low-power-inputs low-power-handoff released-starts
+low-power-inputs: released-starts
 	$(LOW_POWER_MAKE) low-power-layouts
 	$(LOW_POWER_MAKE) cpr_tile-gds gibli_cpr-gds $(LOW_POWER_ROOT)/cpr_tile/views/cpr_tile_SS.lib
+
+# The [frozen] tables of Release 1.6 start from the routed Release 1.3 levels, which the sources and
+# Makefile of commit c3093e7 rebuild in a clone of their own, since these sources replace theirs.
+RELEASED_COMMIT := c3093e7
+RELEASED_SOURCE := $(BUILD_ROOT)/released/$(RELEASED_COMMIT)
+
+released-starts: $(RELEASED_SOURCE)/.checked-out
+	$(MAKE) -C $(RELEASED_SOURCE) GRADE= BASE= low-power-frozen-starts
+
+$(RELEASED_SOURCE)/.checked-out:
+	rm -rf $(RELEASED_SOURCE)
+	git clone -q --no-checkout . $(RELEASED_SOURCE)
+	git -C $(RELEASED_SOURCE) checkout -q $(RELEASED_COMMIT)
+	touch $@
 
 low-power-handoff: low-power-inputs
 	$(LOW_POWER_MAKE) -j $(HANDOFF_JOBS) handoff-views

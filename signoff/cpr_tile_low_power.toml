@@ -65,6 +65,6 @@ load_ff = 10
 
 # drop-in: a new layout in place of the routed Release 1.3 tile
 [frozen]
-start = "signoff/frozen/cpr_tile_release_1_3.def"
+start = "build/released/c3093e7/build/spare/cpr_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the tile is laid out anew and takes the place of the Release 1.3 tile in the block, so its ports, pin shapes, pin order and outline stay those of the routed Release 1.3 tile, whose outline and pins signoff/frozen holds"
+reason = "the tile is laid out anew and takes the place of the Release 1.3 tile in the block, so its ports, pin shapes, pin order and outline stay those of the routed Release 1.3 tile, rebuilt from commit c3093e7"

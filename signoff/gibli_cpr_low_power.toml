@@ -29,6 +29,6 @@ report = "build/low_power/signoff/cpr_tile/report.json"
 
 # drop-in: a new layout in place of the routed Release 1.3 block
 [frozen]
-start = "signoff/frozen/gibli_cpr_release_1_3.def"
+start = "build/released/c3093e7/build/spare/gibli_cpr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the block is laid out anew and takes the place of the Release 1.4 block in the chip, so its ports, pin shapes, pin order and outline stay those of the routed Release 1.3 block, which Release 1.4 kept and whose outline and pins signoff/frozen holds"
+reason = "the block is laid out anew and takes the place of the Release 1.4 block in the chip, so its ports, pin shapes, pin order and outline stay those of the routed Release 1.3 block, which Release 1.4 kept, rebuilt from commit c3093e7"

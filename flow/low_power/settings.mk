@@ -49,8 +49,9 @@ gibli_cpr_ROUTE_INPUTS := $(BUILD)/gibli_cpr/grt.odb $(gibli_cpr_STAGE_INPUTS) f
 # tile pins
 # The tile's pin placer follows the first placement, so the supply grid stage fixes each pin where
 # the released 15.0 GBd tile has it, as the 16.0 GBd grade does. The pins are read from the outline
-# and pins of the Release 1.3 tile that signoff/frozen holds.
-PIN_SOURCE := signoff/frozen/cpr_tile_release_1_3.def
+# and pins of the routed Release 1.3 tile in tile_pins.def, which sign-off's [frozen] table holds
+# to the rebuilt Release 1.3 tile.
+PIN_SOURCE := flow/low_power/tile_pins.def
 cpr_tile_PDN_SCRIPT := flow/grade_16gbd/pins.tcl
 cpr_tile_PDN_INPUTS := flow/cpr_tile/pdn.tcl $(BUILD)/cpr_tile/pins.tcl
 
