@@ -400,9 +400,10 @@ clocks stopped.
      - A restart clears Φ and F but not the loop's detector and summing
        registers, so the updates of edges s+1 to s+10 still integrate the
        errors of symbols measured against the old phase. At ``ki`` 16 they
-       can move F by up to 152,320 units, about 0.53 MHz, near the edge of
-       the lock range, and by twice that at ``ki`` 15, so a restart need not
-       start the loop from rest.
+       can move F by up to 152,320 units in Release 1.4, about 0.53 MHz, near
+       the edge of the lock range, and by twice that at ``ki`` 15, so a
+       restart need not start the loop from rest. Finding D8 gives the bound
+       of Release 1.6.
      - medium
      - No design change: clearing those registers takes more flops than
        the spares near the loop hold. The interface states the bound and
@@ -854,5 +855,6 @@ Both reviews found the RTL equal to the model over all 65,536 inputs of the
 detector, no sum or loop register that a 12-bit detector output can overflow,
 no point that noise of 18 to 30 dB moves across the ring at the nominal
 level, and no gain pair that settles off a quarter turn at 0 and 150 kHz.
-They did not run synthesis or the testbench on the netlists, which the sign-off
-runs of Release 1.6 cover.
+The loop study now runs the same check at the weight of 12 (Gibli-CPR
+specification, Loop performance). The reviews did not run synthesis or the
+testbench on the netlists, which the sign-off runs of Release 1.6 cover.

@@ -300,6 +300,15 @@ layouts, so that a later fix can be made in the metal layers alone. Release
 loss of lock, wired from the spares of the Release 1.3 block in its metal and
 via layers. Release 1.5 is a new base of the 15.0 GBd block, laid out anew for
 lower power with the Release 1.4 function, in the same outlines and pins.
+Release 1.6 gives Release 1.5's design a phase detector that takes the
+corner of its quadrant for the corner points, so that the loop locks only at
+a quarter turn, and lays both levels out anew.
+
+The phase detector of Releases 1.0 to 1.5 can hold the loop for good 11° to
+36° from a quarter turn, so only Release 1.6 is offered to a chip. The
+project's sources are those of Release 1.6. The earlier releases' sources,
+patches and flows stay in the tree and build at commit c3093e7, whose
+``make signoff`` signs them off.
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +341,17 @@ lower power with the Release 1.4 function, in the same outlines and pins.
      - ``cpr_tile_low_power``, ``gibli_cpr_low_power``
      - 9b1e38b
      - r28, r30 (on f411cae)
+   * - 1.6
+     - none, the configurations of Release 1.5 take its design
+     - {R32C}
+     - r31 (on {R31C}), r32
 
 The commits of Releases 1.0 and 1.1 are those of their release runs. Every
 release run rebuilds the layouts of the earlier releases too. The release run
 r29 on a fresh clone of 9b1e38b rebuilt every layout of Releases 1.0 to 1.5
 and signed Releases 1.0 to 1.4 off again, and r30 applied the release bars to
-Release 1.5 (Gibli-CPR run record r29).
+Release 1.5 (Gibli-CPR run record r29). Commit c3093e7 holds the same sources
+and flows for Releases 1.0 to 1.5 and the last run of r29.
 
 Targets of each release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1220,18 +1234,9 @@ hold line (Gibli-CPR interface).
 
 The power falls through the tile's clock gates (Gibli-CPR specification, Tile
 pipeline) and a layout priced on each level's test run (Gibli-CPR floorplan,
-Power recovery). The hand-off of ``make handoff`` writes the Release 1.5
-views with their manifest to ``build/low_power/handoff``, beside the earlier
-ones, with ``spares.csv``, the spare list for the next ECO. The new tile and
-block are pictured below.
-
-.. image:: images/gibli_cpr_low_power_route.png
-   :width: 300
-   :alt: routed block of Release 1.5, 16 tiles in a column with the control band at mid-height
-
-.. image:: images/cpr_tile_low_power_route.png
-   :width: 800
-   :alt: routed tile of Release 1.5
+Power recovery). The hand-off of ``make handoff`` at commit c3093e7 writes
+the Release 1.5 views with their manifest to ``build/low_power/handoff``,
+beside the earlier ones, with ``spares.csv``, the spare list for the next ECO.
 
 The figures that an integrator reads, against Release 1.4, from the record
 runs of both releases (r21 and r24 for Release 1.4, r28 for Release 1.5) and

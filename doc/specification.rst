@@ -476,7 +476,11 @@ The linear loop with the mean detector gain, whose poles the study also
 computes, agrees on every pair. The study scans kp from 4 to 11 and ki from 15
 to 30 (``python3 model/loop_study.py``). Every pair that the gain fields can
 select (kp 4 to 7, ki 15 to 22) is stable. Outside them, kp of 8 to 11 needs ki
-of at least 16 to 19, which is why the ``kp_sel`` field stops at 7.
+of at least 16 to 19, which is why the ``kp_sel`` field stops at 7. Every
+selectable pair also locks at a quarter turn only: from carrier phases of 0°
+to 84° in steps of 6°, two runs at each, noiseless, the mean error over the
+last 500 of 8,000 cycles stays within 0.2° of a quarter turn at 0 kHz and
+within 0.55° at 150 kHz.
 
 RTL freeze
 ----------

@@ -571,6 +571,13 @@ also when an input is missing or cannot be parsed, or when a simulation does
 not reach its end within 30 minutes. ``make -k own-checks`` runs the first
 four, also past a failure, and ``make signoff`` runs every one.
 
+For Release 1.6, ``make BASE=low_power low-power-checks`` runs them on the
+routed levels with their spares in ``build/low_power``, with the model's
+tests, the currency of the cases and of the stack cases, the stack
+testbench, the control assertions, the spare check and the proof of both
+routed netlists against the RTL. The targets of Releases 1.1 to 1.3 below
+apply their patches to the Release 1.0 sources and run at commit c3093e7.
+
 From Release 1.1, ``make eco-checks`` runs the same checks on the ECO'd
 block, with the unchanged tile, and runs the model's tests, the currency of
 the cases, the stack testbench and the control assertions in the patched
@@ -1093,32 +1100,16 @@ refuses a second run in the same tree.
        ``signoff run --early`` at both levels, and the floorplan check with
        the abutment of the block's LEF
    * - Function at both levels
-     - ``signoff run --only lock,design,bench,coverage,mutants``
-   * - Release 1.1
-     - ``signoff run --only lock,design,bench`` on the ECO's configuration
-       with the patch applied
-   * - 16.0 GBd grade and spare base
-     - ``signoff run --only lock,design`` on both configurations of each, and
-       ``signoff run --early`` at both levels of each
-   * - Release 1.4
-     - ``signoff run --only lock,design,bench`` on the restart's
-       configuration with both patches applied, and the restart's model
-       tests, cases and stack case
-   * - Release 1.5
-     - The patched copy with the power patch, ``signoff run --only
-       lock,design,bench`` on both configurations of the power-recovered
-       base, and ``signoff run --early`` on its new tile after the first
-       placement and on its block's netlist
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the
+       configurations ``cpr_tile`` and ``gibli_cpr``, which take the same
+       design files as Release 1.6's, and ``signoff run --only lock,design``
+       on Release 1.6's two configurations
+   * - Release 1.6's layout
+     - ``signoff run --early`` on its new tile after the first placement and
+       on its block's netlist
 
-The steps of Release 1.5 were not yet timed on an idle machine. On the
-loaded machine its early checks took 82 s with the tile's layout to
-placement. CI was timed once on an idle machine for Release 1.4, within the
-requirements' 20 minutes. ``.ci/run`` on a fresh clone of d00236f (the
-release commit 819a89c with the picture's scale) with an empty ``HOME`` and a
-bare ``PATH`` gave 21 passed, 0 failed, in 12 minutes 53 seconds, the installs
-included. The block's mutant check took 760 s of it and the restart's lock,
-design and bench 34 s. For Release 1.3 the same run took 12 minutes 8 seconds
-with 18 steps.
+The flows of the earlier releases build at commit c3093e7 and are left out.
+CI_TIMING_PLACEHOLDER
 
 The mutant check that lost its proof file in an earlier loaded CI run
 (f60e247) was traced to two CI runs in one tree, most likely a tree cloned

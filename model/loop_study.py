@@ -400,6 +400,21 @@ def main():
         print(f"  combined linewidth {linewidth / 1e3:4.0f} kHz: {np.sqrt((error ** 2).mean()):6.2f} deg rms, "
               f"peak {np.abs(error).max():6.2f} deg, {slips} of {seeds} runs slipped")
 
+    cycles = 8000 // scale
+    starts = np.arange(0.0, 90.0, 6.0)
+    print(f"every selectable gain pair from carrier phases of 0 to {starts[-1]:.0f} degrees, two runs at each, "
+          f"noiseless, {cycles} cycles, mean error over the last {500 // scale} from a quarter turn:")
+    for offset in (0.0, OFFSET_HZ):
+        worst = 0.0
+        for kp_sel in range(model.KP_SEL_MASK + 1):
+            for ki_sel in range(model.KI_SEL_MASK + 1):
+                runs = 2 * len(starts)
+                received, carrier = numpy_channel(cycles, runs, 41, offset, phase=np.tile(starts, 2) / 360)
+                thetas, _, _ = run_loop(lambda edge: received[edge], cycles, kp_sel, ki_sel, runs)
+                error = quarter_error(phase_error(thetas, carrier[FIRST_VALID:cycles + 1]) * 360)
+                worst = max(worst, float(np.abs(error[-500 // scale:].mean(axis=0)).max()))
+        print(f"  {offset / 1e3:.0f} kHz: at most {worst:.2f} deg over {4 * 8 * 2 * len(starts)} runs")
+
     cycles = 30000 // scale
     simulated, linear, slip = stability(cycles)
     print(f"stability at {LOOP_DELAY} cycles of delay, noiseless, {STABILITY_OFFSET_HZ / 1e3:.0f} kHz, "

@@ -23,18 +23,18 @@ cpr_tile_16gbd,setup_slack_ns,0.041072
 cpr_tile_16gbd,synth_cells,15062
 cpr_tile_16gbd,timed_endpoints,8258
 cpr_tile_16gbd,wire_length_um,68667.8
-cpr_tile_low_power,cell_area_um2,2495.53
+cpr_tile_low_power,cell_area_um2,2516.97
 cpr_tile_low_power,core_area_um2,3729.27
 cpr_tile_low_power,die_area_um2,3837.92
 cpr_tile_low_power,excepted_endpoints,0
 cpr_tile_low_power,exceptions,2
-cpr_tile_low_power,hold_slack_ns,0.01047
+cpr_tile_low_power,hold_slack_ns,0.004887
 cpr_tile_low_power,period_ns,1.0667
-cpr_tile_low_power,power_mw,9.32644
-cpr_tile_low_power,setup_slack_ns,0.039753
-cpr_tile_low_power,synth_cells,16000
-cpr_tile_low_power,timed_endpoints,8312
-cpr_tile_low_power,wire_length_um,73669.1
+cpr_tile_low_power,power_mw,9.3106
+cpr_tile_low_power,setup_slack_ns,0.039274
+cpr_tile_low_power,synth_cells,16061
+cpr_tile_low_power,timed_endpoints,8336
+cpr_tile_low_power,wire_length_um,73661.7
 cpr_tile_spare,cell_area_um2,2397.75
 cpr_tile_spare,core_area_um2,3729.27
 cpr_tile_spare,die_area_um2,3837.92
@@ -95,18 +95,18 @@ gibli_cpr_eco,wire_length_um,464673
 gibli_cpr_low_power,bench_error_return_cycles,6
 gibli_cpr_low_power,bench_loop_delay_cycles,11
 gibli_cpr_low_power,bench_symbols_per_cycle,16
-gibli_cpr_low_power,cell_area_um2,3469.38
+gibli_cpr_low_power,cell_area_um2,3534.72
 gibli_cpr_low_power,core_area_um2,84059
 gibli_cpr_low_power,die_area_um2,84214.1
 gibli_cpr_low_power,excepted_endpoints,0
 gibli_cpr_low_power,exceptions,2
-gibli_cpr_low_power,hold_slack_ns,0.012654
+gibli_cpr_low_power,hold_slack_ns,0.010966
 gibli_cpr_low_power,period_ns,1.0667
-gibli_cpr_low_power,power_mw,164.793
-gibli_cpr_low_power,setup_slack_ns,0.042215
+gibli_cpr_low_power,power_mw,164.377
+gibli_cpr_low_power,setup_slack_ns,0.048321
 gibli_cpr_low_power,synth_cells,13614
 gibli_cpr_low_power,timed_endpoints,18674
-gibli_cpr_low_power,wire_length_um,459349
+gibli_cpr_low_power,wire_length_um,450365
 gibli_cpr_restart,bench_error_return_cycles,6
 gibli_cpr_restart,bench_loop_delay_cycles,11
 gibli_cpr_restart,bench_symbols_per_cycle,16

@@ -5,6 +5,12 @@
 LOW_POWER_LAYOUT := $(LOW_POWER_ROOT)/layout
 LOW_POWER_TESTS := $(LOW_POWER_ROOT)/tests
 
+# sources
+# Both levels are the project's own sources. The spare base's settings, read below for the spares,
+# would take the block's from the ECO's patched copy, where Release 1.3's block came from.
+override cpr_tile_RTL := $(call design_files,cpr_tile)
+override gibli_cpr_RTL := $(call design_files,gibli_cpr)
+
 # power tests
 # Each level is priced on the run that sign-off measures it by: the tile on tile_random, the block
 # on workload. The dumps are of the RTL.
