@@ -343,8 +343,8 @@ patches and flows stay in the tree and build at commit c3093e7, whose
      - r28, r30 (on f411cae)
    * - 1.6
      - none, the configurations of Release 1.5 take its design
-     - {R32C}
-     - r31 (on {R31C}), r32
+     - f2c7adf
+     - r31, r32
 
 The commits of Releases 1.0 and 1.1 are those of their release runs. Every
 release run rebuilds the layouts of the earlier releases too. The release run
@@ -1281,25 +1281,88 @@ The port timing of the standalone constraints and the Liberty views follow
 the same rules as in the earlier releases, and the views' latencies are
 those of the new layouts, which an integrator takes from the hand-off.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is Release 1.5's design with a phase detector that takes the
+corner of its quadrant for the corner points (Gibli-CPR specification, Phase
+detector), so that the loop locks only at a quarter turn, from any carrier
+phase, within at most 1,000 cycles up to ±575 kHz, and again after a restart
+within the same time (Loop performance). Both levels are laid out anew by the
+flow of Release 1.5, in the same outlines and with the same ports, pins and
+pin order, so that Release 1.6 drops in for Releases 1.3 to 1.5. Sign-off's
+``[frozen]`` tables hold both levels to the routed Release 1.3 levels,
+rebuilt from commit c3093e7 with the SHA-256 of r25. Firmware sees the
+registers of Release 1.4, and the loop and error-return counts stay 11 and 6
+cycles.
+
+Two conditions of the lock are new. The equalizer must deliver the
+constellation at its nominal level, within -0.5 dB and +1.5 dB, and firmware
+must release the frequency hold for the loop to lock, since a held F away
+from the carrier's offset can settle the loop 15° to 19° off a quarter turn
+(Gibli-CPR interface, Frequency hold). The loop still locks at any quarter
+turn, so the demapper resolves the quadrant as before. The restart's stale
+updates can move F by up to 491,520 units at ``ki`` 16, about 1.72 MHz
+(Gibli-CPR interface, Loop restart).
+
+The hand-off of ``make handoff`` writes the Release 1.6 views with their
+manifest and ``spares.csv`` to ``build/low_power/handoff``. The new tile and
+block are pictured below.
+
+.. image:: images/gibli_cpr_low_power_route.png
+   :width: 300
+   :alt: routed block of Release 1.6, 16 tiles in a column with the control band at mid-height
+
+.. image:: images/cpr_tile_low_power_route.png
+   :width: 800
+   :alt: routed tile of Release 1.6
+
+The figures against Release 1.5, from the record runs of both (r28 and r31)
+and their project checks, are in Gibli-CPR run record r31. The block's power
+at sign-off is 164.38 mW against 164.79 mW, the full load 164.68 mW against
+165.32 mW, and the idle power 2.13 mW (1.3%).
+
+The releases before 1.6 are withdrawn for the loop's false lock, Release 1.4
+and the 16.0 GBd grade among them. Their sources, patches and flows build
+at commit c3093e7. No 16.0 GBd grade of Release 1.6 has been built.
+
 Open items
 ~~~~~~~~~~
 
 The items below stay open or are known weaknesses of the released layouts.
+Items that name an earlier release hold for its layouts, built at commit
+c3093e7.
 
-* Release 1.5 misses the project's full-load target: the idle check gives
-  165.32 mW against 164.2 mW (r28), listed in ``signoff/pending``. At full
-  load every slot is valid, so the tile's enter-only loads save nothing, and
-  the top's own power is mostly the wire between the band and the tiles.
-* Release 1.5's patched tile is not proved against the Release 1.4 RTL: the
-  ring and the moved gates leave 982 registers without a partner, and the run
-  ended undecided after 723 s. The locked cases stand in.
-* Mutants of Release 1.5 that change no output survive: a (c, s) gate kept
-  open or closed after the reset, and a change gate or the offsets gate that
-  opens on every load (Gibli-CPR verification, Clock gates of Release 1.5).
+* Release 1.6 misses the project's full-load target: the idle check gives
+  164.68 mW against 164.2 mW (r31; 165.32 mW for Release 1.5 in r28), listed
+  in ``signoff/pending``. At full load every slot is valid, so the tile's
+  enter-only loads save nothing, and the top's own power is mostly the wire
+  between the band and the tiles.
+* No 16.0 GBd grade carries the new phase detector. The grade of Release 1.2
+  is withdrawn with the earlier releases, so a chip at 16.0 GBd has no
+  release to take until the grade is laid out again.
+* The loop locks only at a quarter turn while the received level stays
+  within -0.5 dB and +1.5 dB of the nominal one and the frequency hold is
+  released (finding D2 and D3). The design does not detect either case.
+* Two of Release 1.6's block mutant survivors lie outside the clock gates
+  and are cleared by argument, not by a test: a distance candidate's slicer
+  constant, which keeps the squared error, and a stuck load of the search's
+  block delay (Gibli-CPR run record r31).
+* Release 1.6's tile holds 63.7% of its outline at the floorplan, where the
+  requirements start a tile at 60%. The outline stays that of Release 1.0.
+* Release 1.5's clock gates, which Release 1.6 keeps, are not proved against
+  the Release 1.4 RTL: the ring and the moved gates leave 982 registers
+  without a partner, and the run ended undecided after 723 s. The cases
+  stood in, and Release 1.6 changes the outputs, so no proof against an
+  earlier release applies.
+* Mutants of the clock gates of Release 1.5 that change no output survive,
+  in Release 1.6 too: a (c, s) gate kept open or closed after the reset, and
+  a change gate or the offsets gate that opens on every load (Gibli-CPR verification, Clock gates of Release 1.5).
   An offsets comparator without ``off_cos`` passes every case, and no locked
   case changes ``off_cos`` alone.
-* In Release 1.5 the ring's read multiplexer moves with its pointer while
-  the tile runs without valids, which costs power at partial load.
+* In Releases 1.5 and 1.6 the ring's read multiplexer moves with its
+  pointer while the tile runs without valids, which costs power at partial
+  load.
 * Hold slack of the restart's block is +4.3 ps at FF (r24, r25), the
   thinnest of the 15.0 GBd releases, and +1.8 ps in the flat timing with
   every tile inside (r25, flat check), on the port path from ``eq_valid`` to

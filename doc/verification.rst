@@ -260,7 +260,7 @@ derotated with the cleared phase is the one sampled at edge s+3.
      - Asserted
    * - ``restart``
      - 330
-     - The loop locked at 19.3° is restarted at edge 162, and the symbol of
+     - The loop locked at 19.4° is restarted at edge 162, and the symbol of
        row 165 is the first derotated with the cleared phase. A sync in the
        next cycle and a later sync restart nothing, and the loop locks again.
    * - ``restart_enable``
@@ -459,8 +459,8 @@ The sine table rounds a phase to steps of 64 units, so bit 0 of the spacing
 moves a table entry only at the outer offset, and only for a spacing of 11
 modulo 64. No earlier case used one. ``spacing_odd`` (300 cycles) sets 75,
 whose outer offset of 225 rounds to step 4 where 222 rounds to step 3, under
-traffic whose search picks the outer offsets in 88 rows, and the generator
-asserts that 89 rows of ``dm_*`` differ from those of the same case at 74.
+traffic whose search picks the outer offsets in 94 rows, and the generator
+asserts that 101 rows of ``dm_*`` differ from those of the same case at 74.
 
 Two survivors change no output, so no test can catch them. The first is
 ``scan_in[26]`` stuck at 0 at the pin of tile 8. The tile's RTL leaves its
@@ -477,6 +477,16 @@ alone, which the integral shift takes to zero. Printed in a scratch copy, the
 update was zero in all 48 such cycles of the twelve runs. The tool's proof
 cuts out instances, so the tiles' detector outputs are free there and the
 drain need not leave the loop's registers at zero.
+
+Release 1.6's record run (r31) left two survivors in the block outside the
+clock gates of Release 1.5, neither in the detector's levels. One sets a
+distance candidate's slicer constant to ``value >= 1`` in place of ``value >=
+0``, which moves the level of a zero component from +1 to -1 and keeps its
+squared error of 100, so no distance changes. The other holds the search's
+``block_d2`` out of the reset's clear. The register then takes ``block_d1``,
+which the reset clears at the same edge, so from the second edge of a reset
+it holds zero, and the interface asks for resets of at least four cycles.
+Both are cleared by this argument, not by a proof or a test.
 
 Clock gates of Release 1.5
 --------------------------
@@ -1109,7 +1119,6 @@ refuses a second run in the same tree.
        on its block's netlist
 
 The flows of the earlier releases build at commit c3093e7 and are left out.
-CI_TIMING_PLACEHOLDER
 
 The mutant check that lost its proof file in an earlier loaded CI run
 (f60e247) was traced to two CI runs in one tree, most likely a tree cloned

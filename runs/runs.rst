@@ -362,6 +362,30 @@ setting was changed after it, the commit that records it.
      - n/a
      - as in r25
      - as in r25
+   * - r31
+     - f2c7adf
+     - both levels of Release 1.6, the phase detector's corner levels, sign-off
+       with ``--record``
+     - sign-off, SIGNOFF PASS at both
+     - tile +39.3, block +48.3
+     - 0
+     - tile +4.9, block +11.0
+     - not reported
+     - 0
+     - 16,061 and 13,614 synthesized
+     - 2,517.0 and 3,534.7 (sign-off's cell area)
+   * - r32
+     - f2c7adf
+     - both levels of Release 1.6 by ``make signoff`` with ``--release`` on a
+       fresh clone
+     - sign-off, SIGNOFF PASS at both
+     - as in r31
+     - 0
+     - as in r31
+     - as in r31
+     - 0
+     - as in r31
+     - as in r31
 
 The records: Number of test angles (r01, r03), First placement of both levels
 (r02), The tile from netlist to GDS (r04), Routing layers and sign-off of the
@@ -376,7 +400,7 @@ layouts of the spare base (r20), Sign-off of the spare base (r21), Release
 1.3 (r22), Release 1.3, one clean release run (r23), Loop restart in metal
 alone (r24), Release 1.4 (r25), Power breakdown of Release 1.4 (r26), Power
 trials of Release 1.5 (r27), Sign-off of the power-recovered base (r28),
-Release 1.5 (r29).
+Release 1.5 (r29), Sign-off of Release 1.6 (r31), Release 1.6 (r32).
 
 The verdict and a line for each check of the two whole sign-off runs of Release
 1.0 stand in Sign-off report excerpts, and the recorded figures in ``runs/signoff.csv``.
