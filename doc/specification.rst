@@ -504,12 +504,13 @@ are fixed with it:
        twice as tall as wide
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The top's configuration and control
-changed after it for findings R11, R13 and R14 of the design review, which
-added two registers to the top, then for the frequency hold of Release 1.1
-and the loop restart of Release 1.4. The tile changed for the clock gates of
-Release 1.5 and the phase detector's corner levels of Release 1.6, which adds
-two detector level units to each tile and widens its four level registers from 4 to 5 bits. Every
-change left the outlines as they were. Release 1.6's tile is placed at 67%
-utilization after repair, inside the same outline, so the frozen outline is
-kept and its 60% starting figure is that of Release 1.0.
+failing test, named in its commit. The top's configuration and control changed
+after it for findings R11, R13 and R14 of the design review, which added two
+registers to the top, then for the frequency hold of Release 1.1 and the loop
+restart of Release 1.4. The tile changed for the clock gates of Release 1.5
+and the phase detector's corner levels of Release 1.6, which adds two detector
+level units to each tile and widens its four level registers from 4 to 5 bits.
+Every change left the outlines as they were. Release 1.6's tile fills the
+outline to 63.7% at the floorplan and 67.1% after routing, where Release 1.0's
+started at 59.4%, so the start of 60% that the requirements give holds for
+Release 1.0 alone.
