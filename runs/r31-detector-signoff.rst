@@ -3,8 +3,9 @@ Sign-off of Release 1.6
 
 Release 1.6 gives the phase detector its corner levels (Gibli-CPR
 specification, Phase detector). Both levels were laid out by ``make
-signoff SIGNOFF_FLAGS=--record`` on the sources of commit 24a8b37 with the
-fix of the block's proof below, and signed off by
+signoff SIGNOFF_FLAGS=--record`` on the sources of commit f4312b1, whose
+layouts commit f2c7adf keeps with the fix of the block's proof below, and
+signed off by
 ``signoff/cpr_tile_low_power.toml`` (8 threads) and then
 ``signoff/gibli_cpr_low_power.toml`` (12 threads). The same make ran the
 project's checks of the routed levels (``make BASE=low_power
